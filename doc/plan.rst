@@ -1,0 +1,426 @@
+Wewak-OFP specification
+=======================
+
+Wewak-OFP is the full die of an optical-flow companion chip in IHP SG13G2.
+It bins each frame of a 384x288 global-shutter sensor into a grid of 48x36
+points, forms brightness gradients against the previous binned frame, and
+solves the Horn-Schunck equations in six lanes at 115.2 MHz. The flow field
+leaves on an 8-bit port with a forwarded 28.8 MHz clock. A serial register
+ring carries configuration and status, and a PLL delivered as a black box
+makes the core clock from a 19.2 MHz reference.
+
+The chip is one sign-off level, ``wewak``. The design top is ``wewak_chip``
+(pad ring and core) and the logic is ``wewak_core``. The twelve SRAMs and the
+PLL are macros of that level. The sizing parameter ``LANES`` of
+``wewak_core`` is 6; 4 is the only other legal value, because the 48 columns
+must divide evenly among the lanes. ``COLS = 48 / LANES`` is the number of
+points of one lane in one row.
+
+Frame processing
+----------------
+
+A frame passes through four steps, each started by the one before.
+
+1. Capture, in ``clk_pix``: pixels are summed over 8x8 blocks, and each
+   binned point is sent through an asynchronous FIFO to ``clk_core``, where
+   the writer stores it in its lane's gradient SRAM.
+2. Gradient pass, in ``clk_core``, after the frame's end event: each lane
+   forms the gradient record of every one of its points and stores the
+   current binned pixel as the previous pixel of the next frame.
+3. Solve: the lanes run the configured number of Horn-Schunck iterations,
+   starting from the flow that the previous frame left in the flow SRAMs.
+4. Framer: the flow field is read in raster order and sent out, three bytes
+   a point.
+
+The sequencer starts the gradient pass when the frame end event leaves the
+FIFO, the solve when the gradient pass ends, and the framer when the solve
+ends. A frame whose end event arrives while a solve or framer is still
+running is dropped (see `Restart and drop rules`_).
+
+Timing of one frame at 36 rows and 256 iterations, six lanes:
+
+================================================  ===============  ==========
+step after the frame's last pixel                 clk_core cycles  time
+================================================  ===============  ==========
+last binned row into the lane SRAMs               under 200        under 2 us
+clear pass (first frames only) and gradient pass  under 700        under 7 us
+solve, 256 iterations x 288 points a lane         73,728           640 us
+framer, 1,728 points x 3 bytes at 28.8 MHz        20,736           180 us
+total                                                              about 830 us
+================================================  ===============  ==========
+
+The latency limit is 1.25 ms. With four lanes the solve takes 110,592 cycles
+(960 us) and the total is about 1.15 ms. The solve overlaps the next frame's
+capture, which is why the gradient SRAM holds two regions.
+
+Number formats
+--------------
+
+All signed values are two's complement. ``>>>`` is an arithmetic right
+shift, which rounds towards minus infinity. ``sat_n(x)`` clamps x to the
+range of an n-bit signed number.
+
+=====================  ======  ======================================================
+quantity               bits    format
+=====================  ======  ======================================================
+pixel                  10      unsigned, from the sensor
+binned pixel           8       unsigned, sum of the 64 pixels of a block, bits 15:8
+u, v                   12      signed, 6 fraction bits, in binned points a frame
+Ix, Iy, It             8       signed, integer
+alpha squared          15      unsigned, 1 to 32,767
+denominator D          16      unsigned, alpha squared + Ix^2 + Iy^2, 1 to 65,535
+reciprocal exponent k  4       position of the leading one of D (0 to 15)
+reciprocal fraction f  4       the four bits of D after its leading one
+=====================  ======  ======================================================
+
+The reciprocal of D is taken as ``Q[f] * 2^-(k+8)`` with the table
+``Q[f] = floor(4096 / (16 + f))``:
+
+===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+f=0  1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+256  240  227  215  204  195  186  178  170  163  157  151  146  141  136  132
+===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+For k below 4 the missing bits of f are zero: f is bits 14:11 of
+``D << (15 - k)``. The approximation is never smaller than 1/D and at most
+1/16 above it.
+
+Points and memories
+-------------------
+
+Point (r, c) is in row r (0 at the top) and column c (0 at the left). Lane
+``c mod LANES`` owns it, as its point ``p = r * COLS + c / LANES``. ``ROWS``
+is the number of binned rows of the frame (3 to 36), and ``N = ROWS * COLS``
+is the number of points of one lane.
+
+Each lane has two SRAMs, both clocked by the lane's SRAM clock:
+
+============  ===================================  =================================================
+SRAM          macro                                 word
+============  ===================================  =================================================
+flow          RM_IHPSG13_2P_512x32_c2_bm_bist       address p; bits 31:20 u, 19:8 v, 7:0 previous pixel
+gradient      RM_IHPSG13_1P_512x64_c2_bm_bist       address {region, p[8:1]}; bits 31:0 point p with
+                                                    p even, bits 63:32 point p+1
+============  ===================================  =================================================
+
+A half of a gradient word holds the binned pixel in bits 7:0 from capture
+until the gradient pass replaces the whole half with the gradient record:
+
+=======  =================================
+bits     field
+=======  =================================
+31:24    Ix
+23:16    Iy
+15:8     It
+7:4      k
+3:0      f
+=======  =================================
+
+Every write is a masked write of only the fields that it changes. The SRAM
+outputs are registered next to the macros. The delay inputs ``A_DLY`` and
+``B_DLY`` are tied high, and every BIST input is tied low.
+
+The region bit selects which half of the gradient SRAM is written by the
+capture. The region that the capture fills is the region that the next
+gradient pass and solve read, and the capture moves to the other region when
+a gradient pass starts. The region bit is 0 after a core reset.
+
+=============  ==================  ========================  ============================================
+phase          flow port A         flow port B               gradient SRAM
+=============  ==================  ========================  ============================================
+clear pass     none                masked write u = v = 0    capture writes
+gradient pass  read prev. pixel    masked write of pixel     read pixel pairs, write record pairs
+solve          read point below    masked write of u, v      record pair read when the issued point is
+                                                             even, capture writes in the other cycles
+framer         read u, v           none                      capture writes
+=============  ==================  ========================  ============================================
+
+Gradient pass
+-------------
+
+For each point, with ``cur`` the binned pixel of the frame just captured and
+``prev`` the one stored in the flow SRAM, ``S = cur + prev`` (9 bits). With
+``S_right`` the S of (r, c+1) and ``S_below`` that of (r+1, c), and each
+replaced by the point's own S in column 47 and in row ROWS-1:
+
+* ``Ix = sat_8((S_right - S) >>> 1)``
+* ``Iy = sat_8((S_below - S) >>> 1)``
+* ``It = sat_8(cur - prev)``
+* ``D = alpha2 + Ix*Ix + Iy*Iy``, with k and f as above
+
+The pass also writes ``cur`` into bits 7:0 of the flow word, where it
+becomes the previous pixel of the next frame.
+
+The pass moves through a lane's points in order, one a cycle, like the solve:
+the point p+COLS is read while point p is worked on, the delay line holds the
+row in between, and S of (r, c+1) comes from the neighbour lane's ring link.
+Record pairs are written in the cycles in which no pair is read. A pass takes
+N + COLS cycles and a few cycles of pipeline.
+
+Solve
+-----
+
+Each iteration updates every point once, in each lane in the order of p.
+For point (r, c) in iteration i, with values from iteration i-1 called old:
+
+* ``u_avg = (u_left + u_right + u_above + u_below) >>> 2``, and ``v_avg``
+  alike (14-bit sums);
+* left, right and below are old values; above is the new value of (r-1, c)
+  from iteration i;
+* a neighbour outside the grid (row -1, row ROWS, column -1 or column 48) is
+  replaced by the point's own old value;
+* ``P = Ix*u_avg + Iy*v_avg + (It << 6)`` (22 bits signed);
+* ``M = P * Q[f]`` (31 bits signed), ``T = sat_16(M >>> (k + 8))``;
+* ``u = sat_12(u_avg - Ix*T)``, ``v = sat_12(v_avg - Iy*T)``.
+
+The first iteration's old values are the flow that the last solved frame
+left in the SRAMs, or zero after a clear pass.
+
+Lane pipeline. A lane issues one point a cycle into stage 1 and reads the
+point COLS further on (the point below) from flow port A in the same slot of
+the address sequence. Reads run COLS points ahead of issue and continue
+without a break into the next iteration, so the solve issues
+``iterations * N`` points in exactly that many consecutive cycles. The last
+COLS reads of each iteration are held in a delay line whose end register
+holds the old value of the point in stage 1; that register drives the ring
+links to both neighbour lanes. Lane 0 takes its left neighbour from lane
+LANES-1 one cycle late, and lane LANES-1 takes its right neighbour from lane
+0's delay line one tap early.
+
+=======  =============================================================
+stage    work
+=======  =============================================================
+1        neighbour select and the two four-way averages
+2, 3     P
+4, 5     M, then T
+6, 7     Ix*T and Iy*T
+8        u and v, saturated, into the bypass and port B write register
+=======  =============================================================
+
+The new value of a point leaves stage 8 in the cycle before the point below
+it enters stage 1, so the loop through the three multiplies is eight stages.
+With four lanes COLS is 12 and the loop is the same eight stages plus four
+delay registers. A point's write to port B comes at least COLS + 8 cycles
+before the next iteration's read of that address when ROWS is 3 or more,
+which is why fewer than three rows is not allowed.
+
+``solve_cycles`` counts the cycles from the first issue of a solve to its last,
+inclusive: ``iterations * ROWS * COLS``, or 73,728 at 256 iterations, 36 rows
+and six lanes.
+
+Framer
+------
+
+The framer reads u and v of every point in raster order (r from 0, c from 0
+within a row) and sends three bytes a point: ``u[11:4]``, then
+``{u[3:0], v[11:8]}``, then ``v[7:0]``. ``flow_clk`` is clk_core divided by
+4, with a duty cycle of 50%, and runs at all times outside reset. Each
+output byte is driven for one flow_clk period: ``flow_data``,
+``flow_valid`` and ``flow_sof`` change only in the clk_core cycle after a
+rising edge of flow_clk and are sampled by the receiver on the next rising
+edge. ``flow_valid`` is high for each byte of the field, which is sent
+without gaps, and ``flow_sof`` is high with its first byte. The framer runs
+only for a solved frame whose output enable was set at its start. A field of
+ROWS rows has ``ROWS * 48 * 3`` bytes.
+
+Capture
+-------
+
+A frame lies between the rise and the fall of ``pix_fval``. A pixel is taken
+on a rising edge of ``pix_clk`` with pix_fval and ``pix_lval`` high. Within a
+line, pixel x (from 0) adds to the sum of column ``x / 8``; pixels beyond 383
+are ignored. Line y of the frame (from 0) adds to binned row ``y / 8``, and
+lines from ``ROWS * 8`` on are ignored. When the eighth line of a binned row
+ends, its 48 binned pixels, ``sum[15:8]``, are sent to the FIFO in column
+order. The accumulator of a column is clocked only while its pixels arrive
+and while it is read out.
+
+The FIFO carries three kinds of entries: a frame start with the frame's
+settings and its first flag, a point with its row, column and value, and a
+frame end with a flag that says whether the frame was complete. A frame is
+complete when all ROWS binned rows were sent and no entry was lost to a full
+FIFO. The capture sends nothing of a frame that starts while its capture
+enable is off, or while the FIFO is held (see `Resets`_).
+
+Restart and drop rules
+----------------------
+
+The gradients need the previous frame's pixels for every point. A frame is
+therefore a first frame, whose end runs a clear pass and a gradient pass but
+no solve and no framer, when any of these holds:
+
+* it is the first frame to start after a core reset or after a capture
+  reset, whether or not a frame was open when that reset came;
+* its capture enable was off at the start of the frame before it;
+* its ROWS differs from that of the last frame that reached its gradient
+  pass;
+* the frame before it was dropped or incomplete.
+
+The clear pass writes u = v = 0 to points 0 to N-1 of every lane, one a lane
+a cycle. At a first frame's end, the previous frame's solve and framer have
+ended (else the first frame is dropped), so the clear pass never meets them.
+
+A frame end that arrives while a solve or framer is still running drops the
+frame, counts an overrun, and makes the next frame a first frame. An
+incomplete frame is dropped the same way, without counting an overrun.
+
+Register ring
+-------------
+
+The ring is a 96-bit shift register in clk_ring. ``ring_en`` and
+``ring_in`` are sampled on rising edges of ``ring_clk``:
+
+* the first edge with ring_en high loads the ring with the committed
+  configuration (bits 47:0) and the status (bits 95:48);
+* each further edge with ring_en high shifts by one bit: bit 95 takes
+  ring_in and ring_out shows bit 0;
+* the first edge with ring_en low after a transfer commits bits 47:0, with
+  each field clamped into its range.
+
+A host therefore reads and writes the ring LSB first: after the load edge
+ring_out shows bit 0, and the bit driven before the first shift edge ends in
+bit 0 after 96 shifts. ``ring_out`` is a register output. A transfer of other
+than 96 shifts commits whatever the ring holds.
+
+=======  ===============  =====  ==========  =======================================
+bits     field            reset  range       meaning
+=======  ===============  =====  ==========  =======================================
+8:0      iterations       256    1 to 256    iterations of a solve
+14:9     rows             36     3 to 36     binned rows captured from the top
+29:15    alpha2           64     1 to 32767  alpha squared
+30       capture_en       1                  capture frames
+31       solve_en         1                  solve captured frames
+32       output_en        1                  send solved frames
+33       core_reset       0                  hold the core domain in reset
+34       capture_reset    0                  hold the pixel domain in reset
+35       irq_done_en      0                  interrupt on a frame done
+36       irq_overrun_en   0                  interrupt on an overrun
+37       pll_en           1                  PLL enable
+43:38    pll_div          6      1 to 6      PLL multiplier
+47:44    reserved         0                  reads 0
+48       pll_lock         -                  PLL lock, synchronized (read only)
+56:49    frames_done      -                  solved frames completed, modulo 256
+64:57    overruns         -                  overruns, modulo 256
+81:65    solve_cycles     -                  cycles of the last solve
+95:82    reserved         -                  reads 0
+=======  ===============  =====  ==========  =======================================
+
+A field outside its range is clamped to the nearer end of it when committed.
+A frame that is neither a first frame nor dropped is done when its last
+step ends: the framer, or the solve when output_en is 0, or the gradient
+pass when solve_en is 0. ``ring_irq`` is a register in clk_ring, high while
+``(irq_done_en and a frame was done since the last ring load)`` or
+``(irq_overrun_en and an overrun was counted since the last ring load)``.
+A ring load clears both pending conditions.
+
+Frame settings. The pixel domain asks for a copy of the frame settings
+(iterations, rows, alpha2 and the three enables) after its reset ends and at
+each frame end, by toggling a request synchronized into clk_ring. The ring
+copies its committed fields into a hold register and toggles an answer
+synchronized into clk_pix, and the pixel domain loads the hold register on
+that answer. A frame uses the copy that the pixel domain holds when it
+starts, and that copy travels with the frame start through the FIFO. The
+sequencer keeps the settings of the frame being captured and of the frame
+being solved and sent, so a commit never changes a frame in progress.
+
+Status. The ring asks for the core status (frames_done, overruns,
+solve_cycles) in the same way, with a request and an answer toggle and a
+hold register in clk_core. While the core domain is in reset, the ring keeps
+its request and answer state cleared and asks nothing; it resumes when it
+sees the core's reset end through a synchronizer. pll_lock is sampled
+through a two-flop synchronizer in clk_ring.
+
+PLL control. EN and DIV of the PLL come from a register in clk_ring. After a
+ring reset its EN is 0 and its DIV holds no defined value. While the
+committed pll_en is 1 and the register's EN is 0, DIV is loaded with the
+committed pll_div, and EN rises on the next ring_clk edge. When pll_en
+falls, or pll_div is committed with a value other than DIV, EN falls first,
+DIV is loaded one edge later and EN rises one edge after that. DIV therefore
+never changes while EN is high. While test_mode is high, EN is held low and
+DIV keeps its value.
+
+Clocks
+------
+
+==========  ==================================================  ===========  =====
+clock       source                                              period (ns)  mode
+==========  ==================================================  ===========  =====
+clk_core    PLL output, through the core test clock mux         8.68         func
+clk_pix     pix_clk pad, through the pixel test clock mux       26.04        func
+clk_ring    ring_clk pad, through the ring test clock mux       100          func
+clk_ref     ref_clk pad, PLL reference only                     52.08        func
+clk_flow    clk_core divided by 4, generated on flow_clk        34.72        func
+clk_scan    ref_clk pad, through every test clock mux           52.08        shift
+==========  ==================================================  ===========  =====
+
+The four functional sources are asynchronous to each other. The PLL
+multiplies its reference by DIV, so the reset value 6 gives 115.2 MHz.
+
+Resets
+------
+
+``rst_n`` is asynchronous. Each domain has its own reset synchronizer,
+asserted at once and released after two edges of its clock.
+
+=============  ====================================================  ==========================================================
+domain         held in reset while                                   effect
+=============  ====================================================  ==========================================================
+clk_ring       rst_n is low                                          configuration to its reset values, PLL EN low
+clk_pix        rst_n is low or capture_reset is 1                    open frame abandoned, accumulators cleared
+clk_core       rst_n is low, the PLL is unlocked or core_reset is 1  sequencer idle, counters cleared, region 0
+=============  ====================================================  ==========================================================
+
+The FIFO. Each side's reset request is synchronized into the other domain.
+While either side is in reset, both sides hold the FIFO: the writer accepts
+nothing and the reader takes nothing. The pointers are cleared only some
+cycles after the hold has taken effect in both domains, and the hold is
+released only after both domains are out of reset, so a reset of one side
+never changes a pointer that the other side is using. After a hold the
+capture waits for the next frame start, and that frame is a first frame.
+
+The SRAM contents are kept through every reset. No output pin of the core
+changes on a reset of the pixel or ring domain alone, except ring_out and
+ring_irq for the ring.
+
+Modes and test
+--------------
+
+The modes are ``func`` and ``shift``. While ``test_mode`` is high, ref_clk
+drives clk_core, clk_pix and clk_ring through their test clock muxes, the
+PLL's EN is held low, and rst_n drives the flip-flop resets without their
+synchronizers. Four scan chains use ``pix_data[3:0]`` as scan inputs and
+``flow_data[3:0]`` as scan outputs. Scan flip-flops are swapped in and
+stitched by the flow, so the RTL has the scan ports on ``wewak_core`` with
+the outputs tied low. Clock gates are ``sg13g2_slgcp_1`` with their scan
+enable on ``scan_en``.
+
+Pads and ports
+--------------
+
+=============  =======  =====  ====================================  ================================
+port           side     dir    function                              timing
+=============  =======  =====  ====================================  ================================
+pix_clk        west     in     pixel clock, 38.4 MHz                 clock
+pix_data[9:0]  west     in     pixel; scan_in[3:0] in test mode      valid 2 to 12 ns after pix_clk
+pix_fval       west     in     frame valid                           as pix_data
+pix_lval       west     in     line valid                            as pix_data
+flow_clk       east     out    clk_core / 4                          forwarded clock
+flow_data[7:0] east     out    flow byte; scan_out[3:0] in test mode 15 ns output delay
+flow_valid     east     out    byte valid                            as flow_data
+flow_sof       east     out    first byte of a field                 as flow_data
+rst_n          south    in     chip reset, active low                asynchronous
+ring_clk       south    in     ring clock, 10 MHz                    clock
+ring_en        south    in     ring transfer frame                   40 ns input delay
+ring_in        south    in     ring serial input                     40 ns input delay
+ring_out       south    out    ring serial output                    45 ns output delay
+ring_irq       south    out    interrupt, active high                45 ns output delay
+scan_en        south    in     scan shift enable                     static in func
+test_mode      south    in     test mode                             static
+ref_clk        north    in     PLL reference, 19.2 MHz               clock
+pll_lock       north    out    raw PLL lock                          bounded by a maximum delay
+=============  =======  =====  ====================================  ================================
+
+There are 34 signal pads, 16 core supply pads (VDD, VSS), 12 I/O supply pads
+(IOVDD, IOVSS) and the PLL's analog pair on ``sg13g2_IOPadAnalog``, 64 in
+all and 16 a side. Every output drives a 10 pF board load.
