@@ -1,0 +1,42 @@
+SYNTH_CMD := gatesyn
+SIM_CMD   := poppy sim
+EQUIV_CMD := eqcheck
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# synthesis, with LANES other than 6 in a folder of its own
+SYNTH_DIR     := $(BUILD)/synth$(if $(filter-out 6,$(LANES)),/lanes$(LANES))
+SYNTH_NETLIST := $(SYNTH_DIR)/wewak_chip.v
+SYNTH_INPUTS  := tools/synth.tcl $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) views/pll/wewak_pll_slow.lib
+
+.PHONY: synth equiv
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	rm -f $@
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) tools/synth.tcl $(SYNTH_DIR) $(LANES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# Equivalence of a netlist with the RTL that synthesis read. The checker
+# refuses paths through links and inputs beside its job, so it runs in the
+# real folder with its inputs one level down.
+EQUIV_NETLIST   ?= $(SYNTH_NETLIST)
+EQUIV_CONSTANTS ?= scan_en: 0
+EQUIV_DIR       := $(SYNTH_DIR)/equiv
+EQUIV_LIBS      := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(SYNTH_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+                   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                   views/pll/wewak_pll_slow.lib
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml.in
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/wewak_chip.v
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_LIBS) $(EQUIV_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's/@CONSTANTS@/$(EQUIV_CONSTANTS)/' -e 's/@THREADS@/$(or $(THREADS),4)/' tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
+	grep 'Verdict' $(EQUIV_DIR)/equiv.log
