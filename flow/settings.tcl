@@ -1,0 +1,171 @@
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# inputs
+set design wewak_chip
+set layout_dir [setting_from_env LAYOUT_DIR build/layout]
+set netlist [setting_from_env LAYOUT_NETLIST build/synth/wewak_chip.v]
+set sdc_func [setting_from_env LAYOUT_SDC_FUNC constraints/wewak_func.sdc]
+set pll_lef [setting_from_env LAYOUT_PLL_LEF views/pll/wewak_pll.lef]
+set pll_lib [setting_from_env LAYOUT_PLL_LIB views/pll/wewak_pll_slow.lib]
+set kit_dir [setting_from_env KIT_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref]
+set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
+set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+# The platform's views are the ones that sign-off reads, and its via rules
+# differ in name from the kit's, so a DEF written with the kit's technology
+# LEF does not load there.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+    $platform_dir/lef/sg13g2_stdcell.lef \
+    $kit_dir/sg13g2_io/lef/sg13g2_io.lef \
+    $platform_dir/lef/bondpad_70x70.lef]
+foreach master $sram_masters {
+    set sram_lef $platform_dir/lef/$master.lef
+    if {![file exists $sram_lef]} {
+        set sram_lef $kit_dir/sg13g2_sram/lef/$master.lef
+    }
+    lappend cell_lefs $sram_lef
+}
+set slow_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set rc_script $platform_dir/setRC.tcl
+set thread_count 4
+
+# floorplan
+set site CoreSite
+set utilization 0.52
+# a placed die lies below the target by the growth allowance (about 2.5 points), and the core step moves
+# it by under 1 point either way
+set utilization_tolerance 4.0
+# clock tree, hold buffers and timing repair, over the scan-swapped cell area
+set growth_allowance 0.15
+# side of the core in the plan, to which its coordinates refer
+set plan_core_side 2250.0
+# a whole number of sites and rows, and a die of whole microns for the pad fillers
+set core_side_step 30.24
+set seal_ring_width 70.0
+set bond_pad_size 70.0
+set pad_height 180.0
+set core_ring_gap 55.0
+set pad_grid 1.0
+set signal_layers Metal1-Metal5
+set supply_layers {TopMetal1 TopMetal2}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# pads
+set corner_master sg13g2_Corner
+set bond_pad_master bondpad_70x70
+set bond_pad_offset {5.0 -70.0}
+set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+# west and east from south to north, south and north from west to east
+set pads_west {
+    pad_pix_data_0 pad_pix_data_1 pad_pix_data_2 pad_pix_data_3 pad_pix_data_4
+    pad_pix_data_5 pad_pix_data_6 pad_pix_data_7 pad_pix_data_8 pad_pix_data_9
+    pad_pix_lval pad_pix_fval pad_pix_clk
+    pad_west_vdd0 pad_west_vss0 pad_west_iovdd0
+}
+set pads_east {
+    pad_east_iovss0 pad_flow_sof pad_flow_valid
+    pad_flow_data_0 pad_flow_data_1 pad_flow_data_2 pad_flow_data_3
+    pad_east_vdd0 pad_east_vss0
+    pad_flow_data_4 pad_flow_data_5 pad_flow_data_6 pad_flow_data_7
+    pad_flow_clk pad_east_iovdd0 pad_east_iovss1
+}
+set pads_south {
+    pad_south_vdd0 pad_south_vss0 pad_test_mode pad_scan_en
+    pad_south_iovdd0 pad_rst_n pad_south_vdd1 pad_south_vss1
+    pad_ring_clk pad_ring_en pad_ring_in pad_south_iovss0
+    pad_ring_out pad_ring_irq pad_south_vdd2 pad_south_vss2
+}
+set pads_north {
+    pad_north_iovdd0 pad_north_vdda pad_north_vssa pad_ref_clk
+    pad_pll_lock pad_north_iovss0 pad_north_vdd0 pad_north_vss0
+    pad_north_iovdd1 pad_north_iovss1 pad_north_vdd1 pad_north_vss1
+    pad_north_iovdd2 pad_north_iovss2 pad_north_vdd2 pad_north_vss2
+}
+
+# macros
+set pll_master wewak_pll
+# from the core's north-west corner to the PLL's
+set pll_inset 60.0
+set pll_keepout 40.0
+set lane_origin_x 150.0
+set lane_band 190.0
+set lane_gap 20.0
+# the bottom row stands on the south band, the top row just below the PLL keep-out
+set south_band 140.0
+set keepout_clearance 15.0
+# lanes from west to east in each row
+set lane_rows {
+    {bottom {5 4 3}}
+    {top {0 1 2}}
+}
+set sram_flow_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_gradient_master RM_IHPSG13_1P_512x64_c2_bm_bist
+# pins face east on the west SRAM and west on the east SRAM
+set sram_flow_orient R90
+set sram_gradient_orient R270
+set sram_halo_pins 8.0
+set sram_halo [expr {$lane_gap / 2.0}]
+
+# power grid
+set rail_width 0.44
+set strap_width 6.0
+set strap_pitch 60.0
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_core_offset 6.0
+# the PLL's supply nets and their analog pads
+set analog_pads {VDDA pad_north_vdda VSSA pad_north_vssa}
+set pll_supply_width 12.0
+set pll_pin_window_margin 2.0
+
+# placement
+set place_density 0.60
+# timing-driven placement works here, because the flops are swapped by script and not by scan_replace
+set timing_driven 1
+
+# scan
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chain_count 4
+set scan_in_pins {pad_pix_data_0/p2c pad_pix_data_1/p2c pad_pix_data_2/p2c pad_pix_data_3/p2c}
+set scan_out_pads {pad_flow_data_0/c2p pad_flow_data_1/c2p pad_flow_data_2/c2p pad_flow_data_3/c2p}
+set scan_enable_pin pad_scan_en/p2c
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+set test_mode_pin pad_test_mode/p2c
+set lockup_master sg13g2_dllrq_1
+set synchronizer_first_stage *.u_first
+set scan_mux_master sg13g2_mux2_1
+set tie_high_master sg13g2_tiehi
+# functional clock sources as instance or master and pin, in the order that chains visit the domains:
+# the scan inputs are pixel inputs, and the scan outputs leave with the core's flow output
+set clock_sources {
+    clk_pix {pad_pix_clk p2c}
+    clk_ring {pad_ring_clk p2c}
+    clk_core {wewak_pll CLK}
+}
+# pins through which a clock is traced back to its source
+set clock_pass_pins {
+    sg13g2_buf_* A
+    sg13g2_inv_* A
+    sg13g2_mux2_* {A0 A1}
+    sg13g2_slgcp_* CLK
+    sg13g2_lgcp_* CLK
+}
+set scan_strip_height 40.0
+set chain_file scan_chains.tsv
