@@ -1,8 +1,8 @@
 module wewak_pll (
-    input        REF,
-    input        EN,
-    input  [5:0] DIV,
-    output       CLK,
-    output       LOCK
+  input        REF,
+  input        EN,
+  input  [5:0] DIV,
+  output       CLK,
+  output       LOCK
 );
 endmodule

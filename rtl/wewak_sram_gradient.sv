@@ -1,0 +1,39 @@
+module wewak_sram_gradient (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        read_enable,
+  input  logic        write_enable,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] macro_data;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist macro (
+    .A_CLK      (clk),
+    .A_MEN      (enable),
+    .A_WEN      (write_enable),
+    .A_REN      (read_enable),
+    .A_ADDR     (address),
+    .A_DIN      (write_data),
+    .A_DLY      (1'b1),
+    .A_DOUT     (macro_data),
+    .A_BM       (write_mask),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN (64'd0),
+    .A_BIST_BM  (64'd0)
+  );
+
+  // output register next to the macro, as for the flow memory
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
