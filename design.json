@@ -19,7 +19,8 @@
     "rtl/wewak_sram_flow.sv",
     "rtl/wewak_sram_gradient.sv",
     "rtl/wewak_status.sv",
-    "rtl/wewak_sync.sv"
+    "rtl/wewak_sync.sv",
+    "rtl/wewak_test_mux.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,7 +57,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sizes",
+      "+test=settings",
+      "+test=restart",
+      "+test=overrun",
+      "+test=ring",
+      "+test=reset_rst",
+      "+test=reset_core",
+      "+test=reset_lock",
+      "+test=reset_capture",
+      "+test=pll"
     ]
   },
   "spec": "doc/plan.rst",
