@@ -201,9 +201,11 @@ stage    work
 The new value of a point leaves stage 8 in the cycle before the point below
 it enters stage 1, so the loop through the three multiplies is eight stages.
 With four lanes COLS is 12 and the loop is the same eight stages plus four
-delay registers. A point's write to port B comes at least COLS + 8 cycles
-before the next iteration's read of that address when ROWS is 3 or more,
-which is why fewer than three rows is not allowed.
+delay registers. A point is written through port B about COLS + 8 cycles
+after its own read, and read again N cycles after that read, so the two
+ports are ``N - COLS - 8`` cycles apart on one address. That is 8 cycles
+at three rows and six lanes, and none at two rows, which is why fewer than
+three rows is not allowed.
 
 ``solve_cycles`` counts the cycles from the first issue of a solve to its last,
 inclusive: ``iterations * ROWS * COLS``, or 73,728 at 256 iterations, 36 rows
@@ -262,8 +264,11 @@ a cycle. At a first frame's end, the previous frame's solve and framer have
 ended (else the first frame is dropped), so the clear pass never meets them.
 
 A frame end that arrives while a solve or framer is still running drops the
-frame, counts an overrun, and makes the next frame a first frame. An
-incomplete frame is dropped the same way, without counting an overrun.
+frame, counts an overrun, and makes the next frame a first frame, whether
+the frame was complete or not. An incomplete frame that ends while the
+sequencer is idle is dropped the same way, without counting an overrun. A
+frame end that arrives during a clear or gradient pass waits in the FIFO
+until the pass ends, and the rules above then apply to it.
 
 Register ring
 -------------
@@ -300,7 +305,7 @@ bits     field            reset  range       meaning
 43:38    pll_div          6      1 to 6      PLL multiplier
 47:44    reserved         0                  reads 0
 48       pll_lock         -                  PLL lock, synchronized (read only)
-56:49    frames_done      -                  solved frames completed, modulo 256
+56:49    frames_done      -                  frames done, modulo 256
 64:57    overruns         -                  overruns, modulo 256
 81:65    solve_cycles     -                  cycles of the last solve
 95:82    reserved         -                  reads 0
@@ -328,7 +333,8 @@ Status. The ring asks for the core status (frames_done, overruns,
 solve_cycles) in the same way, with a request and an answer toggle and a
 hold register in clk_core. While the core domain is in reset, the ring keeps
 its request and answer state cleared and asks nothing; it resumes when it
-sees the core's reset end through a synchronizer. pll_lock is sampled
+sees the core's reset end through a synchronizer. The settings handshake
+follows the same rule while the pixel domain is in reset. pll_lock is sampled
 through a two-flop synchronizer in clk_ring.
 
 PLL control. EN and DIV of the PLL come from a register in clk_ring. After a
@@ -424,3 +430,95 @@ pll_lock       north    out    raw PLL lock                          bounded by 
 There are 34 signal pads, 16 core supply pads (VDD, VSS), 12 I/O supply pads
 (IOVDD, IOVSS) and the PLL's analog pair on ``sg13g2_IOPadAnalog``, 64 in
 all and 16 a side. Every output drives a 10 pF board load.
+
+Floorplan
+---------
+
+The core is square and sized so that standard cells and macros fill 52% of
+it. The die adds the core ring gap, the pad ring, the bond pads and the seal
+ring on every side.
+
+=====================================================  ==============
+quantity                                               value
+=====================================================  ==============
+standard cells after synthesis, six lanes              590,928 um2
+scan flip-flops swapped in (6,892 flip-flops)          +100,039 um2
+clock tree, hold buffers and repair (15%)              +103,645 um2
+standard cells, total estimate                         794,612 um2
+twelve SRAMs (6 x 0.1507 + 6 x 0.1501 mm2)             1,804,515 um2
+PLL (250 x 250 um)                                     62,500 um2
+core area at 52%                                       5.12 mm2
+core side, rounded up to whole rows and sites          2,268.00 um
+die side: core + 2 x (55 gap + 180 pad + 70 bond pad
++ 70 seal ring)                                        3,018 um
+=====================================================  ==============
+
+Coordinates below are from the core's lower-left corner, as the plan's
+2,250 um core scaled to the final outline.
+
+==============  ==============================  ==================================================
+region          place                           contents
+==============  ==============================  ==================================================
+PLL             x 60 to 310, y 1958 to 2208     PLL macro, pins east, 40 um keep-out on every side
+lane rows       bottom y 141, top y 1118        lanes 5, 4, 3 and 0, 1, 2 from west to east
+lane            about 600 x 785 um              flow SRAM (R90) west, 190 um logic band, gradient
+                                                SRAM (R270) east, 20 um between lanes
+west strip      x 0 to 150                      capture binning, by the sensor pads
+centre channel  between the rows                sequencer, FIFO read side, clock trunk
+east strip      east of the lanes               framer and flow_clk divider, by the output pads
+==============  ==============================  ==================================================
+
+The SRAMs' pin edges face the logic band of their lane. Each ring link
+between lanes crosses two SRAM strips, about 430 um where Metal1 to Metal4
+are blocked, on Metal5. The PLL's keep-out holds no cell, no row and no
+other net's wire, and the core ring passes outside it.
+
+The power grid has Metal1 rails, 6 um TopMetal1 straps running north and
+6 um TopMetal2 straps running east at a 60 um pitch, and a 10 um core ring
+on both top metals joined to the pad ring's supply rails. Over each SRAM the
+TopMetal1 straps drop stacked vias onto its Metal4 supply pins, and one VDD
+strap lands on the periphery stripes by its pin edge. No strap crosses the
+PLL or its keep-out. VDDA and VSSA leave their analog pads on Metal2 under
+the core ring and run on the top metals inside the keep-out to the PLL's
+east-edge pins. Signals use Metal1 to Metal5.
+
+Pad order
+---------
+
+West and east sides are listed from south to north, south and north sides
+from west to east. Each pair of pads has an I/O filler between them.
+
+=====  ===================================================================
+side   pads
+=====  ===================================================================
+west   pix_data[0] to pix_data[9], pix_lval, pix_fval, pix_clk, VDD, VSS,
+       IOVDD
+east   IOVSS, flow_sof, flow_valid, flow_data[0] to flow_data[3], VDD, VSS,
+       flow_data[4] to flow_data[7], flow_clk, IOVDD, IOVSS
+south  VDD, VSS, test_mode, scan_en, IOVDD, rst_n, VDD, VSS, ring_clk,
+       ring_en, ring_in, IOVSS, ring_out, ring_irq, VDD, VSS
+north  IOVDD, VDDA, VSSA, ref_clk, pll_lock, IOVSS, VDD, VSS, IOVDD, IOVSS,
+       VDD, VSS, IOVDD, IOVSS, VDD, VSS
+=====  ===================================================================
+
+Clock structure
+---------------
+
+clk_core leaves the PLL's east edge into the core test clock mux, placed
+by the PLL, and is distributed from there as one tree to the sequencer, the
+framer and, through each lane's two clock gates, to the lane registers and
+the SRAM clock pins. clk_pix enters from the west side and reaches the
+capture accumulators through their column clock gates. clk_ring enters from
+the south side. flow_clk is a register output in clk_core, sent through its
+16 mA pad with the flow data, so that data and clock leave together.
+
+Scan
+----
+
+Every flip-flop but the PLL's EN and DIV register is swapped for its scan
+twin after the floorplan and stitched into four chains after global
+placement. The chains are balanced within one flip-flop and visit the
+domains in the order clk_pix, clk_ring, clk_core, with a lockup latch
+(sg13g2_dllrq_1) at each change of domain. No chain ends on a
+synchronizer's first stage. The PLL's control register stays out of the
+chains so that DIV keeps its value during scan shift.

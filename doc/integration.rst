@@ -1,0 +1,347 @@
+Wewak-OFP integration notes
+===========================
+
+Wewak-OFP is a full die in IHP SG13G2 for a 64-pad QFN, with 16 pads on each
+side around a square core of about 2.25 mm and a die of about 3.0 mm. The
+design top is ``wewak_chip``, which holds the pad ring and the core
+``wewak_core``. The twelve SRAMs and the analog team's PLL are macros of the
+one sign-off level ``wewak``. The behaviour at the pins is given in the
+Wewak-OFP interface document.
+
+Pads
+----
+
+Positions count along each side in the order of the pad placement, from the
+south end on the west and east sides and from the west end on the north and
+south sides. Input pads are ``sg13g2_IOPadIn``. The package pin numbers are
+not assigned here.
+
+.. list-table:: West, sensor
+   :header-rows: 1
+   :widths: 8 22 24 46
+
+   * - pos
+     - signal
+     - cell
+     - function
+   * - 1 to 10
+     - pix_data[0] to pix_data[9]
+     - sg13g2_IOPadIn
+     - pixel, LSB at position 1, and scan_in[3:0] at positions 1 to 4 in
+       test mode
+   * - 11
+     - pix_lval
+     - sg13g2_IOPadIn
+     - line valid
+   * - 12
+     - pix_fval
+     - sg13g2_IOPadIn
+     - frame valid
+   * - 13
+     - pix_clk
+     - sg13g2_IOPadIn
+     - pixel clock
+   * - 14
+     - VDD
+     - sg13g2_IOPadVdd
+     - core supply
+   * - 15
+     - VSS
+     - sg13g2_IOPadVss
+     - core ground
+   * - 16
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+     - I/O supply, next to the PLL
+
+.. list-table:: East, flow output
+   :header-rows: 1
+   :widths: 8 22 24 46
+
+   * - pos
+     - signal
+     - cell
+     - function
+   * - 1
+     - IOVSS
+     - sg13g2_IOPadIOVss
+     - I/O ground
+   * - 2
+     - flow_sof
+     - sg13g2_IOPadOut16mA
+     - first byte of a field
+   * - 3
+     - flow_valid
+     - sg13g2_IOPadOut16mA
+     - byte valid
+   * - 4 to 7
+     - flow_data[0] to flow_data[3]
+     - sg13g2_IOPadOut16mA
+     - flow byte, and scan_out[3:0] in test mode
+   * - 8
+     - VDD
+     - sg13g2_IOPadVdd
+     - core supply
+   * - 9
+     - VSS
+     - sg13g2_IOPadVss
+     - core ground
+   * - 10 to 13
+     - flow_data[4] to flow_data[7]
+     - sg13g2_IOPadOut16mA
+     - flow byte
+   * - 14
+     - flow_clk
+     - sg13g2_IOPadOut16mA
+     - forwarded clock, clk_core / 4
+   * - 15
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+     - I/O supply
+   * - 16
+     - IOVSS
+     - sg13g2_IOPadIOVss
+     - I/O ground
+
+.. list-table:: South, control and test
+   :header-rows: 1
+   :widths: 8 22 24 46
+
+   * - pos
+     - signal
+     - cell
+     - function
+   * - 1
+     - VDD
+     - sg13g2_IOPadVdd
+     - core supply
+   * - 2
+     - VSS
+     - sg13g2_IOPadVss
+     - core ground
+   * - 3
+     - test_mode
+     - sg13g2_IOPadIn
+     - test mode
+   * - 4
+     - scan_en
+     - sg13g2_IOPadIn
+     - scan shift enable
+   * - 5
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+     - I/O supply
+   * - 6
+     - rst_n
+     - sg13g2_IOPadIn
+     - chip reset, active low
+   * - 7
+     - VDD
+     - sg13g2_IOPadVdd
+     - core supply
+   * - 8
+     - VSS
+     - sg13g2_IOPadVss
+     - core ground
+   * - 9
+     - ring_clk
+     - sg13g2_IOPadIn
+     - ring clock
+   * - 10
+     - ring_en
+     - sg13g2_IOPadIn
+     - ring transfer frame
+   * - 11
+     - ring_in
+     - sg13g2_IOPadIn
+     - ring serial input
+   * - 12
+     - IOVSS
+     - sg13g2_IOPadIOVss
+     - I/O ground
+   * - 13
+     - ring_out
+     - sg13g2_IOPadOut4mA
+     - ring serial output
+   * - 14
+     - ring_irq
+     - sg13g2_IOPadOut4mA
+     - interrupt, active high
+   * - 15
+     - VDD
+     - sg13g2_IOPadVdd
+     - core supply
+   * - 16
+     - VSS
+     - sg13g2_IOPadVss
+     - core ground
+
+.. list-table:: North, reference and PLL
+   :header-rows: 1
+   :widths: 8 22 24 46
+
+   * - pos
+     - signal
+     - cell
+     - function
+   * - 1
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+     - I/O supply
+   * - 2
+     - VDDA
+     - sg13g2_IOPadAnalog
+     - PLL supply
+   * - 3
+     - VSSA
+     - sg13g2_IOPadAnalog
+     - PLL ground
+   * - 4
+     - ref_clk
+     - sg13g2_IOPadIn
+     - PLL reference, and the scan clock in test mode
+   * - 5
+     - pll_lock
+     - sg13g2_IOPadOut4mA
+     - raw PLL lock
+   * - 6, 10, 14
+     - IOVSS
+     - sg13g2_IOPadIOVss
+     - I/O ground
+   * - 7, 11, 15
+     - VDD
+     - sg13g2_IOPadVdd
+     - core supply
+   * - 8, 12, 16
+     - VSS
+     - sg13g2_IOPadVss
+     - core ground
+   * - 9, 13
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+     - I/O supply
+
+The corners are ``sg13g2_Corner`` cells and the gaps are filled with the
+kit's pad fillers. Each pad has a 70 um bond pad. The inputs have no pull
+resistors, so the board must tie test_mode and scan_en low for functional
+use.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 66
+
+   * - net
+     - nominal
+     - pads
+     - feeds
+   * - VDD, VSS
+     - 1.2 V
+     - 8 + 8
+     - standard cells, SRAMs and the pads' core side, through the core ring on
+       TopMetal1 and TopMetal2
+   * - IOVDD, IOVSS
+     - 3.3 V
+     - 6 + 6
+     - the pad drivers and receivers
+   * - VDDA, VSSA
+     - 1.2 V
+     - 1 + 1
+     - the PLL alone, 4 mA while it runs
+
+The static IR drop is at most 2% on each rail, 24 mV on VDD and VDDA. VDDA
+and VSSA reach the PLL's pins from the ``pad`` pin of their analog pads,
+never from ``padres``, which passes through the pad's series protection
+resistor. They pass under the core ring on Metal2 or Metal3 and join no
+other net, although the pads' own clamps and diodes tie them to IOVDD and
+IOVSS.
+
+PLL
+---
+
+The PLL ``wewak_pll`` is 250 um square, with every pin on its east edge. It is
+placed 60 um in from the core's north and west edges, with a keep-out 40 um
+wide on every side that holds no cells and no routing other than its own. It
+multiplies REF by DIV while EN is high and raises LOCK once CLK is stable.
+The chip holds DIV still for at least one ring_clk period (100 ns) before EN
+rises and never changes it while EN is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - view
+     - contents
+   * - ``views/pll/wewak_pll.lef``
+     - abstract of class BLOCK, 250 x 250 um, with REF, EN, DIV[5:0], CLK and
+       LOCK on Metal3 at the east edge, VDDA and VSSA as 10 um squares on
+       TopMetal2 at the east edge, and obstructions over the whole macro on
+       every layer, open only at the pins
+   * - ``views/pll/wewak_pll_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, written
+       by ``views/pll/make_pll_lib.py``
+   * - ``views/pll/wewak_pll.cdl``
+     - empty subcircuit for LVS, pins REF EN DIV<5:0> CLK LOCK VDDA VSSA
+   * - stub (planned)
+     - empty module with the same pins, for synthesis and equivalence
+   * - model (planned)
+     - behavioural model for simulation
+
+Against these views the analog team must deliver:
+
+* A GDS of ``wewak_pll`` inside the 250 um outline, with its pins at the
+  positions, layers and names of the LEF and nothing drawn outside the
+  outline.
+* A layout that is DRC and LVS clean on its own, with the antenna areas of
+  the LEF, because the chip's LVS takes the PLL as the black box of the CDL.
+* CLK at REF x DIV for DIV from 1 to 6 at all corners, with period jitter
+  inside the 0.26 ns setup uncertainty of clk_core.
+* LOCK that falls as soon as EN falls and stays low while CLK is off
+  frequency, and no short CLK pulse while LOCK is high, because LOCK low
+  holds the core in reset.
+* The lock time, and the pin capacitances, drive and delays of the Liberty
+  views confirmed or corrected at each corner.
+* A current of at most 4 mA from VDDA while running.
+
+Hand-off views
+--------------
+
+The Makefile does not build the hand-off views yet. All of them are planned:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - contents
+   * - GDS
+     - the die with its pad ring, seal ring and fill, the SRAMs and the PLL
+       GDS merged in
+   * - LEF
+     - abstract of the die
+   * - Liberty
+     - timing model of the die at the slow, typical and fast corners
+   * - netlist
+     - the routed Verilog netlist of ``wewak_chip``, with scan chains
+   * - SPEF
+     - parasitics of the routed die at each corner
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes
+
+With them go the PLL views above, this pad list, and the timing and power
+reports of the sign-off run.
+
+Modes and test pins
+-------------------
+
+The modes are ``func`` and ``shift``. In func mode test_mode and scan_en are
+low, the core runs from the PLL, and the sensor, flow and ring ports work as
+described in the interface document. While test_mode is high, ref_clk
+(19.2 MHz) clocks every domain through the test clock muxes, the PLL's EN is
+held low, and rst_n resets the flip-flops directly. scan_en high shifts four
+chains from pix_data[3:0] to flow_data[3:0], chain i from pix_data[i] to
+flow_data[i]. Each scan input and output has 40% of the 52.08 ns scan period
+for its delay. test_mode changes only while rst_n is low. Capture cycles are
+not yet timed, so scan capture across clock domains is still an open risk.

@@ -1,0 +1,785 @@
+Wewak-OFP interface
+===================
+
+Wewak-OFP takes the frames of a 384x288 global-shutter sensor on its west
+pads and sends the optical-flow field of each solved frame on its east pads.
+A serial register ring on the south pads carries the configuration in and the
+status out, and the north pads carry the PLL reference and the raw lock flag.
+The values of the flow field follow the arithmetic of the Wewak-OFP
+specification (sections Number formats, Gradient pass and Solve), which the
+reference model implements. Figures are for six lanes, where a lane row
+``COLS`` is 8 points, unless four lanes (``COLS`` = 12) are named.
+
+Ports
+-----
+
+Inputs are sampled and outputs launched on the rising edge of their clock.
+Timings are at the pins and refer to the rising edge of the clock at its own
+pin. Every output drives a 10 pF board load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 12 36 30
+
+   * - port
+     - dir
+     - clock
+     - timing at the pins
+     - in reset
+   * - ``pix_clk``
+     - in
+     -
+     - 38.4 MHz at most
+     -
+   * - ``pix_data[9:0]``
+     - in
+     - pix_clk
+     - changes 2 to 12 ns after a rising edge and is sampled at the next
+     - ignored while clk_pix is in reset
+   * - ``pix_fval``
+     - in
+     - pix_clk
+     - as pix_data
+     - ignored while clk_pix is in reset
+   * - ``pix_lval``
+     - in
+     - pix_clk
+     - as pix_data
+     - ignored while clk_pix is in reset
+   * - ``flow_clk``
+     - out
+     - clk_core / 4
+     - 28.8 MHz at DIV 6, 50% duty cycle
+     - low while clk_core is in reset
+   * - ``flow_data[7:0]``
+     - out
+     - flow_clk
+     - changes one clk_core period after a rising edge of flow_clk, valid
+       15 ns before the next rising edge and held past it
+     - 0 while clk_core is in reset
+   * - ``flow_valid``
+     - out
+     - flow_clk
+     - as flow_data
+     - 0 while clk_core is in reset
+   * - ``flow_sof``
+     - out
+     - flow_clk
+     - as flow_data
+     - 0 while clk_core is in reset
+   * - ``rst_n``
+     - in
+     - none
+     - asynchronous, active low
+     -
+   * - ``ring_clk``
+     - in
+     -
+     - 10 MHz at most, running at all times
+     -
+   * - ``ring_en``
+     - in
+     - ring_clk
+     - changes 0 to 40 ns after a rising edge and is sampled at the next
+     - ignored while clk_ring is in reset
+   * - ``ring_in``
+     - in
+     - ring_clk
+     - as ring_en
+     - ignored while clk_ring is in reset
+   * - ``ring_out``
+     - out
+     - ring_clk
+     - valid 45 ns before the rising edge after the one that launched it, and
+       held past that edge
+     - 0
+   * - ``ring_irq``
+     - out
+     - ring_clk
+     - as ring_out
+     - 0
+   * - ``scan_en``
+     - in
+     - none
+     - low whenever test_mode is low
+     -
+   * - ``test_mode``
+     - in
+     - none
+     - static, changed only while rst_n is low
+     -
+   * - ``ref_clk``
+     - in
+     -
+     - 19.2 MHz
+     -
+   * - ``pll_lock``
+     - out
+     - none
+     - the PLL's LOCK output, through a path with a maximum delay
+     - low while the PLL's EN is low
+
+All reset values hold from the moment the reset is asserted, because the
+resets are applied asynchronously.
+
+Clocks and reset
+----------------
+
+The core clock is the PLL output, ``ref_clk`` times the divider DIV, and
+is 115.2 MHz at DIV 6. Frame timing and the FIFO capacity are specified at
+DIV 6. With a smaller divider the solve takes longer in proportion and the
+FIFO can overflow, which makes frames incomplete. ``ring_clk`` must run
+whenever the chip is powered, not only during transfers, because it also
+clocks the PLL start, the copy of the frame settings and the status. The
+functional clocks are asynchronous to each other.
+
+``rst_n`` can be asserted at any time for any length that meets the
+flip-flops' reset pulse width. Each clock domain has a reset synchronizer
+that asserts its reset at once and releases it on the second rising edge of
+its clock after the last cause has gone. When the cause goes at least a
+setup time before a clock edge, that edge is the first of the two, and the
+domain acts from the third edge on. Otherwise the release can come one edge
+later. A domain whose clock is stopped stays in reset.
+
+.. list-table:: Start after rst_n
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - result
+   * - rst_n low
+     - all domains in reset, the PLL's EN low, outputs at their reset values
+   * - third ring_clk edge after rst_n rises
+     - the ring acts, DIV is loaded with 6, and the edge is a load edge if
+       ring_en is high
+   * - fourth ring_clk edge
+     - EN rises
+   * - PLL lock time after EN rises
+     - pll_lock rises, and clk_core leaves reset on its second edge after that
+   * - second pix_clk edge after rst_n rises
+     - clk_pix leaves reset and asks for its first settings copy
+   * - first frame start after the FIFO hold has ended and the settings copy
+       has arrived (see `Crossing latencies`_)
+     - taken as a first frame, with no field sent
+   * - the complete frame after it
+     - solved and sent
+
+The ring's configuration has reset values that need no transfer, so a chip
+that only leaves reset sends a field for each frame from its second
+captured frame on.
+
+Sensor input
+------------
+
+A frame lies between a rise of ``pix_fval`` and its next fall, as sampled on
+``pix_clk``. A line is a run of consecutive edges at which pix_fval and
+``pix_lval`` are both high, and it ends at the first edge at which either is
+low. Each edge of a line takes one pixel from ``pix_data``. Lines are counted
+y from 0 within the frame and pixels x from 0 within the line, so the image
+arrives top line first and left pixel first. Between lines pix_lval must be
+low for at least one edge, and between frames pix_fval likewise.
+
+Pixel (x, y) adds to the 16-bit sum of binned point (y / 8, x / 8). Pixels
+with x of 384 or more are ignored, and so are lines with y of ``ROWS * 8`` or
+more, where ROWS is the frame's rows setting. When line 8r+7 ends, the binned
+pixels of row r (bits 15:8 of the 48 sums) go to the core in column order and
+the sums are cleared.
+
+A line shorter than 384 pixels is accepted. The columns it does not reach
+get nothing from it, so their binned pixels come out smaller. A frame is
+complete when ``ROWS * 8`` lines ended within it and no FIFO entry of the
+frame was lost. A frame with fewer lines is incomplete, and the lines of a
+partial binned row at its end are not sent. Lines after the last binned row
+have no effect.
+
+The capture takes a frame when, at the edge that sees pix_fval rise, clk_pix
+is out of reset, it holds a settings copy requested after its last reset, the
+copy's capture_en is 1, and the FIFO is not held. Nothing of any other frame
+reaches the core, so such a frame is neither dropped nor counted. A frame
+that is already open when clk_pix leaves reset, or when a FIFO hold ends, is
+not taken.
+
+Frame outcomes
+--------------
+
+The capture's frame end reaches the sequencer within 200 clk_core cycles after
+the edge that sees pix_fval fall. It waits longer only while the previous
+frame's clear pass or gradient pass runs, and is taken when that pass ends.
+Each frame that the capture takes then has one of these outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - outcome
+     - condition
+     - effect
+   * - dropped, overrun
+     - its frame end reaches the sequencer while a solve or framer runs,
+       whether the frame is complete or not
+     - no field, overruns counts up, the next frame is a first frame
+   * - dropped
+     - incomplete, and no solve or framer runs
+     - no field, no count, the next frame is a first frame
+   * - first frame
+     - complete, no solve or framer runs, and a first-frame cause holds
+     - clear pass and gradient pass, no solve, no field, no count
+   * - done
+     - complete, no solve or framer runs, and no first-frame cause holds
+     - gradient pass, then the solve if solve_en is 1, then the field if
+       output_en is also 1, and frames_done counts up when the last of these
+       ends
+
+A frame is a first frame when any of these holds:
+
+* It is the first frame taken after a core reset or after a capture reset,
+  whether or not a frame was open when that reset came.
+* Its capture_en was 0 at the start of the frame before it.
+* Its ROWS differs from that of the last frame that reached its gradient pass.
+* The frame before it was dropped or incomplete.
+
+A dropped frame reaches no gradient pass, and its settings are forgotten. A
+frame uses the settings of its own copy through all its steps, whatever is
+committed meanwhile.
+
+At DIV 6, with 36 rows and 256 iterations, the steps after a frame's last
+pixel take:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step
+     - clk_core cycles
+     - time
+   * - last binned row into the lane SRAMs
+     - under 200
+     - under 2 us
+   * - clear pass (first frames only) and gradient pass
+     - under 700
+     - under 7 us
+   * - solve, ``iterations * ROWS * COLS``
+     - 73,728
+     - 640 us
+   * - field, ``ROWS * 144`` bytes of four clk_core cycles
+     - 20,736
+     - 180 us
+
+The last byte of a field leaves within 1.25 ms of its frame's last pixel. A
+frame avoids an overrun when its pix_fval falls after the previous frame's
+last step has ended, which at these settings is about 830 us after the
+previous frame's last pixel.
+
+Flow output
+-----------
+
+The framer sends the u and v of all points of a solved frame whose
+output_en is 1, in raster order (row 0 first and column 0 first within a
+row), three bytes a point:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40
+
+   * - byte
+     - ``flow_data[7:0]``
+   * - 0
+     - ``u[11:4]``
+   * - 1
+     - ``{u[3:0], v[11:8]}``
+   * - 2
+     - ``v[7:0]``
+
+u and v are 12-bit signed numbers with 6 fraction bits, in binned points a
+frame. A field of ROWS rows has ``ROWS * 48 * 3`` bytes (5,184 at 36 rows,
+432 at 3 rows), sent one a flow_clk period without a gap. ``flow_valid`` is
+high for each byte of the field and low between fields, and ``flow_sof`` is
+high with byte 0 of point (0, 0) only. The receiver samples the three outputs
+on the rising edge of ``flow_clk`` and ignores flow_data while flow_valid is
+low.
+
+flow_clk runs whenever clk_core is out of reset, fields or not. Its first
+rising edge comes within four clk_core cycles after clk_core leaves reset.
+Because the reset of clk_core is asynchronous, a reset that comes while
+flow_clk is high shortens that high phase, and it ends a field in progress at
+once.
+
+Register ring
+-------------
+
+The ring is a 96-bit shift register in clk_ring. A transfer is framed by
+``ring_en`` and uses these rising edges of ``ring_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - edge
+     - ring_en
+     - action
+   * - load
+     - high, after an edge with ring_en low or the ring's reset
+     - bits 47:0 take the committed configuration and bits 95:48 the status,
+       ring_in is ignored, ring_out shows bit 0
+   * - shift k (k = 1 to 96)
+     - high
+     - bit 95 takes ring_in, every other bit takes the one above it, and
+       ring_out shows the new bit 0 (bit k of the loaded image for k below 96)
+   * - commit
+     - first low after a transfer
+     - the configuration takes bits 47:0, each field clamped into its range
+   * - idle
+     - low
+     - nothing, ring_out keeps its value
+
+Both directions are LSB first. The host drives bit k of its image for shift
+edge k+1 and reads bit k of the loaded image at the same edge, so one transfer
+of 98 edges (load, 96 shifts, commit) reads the status and writes the
+configuration. A transfer with another number of shifts commits whatever the
+ring then holds, for example the unchanged configuration after no shifts.
+A transfer of 96 shifts commits what was shifted in, so the host keeps a
+copy of the configuration it last wrote and shifts that in when it only wants
+to read. Bits 95:48 of the shifted image are ignored.
+
+Configuration
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 8 13 23 30
+
+   * - bits
+     - field
+     - reset
+     - range
+     - clamping
+     - takes effect
+   * - 8:0
+     - iterations
+     - 256
+     - 1 to 256
+     - 0 to 1, above 256 to 256
+     - next settings copy
+   * - 14:9
+     - rows
+     - 36
+     - 3 to 36
+     - below 3 to 3, above 36 to 36
+     - next settings copy
+   * - 29:15
+     - alpha2
+     - 64
+     - 1 to 32767
+     - 0 to 1
+     - next settings copy
+   * - 30
+     - capture_en
+     - 1
+     -
+     -
+     - next settings copy
+   * - 31
+     - solve_en
+     - 1
+     -
+     -
+     - next settings copy
+   * - 32
+     - output_en
+     - 1
+     -
+     -
+     - next settings copy
+   * - 33
+     - core_reset
+     - 0
+     -
+     -
+     - asserts the reset of clk_core at the commit edge
+   * - 34
+     - capture_reset
+     - 0
+     -
+     -
+     - asserts the reset of clk_pix at the commit edge
+   * - 35
+     - irq_done_en
+     - 0
+     -
+     -
+     - ring_irq from the edge after the commit
+   * - 36
+     - irq_overrun_en
+     - 0
+     -
+     -
+     - ring_irq from the edge after the commit
+   * - 37
+     - pll_en
+     - 1
+     -
+     -
+     - PLL sequence from the edge after the commit
+   * - 43:38
+     - pll_div
+     - 6
+     - 1 to 6
+     - 0 to 1, above 6 to 6
+     - PLL sequence from the edge after the commit
+   * - 47:44
+     - reserved
+     - 0
+     -
+     - committed as 0
+     -
+
+The reset image of bits 47:0 is ``0x01A1_C020_4900``. A load after a commit
+shows the clamped values, so a commit of rows = 1 reads back as 3. The
+frame settings are iterations, rows, alpha2 and the three enables. Releasing
+core_reset or capture_reset lets the domain leave reset two edges of its own
+clock later.
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 15 76
+
+   * - bits
+     - field
+     - value at the load edge
+   * - 48
+     - pll_lock
+     - the PLL's LOCK through a two-flop synchronizer in clk_ring
+   * - 56:49
+     - frames_done
+     - frames done since the last core reset, modulo 256 (see `Frame
+       outcomes`_)
+   * - 64:57
+     - overruns
+     - overruns since the last core reset, modulo 256
+   * - 81:65
+     - solve_cycles
+     - cycles from the first point issue of the last solve that ended to its
+       last, inclusive, which is ``iterations * ROWS * COLS`` (73,728 at 36
+       rows and 256 iterations), or 0 if no solve has ended since the last
+       core reset
+   * - 95:82
+     - reserved
+     - 0
+
+All status fields read 0 after rst_n. The core fields come from a
+snapshot that the core takes at one clk_core edge on the ring's request, so
+they always agree with each other. The ring asks for a new snapshot as soon
+as the previous one has arrived. A solve that runs during a load is therefore
+not seen in solve_cycles until it has ended.
+
+While clk_core is in reset the ring asks for no snapshot, and the core
+fields read either the last snapshot from before the reset or 0. The ring
+resumes when it sees the end of the core's reset through a synchronizer,
+and the first snapshot after that shows the cleared counts.
+
+Interrupt
+~~~~~~~~~
+
+``ring_irq`` is a clk_ring register that is high while irq_done_en is 1 and a
+frame was done since the last load, or while irq_overrun_en is 1 and an
+overrun was counted since the last load. The two pending conditions are kept
+whatever the enables, so committing an enable while a condition is pending
+raises ring_irq at the edge after the commit. A load clears both conditions,
+and ring_irq falls at the edge after the load unless a new condition has
+come. A snapshot that arrives at the load edge itself is not in the loaded
+status, and the change it brings stays pending. A core reset sets no
+condition and clears none. Clearing an enable lowers ring_irq but keeps the
+condition pending.
+
+Frame settings
+~~~~~~~~~~~~~~
+
+The pixel domain asks for a copy of the frame settings when it leaves reset
+and at every edge that sees pix_fval fall, whether it took the frame or not.
+The ring copies the six committed fields at one clk_ring edge, so a copy never
+mixes two commits. A frame uses the copy held by the pixel domain when it
+starts, and that copy goes with the frame through the FIFO and all later
+steps. A commit therefore applies from the first frame that starts after the
+copy following the commit has arrived. If a frame starts before the copy
+asked for at the previous frame's end has arrived, it uses the older copy.
+
+While clk_pix is in reset the ring keeps its side of the settings handshake
+cleared, so the copy asked for after the reset is always answered.
+
+PLL control
+~~~~~~~~~~~
+
+The PLL's EN and DIV pins come from a register in clk_ring. EN resets to 0 at
+once with rst_n, and DIV is not reset, so it holds its old value through a
+warm reset and no defined value after power-up until its first load. With
+commit edge c, the register moves on these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - EN and DIV
+   * - ring leaves reset, first edge the ring acts on is r
+     - DIV loaded at r, EN high at r+1
+   * - pll_div committed unequal to DIV while EN is high
+     - EN low at c+1, DIV loaded at c+2, EN high at c+3
+   * - pll_en committed 0
+     - EN low at c+1
+   * - pll_en committed 1 while EN is low
+     - DIV loaded at c+1, EN high at c+2
+   * - pll_div committed equal to DIV, or clamped to it
+     - no change
+   * - test_mode high
+     - EN low at once, DIV unchanged
+
+DIV therefore never changes while EN is high, and it is stable for at least
+one ring_clk period before EN rises. The PLL drops LOCK when EN falls, so
+a divider change or a pll_en of 0 puts clk_core into reset until the
+PLL has locked again (see `Resets of one domain`_).
+
+Crossing latencies
+------------------
+
+These bounds hold with all clocks at their specified frequencies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - path
+     - bound
+   * - request for a settings copy to the ring's copy edge
+     - 4 ring_clk periods
+   * - ring's copy edge to the copy held in clk_pix
+     - 4 pix_clk periods
+   * - age of the core snapshot at a load edge
+     - 8 ring_clk periods
+   * - frame done or overrun to ring_irq, with its enable set
+     - 10 ring_clk periods
+   * - end of a core reset to the first load that shows the cleared counts
+     - 10 ring_clk periods
+   * - both domains out of reset to the end of the FIFO hold
+     - 8 pix_clk periods and 8 clk_core periods
+   * - PLL LOCK to pll_lock in the status
+     - 3 ring_clk periods
+
+Resets of one domain
+--------------------
+
+A reset of one domain changes no output pin of another domain. The SRAM
+contents and the committed configuration are kept through all resets except
+rst_n, which resets the configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 36 30
+
+   * - domain
+     - causes
+     - effect
+     - at the pins
+   * - clk_pix
+     - capture_reset = 1, rst_n
+     - the open frame is abandoned and does not reach the sequencer, the sums
+       are cleared, the FIFO is held, the entries still pending when the hold
+       reaches the core are discarded, and the next frame taken is a first
+       frame
+     - none, because a solve or field already running goes on to its end,
+       and sensor inputs are ignored
+   * - clk_core
+     - core_reset = 1, LOCK low, rst_n
+     - the solve, framer and sequencer stop, frames_done, overruns and
+       solve_cycles are cleared, the capture region goes to 0, the FIFO is
+       held, the capture abandons its open frame, and the status handshake
+       stops
+     - flow_clk low, flow_valid, flow_sof and flow_data 0 at once, cutting a
+       field short, and pll_lock as the PLL drives it
+   * - clk_ring
+     - rst_n only
+     - the configuration goes to its reset values, a transfer is abandoned
+       without a commit, the PLL's EN falls, pending interrupt conditions
+       and the status are cleared
+     - ring_out and ring_irq 0
+
+The FIFO hold works in both directions. While either side is in reset,
+neither side moves an entry, the pointers are cleared after the hold has
+reached both sides, and the hold ends only after both sides are out of reset.
+The capture then waits for the next frame start.
+
+Test mode
+---------
+
+While ``test_mode`` is high, ``ref_clk`` clocks clk_core, clk_pix and clk_ring
+through their test clock muxes, the PLL's EN is held low, and rst_n resets the
+flip-flops directly without their synchronizers. ``scan_en`` high shifts the
+four scan chains, which run from ``pix_data[i]`` to ``flow_data[i]`` for i
+from 0 to 3. Shift runs at 19.2 MHz, and each scan input and output has 40%
+of the scan period for its input or output delay. pix_clk and ring_clk are
+unused in test mode. The other outputs show their flip-flops.
+
+The chains exist only in the netlist after the layout flow has stitched
+them. In RTL simulation the scan outputs of the core are tied low, so
+flow_data[3:0] carry no scan data there. Capture cycles (test_mode high and
+scan_en low) are not yet timed. After test mode the chip starts as from
+power-up, with rst_n low while test_mode falls.
+
+Requests that meet
+------------------
+
+The outcome of each case in which two requests meet on one address, one
+resource or one clock edge is listed below. Where the order is free, both
+outcomes are allowed and the testbench must accept either.
+
+.. list-table:: Ring, configuration and frame settings
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - commit during a frame's capture
+     - the frame keeps its settings, and the commit applies from the frame
+       that starts after the copy asked for at this frame's end
+   * - commit during a solve or a field
+     - the frame being solved or sent keeps its settings
+   * - two commits within one frame
+     - the copy at the frame's end holds the later commit, and the earlier
+       one is used by no frame
+   * - commit close to a frame end
+     - a commit before the edge that sees pix_fval fall is in the next copy,
+       one more than 4 ring_clk periods after it is not, and in between the
+       order is free
+   * - frame start before the copy asked for at the previous frame's end
+     - the frame uses the older copy
+   * - change of rows
+     - the frame being solved keeps its rows, the first frame with the new
+       rows is a first frame with no field, and the frame after it gives a
+       field of the new size
+   * - capture_en turned off, then on
+     - frames that start with the copy's capture_en at 0 are not taken, the
+       first frame taken afterwards is a first frame, and the one after it is
+       solved
+   * - ring transfer while clk_core is in reset
+     - accepted, commits take effect (core_reset = 0 releases the core), and
+       the status reads as under `Status`_
+   * - ring transfer while clk_pix is in reset
+     - accepted, and the pixel domain gets a fresh copy when it leaves reset
+   * - rst_n during a transfer
+     - the transfer is abandoned without a commit, and after the reset a new
+       transfer starts with a load
+   * - ring_en high at the first edge after the ring's reset
+     - that edge is a load edge
+   * - load at the edge at which a new status snapshot arrives
+     - the load takes the older snapshot, and a done or overrun that the new
+       one brings stays pending
+   * - interrupt enable committed while its condition is pending
+     - ring_irq rises at the edge after the commit
+
+.. list-table:: Sequencer and frames
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - frame ends while the previous solve or framer runs
+     - the frame is dropped and counts an overrun, the running solve and
+       field finish, and the next frame is a first frame
+   * - pix_fval falls less than 200 clk_core cycles before the previous
+       frame's last step ends
+     - the order is free, so the frame is either dropped with an overrun or
+       handled as if the step had ended first
+   * - first frame ends while the previous solve or framer runs
+     - dropped with an overrun, so a clear pass never meets a solve or a
+       field
+   * - frame ends while the previous clear pass or gradient pass runs
+     - its end waits until the pass is over, then it is dropped with an
+       overrun if the previous frame goes on to a solve, and handled
+       normally otherwise
+   * - binned rows arrive during a gradient pass
+     - they wait in the FIFO, and if it fills the frame becomes incomplete
+   * - incomplete frame ends while a solve or framer runs
+     - dropped with an overrun
+   * - read of solve_cycles during a solve
+     - the count of the last solve that ended
+
+.. list-table:: Resets against traffic
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - capture reset during a frame's capture
+     - the frame is abandoned, counts nothing, and the next frame taken is a
+       first frame
+   * - capture reset with FIFO entries pending
+     - entries that the core takes before the hold reaches it are used, and
+       the rest are discarded, so a frame whose end was pending is either
+       handled or lost without a count, and the next frame taken is a first
+       frame either way
+   * - capture reset between frames
+     - the next frame taken is a first frame
+   * - capture reset during a solve or field
+     - the solve and field go on to their end
+   * - core reset during a solve or field
+     - both stop at once, the field is cut short at the pins, and the frame
+       is not done
+   * - core reset during a frame's capture, or with FIFO entries pending
+     - the frame and the pending entries are discarded, and the next frame
+       taken is a first frame
+   * - core reset between frames
+     - the next frame taken is a first frame, with the counts at 0 and the
+       capture region at 0
+   * - frame starts while the FIFO hold is ending
+     - a frame that starts within the bound of the hold's end may or may not
+       be taken, and a later one is taken
+   * - frame start at the first pix_clk edge after clk_pix leaves reset
+     - not taken, because the settings copy and the end of the FIFO hold come
+       later
+   * - first clk_core edges after a core reset
+     - no field, and flow_clk starts within four cycles
+   * - core reset while a status snapshot is on its way
+     - the snapshot is used or lost, and the core fields read the values from
+       before the reset or 0 until the first snapshot after the reset
+
+.. list-table:: PLL
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - pll_div commit while the PLL runs
+     - EN falls, DIV is loaded, EN rises (see `PLL control`_), and clk_core
+       is in reset from the fall of LOCK until the PLL has locked again
+   * - pll_en commit of 0
+     - EN falls and clk_core stays in reset until pll_en is 1 again and the
+       PLL has locked
+   * - rst_n while the PLL runs at another divider
+     - EN falls at once, DIV keeps its value through the reset, DIV takes 6
+       at the first edge the ring acts on, and EN rises one edge later
+   * - test_mode high while the PLL runs
+     - EN falls at once and DIV is kept
+
+.. list-table:: SRAM ports
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - flow SRAM, port B write of a point against the next iteration's port
+       A read of the same address
+     - with ROWS of 3 or more the write comes first, and with 2 rows both
+       would fall in one cycle, which the macro does not arbitrate, so rows
+       is clamped to at least 3
+   * - flow SRAM in the gradient pass
+     - a point's previous pixel is read before its current pixel is written,
+       and the masked writes of the pixel and of u and v touch different bits
+   * - gradient SRAM, capture writes against record reads
+     - the capture writes the region that the solve does not read. During a
+       solve the record pair read takes the cycles in which the issued point
+       is even and capture writes take the others, and during a gradient
+       pass capture writes wait in the FIFO. The solve never stalls.
+   * - gradient SRAM region after a dropped frame
+     - unchanged, so the next frame overwrites the dropped one
