@@ -2,6 +2,15 @@ SYNTH_CMD := gatesyn
 SIM_CMD   := poppy sim
 EQUIV_CMD := eqcheck
 
+# The project's own checks fill in {top}, {files} and, for a build, {dir} and
+# {binary}. Four-state runs leave out the cells' timing. Activity comes from a
+# two-state build, which writes SAIF. Names that start with an underscore are
+# traced too, because most of the netlist's nets have them.
+SIM_CHECK_CMD    := $(SIM_CMD) -nospecify --threads $(or $(THREADS),4) --top {top} -f {files}
+SIM_ACTIVITY_CMD := poppy verilate --binary --timing --trace-saif --trace-underscore \
+                    -Wno-fatal -Wno-lint -Wno-style -j $(or $(THREADS),4) \
+                    --top {top} -f {files} -Mdir {dir} -o {binary}
+
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # synthesis, with LANES other than 6 in a folder of its own
@@ -34,7 +43,8 @@ EQUIV_LIBS      := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml.in
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/wewak_chip.v
+	# the layout joins the analog pads' pins to the PLL supply nets, which the RTL leaves open
+	sed -E 's/(sg13g2_IOPadAnalog [a-z_]+ \()\.pad\((VDDA|VSSA)\)\)/\1)/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/wewak_chip.v
 	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_LIBS) $(EQUIV_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's/@CONSTANTS@/$(EQUIV_CONSTANTS)/' -e 's/@THREADS@/$(or $(THREADS),4)/' tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
