@@ -6,24 +6,34 @@ LANES   ?= 6
 
 export THREADS LANES
 
-.PHONY: all ci bench signoff-early check-floorplan equiv clean
+.PHONY: all ci signoff-ci signoff-early check-floorplan check-floorplan-bad equiv-placed clean
 
 all: place
 
 include tools/tools.mk
 include flow/layout.mk
+-include checks.mk
 
 # checks that run on every landing
-ci: signoff-ci place check-floorplan signoff-early equiv
+ci: signoff-ci place check-floorplan check-floorplan-bad signoff-early equiv-placed
 
 signoff-ci:
-	signoff run signoff/wewak.toml --only lock,design,bench,mutants
+	signoff run signoff/wewak.toml --only lock,design,bench,coverage,mutants
 
 signoff-early: $(LAYOUT_PLACED_DEF)
 	signoff run signoff/wewak.toml --early $(LAYOUT_PLACED_DEF)
 
-check-floorplan: $(LAYOUT_PLACED_DEF)
+check-floorplan: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
 	python3 scripts/check_floorplan.py --def $(LAYOUT_PLACED_DEF) --settings flow/settings.tcl --chains $(LAYOUT_CHAINS)
+
+# the rule check must reject both bad inputs
+check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
+	! python3 scripts/check_floorplan.py --def $(LAYOUT_PLACED_DEF) --settings tests/cases/floorplan_bad_settings.tcl --chains $(LAYOUT_CHAINS)
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_keepout.def --settings flow/settings.tcl --chains tests/cases/floorplan_keepout_chains.tsv
+
+# the placed, scan-stitched netlist against the RTL, in functional mode
+equiv-placed: $(LAYOUT_PLACED_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_PLACED_NETLIST) "EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff

@@ -36,6 +36,15 @@ set slow_libs [list \
 foreach master $sram_masters {
     lappend slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
+set fast_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+    lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set pll_lib_fast [setting_from_env LAYOUT_PLL_LIB_FAST views/pll/wewak_pll_fast.lib]
+set sdc_shift [setting_from_env LAYOUT_SDC_SHIFT constraints/wewak_shift.sdc]
+set scenes {func_slow func_fast shift_slow shift_fast}
 set rc_script $platform_dir/setRC.tcl
 set thread_count 4
 
@@ -141,6 +150,10 @@ set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+# PLL control flip-flops left out of the chains: pins, the gates between, and where they may lie
+set pll_control_pins {EN DIV*}
+set pll_control_depth 2
+set pll_control_scope {u_core.u_ring.* u_core.u_clock_reset.*}
 set scan_chain_count 4
 set scan_in_pins {pad_pix_data_0/p2c pad_pix_data_1/p2c pad_pix_data_2/p2c pad_pix_data_3/p2c}
 set scan_out_pads {pad_flow_data_0/c2p pad_flow_data_1/c2p pad_flow_data_2/c2p pad_flow_data_3/c2p}
@@ -169,3 +182,52 @@ set clock_pass_pins {
 }
 set scan_strip_height 40.0
 set chain_file scan_chains.tsv
+
+# clock tree
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_IOPad*}
+set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# the kit's fanout limit of 8 binds the tree as well as the data nets
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+set cts_max_skew 0.3
+
+# timing repair
+set setup_margin 0.05
+# the SRAM inputs ask for about 1 ns of hold at the slow corner, and smaller margins have left misses
+# at sign-off on this kit
+set hold_margin 0.1
+
+# global route
+# Metal1 keeps most of its tracks for pin access. Metal2 at 0.55 and Metal3 at 0.45 left a few edges
+# over capacity at the SRAM pin edges, where the router ends its rounds early.
+set route_layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+set route_congestion_iterations 100
+set diode_master sg13g2_antennanp
+set antenna_margin 30
+# detailed routing waits for these at global route
+set route_gate_setup -0.1
+set route_gate_hold -0.05
+
+# detailed route
+set route_thread_count [setting_from_env ROUTE_THREADS 8]
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# routed repair
+# sign-off reads hold with a margin of its own, so the routed repair keeps less in hand
+set eco_hold_margin 0.05
+set eco_rounds 3
+set antenna_rounds 3
+
+# filler cells; decap cells break the kit's rule M1.b
+set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# gds
+set klayout_tech $platform_dir/sg13g2.lyt
+set layer_map $platform_dir/sg13g2.map
+set cell_gds [list \
+    $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $kit_dir/sg13g2_io/gds/sg13g2_io.gds \
+    $platform_dir/gds/bondpad_70x70.gds]
+foreach master $sram_masters {
+    lappend cell_gds $kit_dir/sg13g2_sram/gds/$master.gds
+}
