@@ -83,8 +83,8 @@ f=0  1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
 ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
 For k below 4 the missing bits of f are zero: f is bits 14:11 of
-``D << (15 - k)``. The approximation is never smaller than 1/D and at most
-1/16 above it.
+``D << (15 - k)``. The approximation lies between 0.5% below 1/D (from the
+rounding down of Q) and 1/16 above it.
 
 Points and memories
 -------------------
