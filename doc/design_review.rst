@@ -4,7 +4,8 @@ Wewak-OFP design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets (R1 to R12). A
 second review read the plan as fixed, with nothing run, and found the cases C1
-to C6. Runs marked planned do not exist yet.
+to C6. Runs marked planned do not exist yet. Each ``+test=`` name is a run
+of the chip testbench in tb/wewak_tb.sv.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ to C6. Runs marked planned do not exist yet.
        answer toggles after its reset and at each frame end. The copy travels
        with the frame start through the FIFO, and the sequencer keeps one copy
        for each frame in flight.
-     - ``+test=settings`` (planned): commits in mid-frame and mid-solve, two
+     - ``+test=settings``: commits in mid-frame and mid-solve, two
        commits in one frame, and commits across a core reset, each frame
        checked against the model with its own settings
    * - R2
@@ -36,17 +37,18 @@ to C6. Runs marked planned do not exist yet.
      - Each side's reset request is synchronized into the other domain, both
        sides hold the FIFO, the pointers are cleared after the hold, and the
        capture waits for the next frame start.
-     - ``+test=resets`` (planned): core reset alone (ring bit and loss of
-       lock) and capture reset alone, each with FIFO entries pending, and an
-       access in the first cycle after each reset ends
+     - ``+test=reset_core``, ``+test=reset_lock`` and
+       ``+test=reset_capture``: core reset alone (ring bit and loss of lock)
+       and capture reset alone, each with FIFO entries pending, and an access
+       in the first cycle after each reset ends
    * - R3
      - At rows = 2 a point's write on flow port B falls in the cycle in which
        the next iteration reads the same address on port A. The macro does not
        arbitrate, and every old value is one iteration stale.
      - serious
      - The rows field is 3 to 36 and is clamped when committed.
-     - ``+test=rows`` (planned): a run at rows = 3 against the model, and a
-       commit of rows = 1 that reads back as 3
+     - ``+test=sizes``: a run at rows = 3 against the model, and a commit of
+       rows = 1 that reads back as 3
    * - R4
      - From reset, a transfer that writes DIV = 5 changes DIV while EN is
        high, and a transfer that raises EN with a new DIV races the two pins.
@@ -56,9 +58,9 @@ to C6. Runs marked planned do not exist yet.
      - DIV is loaded only while the PLL register's EN is 0, EN rises one
        ring_clk edge later, pll_div is clamped to 1 to 6, and test_mode holds
        EN low and DIV still.
-     - ``+test=pll`` (planned) with an assertion in the PLL model that DIV
-       never changes while EN is high, and the scan shift simulation
-       (planned) with the PLL pins observed
+     - ``+test=pll`` with an assertion in the PLL model that DIV never
+       changes while EN is high, and the scan shift simulation (planned) with
+       the PLL pins observed
    * - R5
      - After rst_n the host sets rows = 18 and later 36. The previous pixels
        of rows 18 to 35 were never written, and the error spreads down whole
@@ -68,8 +70,8 @@ to C6. Runs marked planned do not exist yet.
      - A change of rows, a capture enable that was off and a dropped or
        incomplete frame make the next frame a first frame, which clears u and
        v and stores the pixels without a solve.
-     - ``+test=restart`` (planned): each cause, started from random SRAM
-       contents
+     - ``+test=restart``: each cause. The sign-off gate-level runs start
+       from random SRAM contents (planned with the final netlist)
    * - R6
      - With the PLL in the corner of the core, its 40 um keep-out reaches
        past the core's west and north edges into the core ring and the pads,
@@ -78,8 +80,8 @@ to C6. Runs marked planned do not exist yet.
      - The PLL is placed 60 um in from the core's north and west edges, the
        die (about 3.0 mm) is derived with that margin, and the PLL supply
        passes under the core ring on Metal2 or Metal3.
-     - ``scripts/check_floorplan.py`` (planned), and DRC and LVS of the die in
-       the sign-off run
+     - ``scripts/check_floorplan.py`` in CI (keep-out free of cells and other
+       nets), and DRC and LVS of the die in the sign-off run (planned)
    * - R7
      - The overlap of a solve with the next frame's capture was given as an
        upper bound. It is a lower bound, at least 224 us with six lanes and
@@ -87,15 +89,16 @@ to C6. Runs marked planned do not exist yet.
      - minor
      - The overlap is taken as always present. The gradient SRAM holds two
        regions, and each frame keeps its own settings.
-     - ``+test=workload`` (planned), which measures solve_cycles and the
-       latency
+     - ``+test=workload``, which captures the next frame during each solve
+       and measures solve_cycles and the latency
    * - R8
      - Reset bits taken at a frame boundary can never release a core that is
        held in reset, because a core in reset sees no frame boundary.
      - minor
      - core_reset and capture_reset drive their domains' reset synchronizers
        directly.
-     - ``+test=resets`` (planned)
+     - ``+test=reset_core`` and ``+test=reset_capture``: each reset bit set
+       and cleared by the ring
    * - R9
      - The raw lock path to the pll_lock pad has no timing bound, so its
        endpoint is unconstrained.
@@ -123,7 +126,7 @@ to C6. Runs marked planned do not exist yet.
        sg13g2_sdfrbp_1 is 69 um2.
      - minor
      - The estimate uses 69 um2.
-     - the utilization check in ``scripts/check_floorplan.py`` (planned)
+     - the utilization check in ``scripts/check_floorplan.py``
    * - C1
      - A capture reset clears the FIFO pointers at once while the core side
        is still reading from them.
@@ -131,8 +134,8 @@ to C6. Runs marked planned do not exist yet.
      - Both sides hold the FIFO first, the pointers are cleared some cycles
        after the hold has reached both domains, and the hold is released only
        after both domains are out of reset.
-     - ``+test=resets`` (planned): capture reset with entries pending and
-       during a solve
+     - ``+test=reset_capture``: capture reset with entries pending, in
+       mid-frame and during a field
    * - C2
      - The clear pass of a restart had no defined time, so it could write u
        and v while the previous frame's solve or framer still ran.
@@ -140,23 +143,23 @@ to C6. Runs marked planned do not exist yet.
      - The clear pass runs at the first frame's end, when the previous solve
        and framer have ended, and the first frame is dropped otherwise. Each
        cause of a first frame is named.
-     - ``+test=overrun`` (planned): a first frame that ends during a solve,
-       during a field and during a gradient pass
+     - ``+test=overrun`` and ``+test=restart``: a frame dropped while a solve
+       runs and the first frame after it, against the model
    * - C3
      - A capture reset between frames left the old previous pixels in use,
        so the next frame's gradients spanned the reset.
      - serious
      - Every capture reset makes the next frame a first frame, whether or not
        a frame was open.
-     - ``+test=resets`` (planned): capture reset between frames
+     - ``+test=reset_capture``: capture reset between frames
    * - C4
      - A warm rst_n reset DIV to 6 while the PLL was still enabled at another
        divider.
      - serious
      - The PLL register's EN resets to 0 and DIV is not reset. DIV is loaded
        while EN is 0, and EN rises one ring_clk edge later.
-     - ``+test=pll`` (planned): rst_n while the PLL runs at DIV = 4, with the
-       PLL model's assertion
+     - ``+test=pll`` with the PLL model's assertion on every DIV change.
+       rst_n while the PLL runs at DIV = 4 is not in the testbench yet
    * - C5
      - A core reset in the middle of a status handshake could leave the
        request and answer toggles out of step, so the status stopped for
@@ -165,8 +168,8 @@ to C6. Runs marked planned do not exist yet.
      - While the core is in reset the ring keeps its request and answer state
        cleared, and it resumes after a synchronized indication that the reset
        has ended.
-     - ``+test=resets`` (planned): status read during and after each core
-       reset
+     - ``+test=reset_core`` and ``+test=reset_lock``: status read back
+       after each core reset
    * - C6
      - Scan capture cycles launch and capture across clock domains and are
        timed in no mode, so cross-domain hold can fail on the tester.
@@ -176,8 +179,8 @@ to C6. Runs marked planned do not exist yet.
        cross-domain hold at the slow and fast corners (planned)
 
 The fixes of R6, R10, R11 and R12 belong to the floorplan, the constraints
-and the size estimate, which the specification does not yet describe. The
-review also recomputed and found to hold the solve and latency figures, the
+and the size estimate, which the specification's Floorplan section
+derives. The review also recomputed and found to hold the solve and latency figures, the
 memory maps and port use for three or more rows, the eight-stage loop, the
 SRAM read path, the neighbour links over the SRAMs, the flow output window,
 the pad count, the idle power and the static IR drop.
