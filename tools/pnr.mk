@@ -1,2 +1,4 @@
 # the router runs each layout stage script and exits
 PNR_CMD ?= laypnr -threads $(or $(THREADS),4) -exit
+# steps of the router's own that the layout scripts call where they exist
+export PNR_HOOKS ?= tools/pnr_hooks.tcl

@@ -33,20 +33,22 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 # real folder with its inputs one level down.
 EQUIV_NETLIST   ?= $(SYNTH_NETLIST)
 EQUIV_CONSTANTS ?= scan_en: 0
-EQUIV_DIR       := $(SYNTH_DIR)/equiv
+EQUIV_DIR       ?= $(SYNTH_DIR)/equiv
 EQUIV_LIBS      := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(SYNTH_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
                    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                    views/pll/wewak_pll_slow.lib
 
-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml.in
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml.in tools/equiv_pads.py
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	# the layout joins the analog pads' pins to the PLL supply nets, which the RTL leaves open
 	sed -E 's/(sg13g2_IOPadAnalog [a-z_]+ \()\.pad\((VDDA|VSSA)\)\)/\1)/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/wewak_chip.v
 	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_LIBS) $(EQUIV_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	python3 tools/equiv_pads.py --constants '$(EQUIV_CONSTANTS)' $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/wewak_chip.v \
+		--hints $(EQUIV_DIR)/in/stages/*.v
 	sed -e 's/@CONSTANTS@/$(EQUIV_CONSTANTS)/' -e 's/@THREADS@/$(or $(THREADS),4)/' tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
 	grep 'Verdict' $(EQUIV_DIR)/equiv.log
