@@ -33,7 +33,7 @@ check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
 
 # the placed, scan-stitched netlist against the RTL, in functional mode
 equiv-placed: $(LAYOUT_PLACED_NETLIST)
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_PLACED_NETLIST) "EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_PLACED_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equiv_placed "EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff
