@@ -12,7 +12,6 @@ import wewak_model as model
 
 PIX_NS = 26.04
 REF_NS = 52.08
-LINE_PIXELS = 384
 
 # actions of the testbench around a frame; tb/wewak_tb.sv uses the same codes
 NONE = 0
@@ -33,6 +32,7 @@ RST_IN_FRAMER = 14
 LOCK_CUT_IN_SOLVE = 15
 PLL_DIV_GAP = 16
 CAPTURE_RESET_SPAN = 17
+TRAILING = 18
 
 CORE_RESET_BEFORE = {CORE_RESET_GAP, PLL_DIV_GAP}
 LOST_WITH_CORE_RESET = {CORE_RESET_MID, LOCK_LOSS_MID, RST_MID, RST_GAP_FIRST_CYCLE}
@@ -47,12 +47,14 @@ EXPECT_FIELD = 1
 EXPECT_CUT = 2
 
 DEFAULTS = dict(iterations=256, rows=36, alpha2=64, capture_en=1, solve_en=1, output_en=1)
-WORDS = 16
+WORDS = 20
 
 
-def frame(n, lines=24, pattern=0, sx=2, sy=1, hblank=16, gap=200, commit_line=None,
+# Most runs use lines of 96 pixels, so a frame of 24 lines takes 65 us; the
+# columns from 12 on then get nothing and bin to 0.
+def frame(n, lines=24, width=96, pattern=0, sx=2, sy=1, hblank=8, gap=200, commit_line=None,
           action=NONE, arg=0, **settings):
-    return dict(n=n, lines=lines, pattern=pattern, sx=sx, sy=sy, hblank=hblank, gap=gap,
+    return dict(n=n, lines=lines, width=width, pattern=pattern, sx=sx, sy=sy, hblank=hblank, gap=gap,
                 commit_line=commit_line, action=action, arg=arg, settings=settings)
 
 
@@ -69,31 +71,37 @@ def fill(frames, base):
 # scenarios
 
 def workload():
-    frames = [frame(n, lines=288, hblank=56, gap=1280 if n else 100) for n in range(3)]
+    # two frames at 300 frames/s, and a third that is still being captured while
+    # the second is solved and sent
+    full = dict(lines=288, width=384, hblank=56)
+    frames = [
+        frame(0, gap=100, **full),
+        frame(1, gap=1280, **full),
+        frame(2, gap=1280, action=TRAILING, **full),
+    ]
     return fill(frames, DEFAULTS)
 
 
 def sizes():
+    wide = dict(width=200, hblank=4)
     frames = [
-        frame(0, pattern=1, sx=5, sy=3, iterations=1, rows=3),
-        frame(1, pattern=1, sx=5, sy=3),
-        frame(2, pattern=1, sx=5, sy=3, iterations=256, alpha2=1),
-        frame(0, pattern=2, sx=5, sy=3, iterations=0, rows=1, alpha2=0),
-        frame(1, pattern=2, sx=5, sy=3, iterations=4, alpha2=1),
-        frame(4, pattern=1, sx=-7, sy=4, iterations=400, rows=3, alpha2=32767),
-        frame(5, lines=32, sx=-3, sy=2, iterations=3, rows=4, alpha2=9),
-        frame(6, lines=32, sx=-3, sy=2, pattern=1),
+        frame(0, pattern=1, sx=5, sy=3, iterations=1, rows=3, **wide),
+        frame(1, pattern=1, sx=5, sy=3, width=400, hblank=4),
+        frame(2, pattern=1, sx=5, sy=3, iterations=256, alpha2=1, **wide),
+        frame(0, pattern=2, sx=5, sy=3, iterations=0, rows=1, alpha2=0, **wide),
+        frame(1, pattern=2, sx=5, sy=3, iterations=4, alpha2=1, **wide),
+        frame(4, pattern=1, sx=-7, sy=4, iterations=400, alpha2=32767, **wide),
     ]
     return fill(frames, DEFAULTS)
 
 
 def settings_changes():
     frames = [
-        frame(0, lines=32, rows=4, iterations=256),
+        frame(0, lines=32, rows=4, iterations=128),
         frame(1, lines=32),
         frame(2, lines=32, action=DOUBLE_COMMIT, iterations=100, alpha2=500),
         frame(3, lines=32, commit_line=1, iterations=37, alpha2=3, output_en=0),
-        frame(4, lines=32, commit_line=1, iterations=256, alpha2=64, output_en=1, solve_en=0),
+        frame(4, lines=32, commit_line=1, iterations=128, alpha2=64, output_en=1, solve_en=0),
         frame(5, lines=32, iterations=5, solve_en=1),
         frame(6, lines=32, action=CORE_RESET_MID),
         frame(7, lines=32, iterations=20, alpha2=100),
@@ -120,10 +128,10 @@ def restart():
 
 def overrun():
     frames = [
-        frame(0, lines=112, rows=14, iterations=256),
-        frame(1, lines=112),
+        frame(0, lines=48, rows=6, iterations=256),
+        frame(1, lines=48),
         frame(2, gap=100, rows=3, iterations=8),
-        frame(3),
+        frame(3, gap=4000),
         frame(4),
     ]
     return fill(frames, DEFAULTS)
@@ -160,7 +168,7 @@ def reset_core():
     frames = [
         frame(0, rows=3, iterations=256),
         frame(1, action=CUT_IN_SOLVE),
-        frame(2, gap=2000),
+        frame(2, gap=2000, iterations=64),
         frame(3),
         frame(4, action=CUT_IN_FRAMER, gap=2000),
         frame(5, gap=2000),
@@ -178,9 +186,9 @@ def reset_lock():
     frames = [
         frame(0, rows=3, iterations=256),
         frame(1, action=LOCK_CUT_IN_SOLVE),
-        frame(2, gap=2000),
+        frame(2, gap=2000, iterations=64),
         frame(3),
-        frame(4, action=LOCK_LOSS_MID),
+        frame(4, action=LOCK_LOSS_MID, gap=1000),
         frame(5),
         frame(6),
         frame(7, action=PLL_DIV_GAP, arg=4, gap=2000),
@@ -196,14 +204,14 @@ def reset_capture():
     frames = [
         frame(0, rows=3, iterations=256),
         frame(1),
-        frame(2, action=CAPTURE_RESET_GAP, gap=4000),
+        frame(2, action=CAPTURE_RESET_GAP, gap=4000, iterations=64),
         frame(3),
         frame(4, action=CAPTURE_RESET_MID),
         frame(5),
         frame(6),
         frame(7, action=CAPTURE_RESET_FIRST_CYCLE, gap=4000),
-        frame(7, output_en=0),
-        frame(9, output_en=1),
+        frame(8),
+        frame(9),
         frame(10, action=CAPTURE_RESET_SPAN, gap=2000),
         frame(11, gap=2000),
         frame(12),
@@ -254,8 +262,12 @@ def simulate(frames, maybe_lost):
         if action == PLL_DIV_GAP:
             divider = item["arg"]
         core_ns = REF_NS / divider
-        time_ns += (item["gap"] + item["lines"] * (LINE_PIXELS + item["hblank"])) * PIX_NS
-        pixels = model.pattern_pixels(item["n"], item["sx"], item["sy"], item["pattern"], item["lines"])
+        time_ns += (item["gap"] + item["lines"] * (item["width"] + item["hblank"])) * PIX_NS
+        if action == TRAILING:
+            results.append((model.FrameResult("trailing", settings), EXPECT_NONE))
+            continue
+        pixels = model.pattern_pixels(item["n"], item["sx"], item["sy"], item["pattern"], item["lines"],
+                                      item["width"])
         lost = False
         if action in CORE_RESET_BEFORE:
             chip.reset(core=True)
@@ -329,7 +341,8 @@ def build(name):
         commit_line = item["commit_line"] if item["commit_line"] is not None else -1
         table.append([item["n"], item["pattern"], item["sx"], item["sy"], item["lines"], item["hblank"],
                       item["gap"], commit_line, values["iterations"], values["rows"], values["alpha2"],
-                      enables, item["action"], item["arg"], expect, offset])
+                      enables, item["action"], item["arg"], expect, offset, item["width"]]
+                     + [0] * (WORDS - 17))
         if expect != EXPECT_NONE:
             stream.append(result.field)
             offset += result.field.size

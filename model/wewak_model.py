@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Bit-exact reference model of the Wewak-OFP optical-flow chip.
-
-The model follows the frame processing of the specification: binning,
-gradient pass, Horn-Schunck solve, framer byte stream and the restart and
-drop rules of the sequencer. Arrays are indexed [row, column].
-"""
+"""Bit-exact reference model of the Wewak-OFP chip; arrays are indexed [row, column]."""
 
 import argparse
 import sys
@@ -51,9 +46,9 @@ def triangle(t, period):
     return np.abs(np.mod(t, period) - period // 2)
 
 
-def pattern_pixels(n, sx, sy, pattern=0, lines=HEIGHT):
-    """Pixels of frame n of a moving test pattern, as [lines, 384]."""
-    y, x = np.mgrid[0:lines, 0:WIDTH].astype(np.int64)
+def pattern_pixels(n, sx, sy, pattern=0, lines=HEIGHT, width=WIDTH):
+    """Pixels of frame n of a moving test pattern, as [lines, width]."""
+    y, x = np.mgrid[0:lines, 0:width].astype(np.int64)
     big_x = x - sx * n
     big_y = y - sy * n
     if pattern == 0:
@@ -74,11 +69,17 @@ def pattern_pixels(n, sx, sy, pattern=0, lines=HEIGHT):
 # binning
 
 def bin_frame(pixels, rows):
-    """Binned pixels [rows, 48] of a frame, or None when it has too few lines."""
+    """Binned pixels [rows, 48] of a frame, or None when it has too few lines.
+
+    Pixels beyond 383 are ignored, and columns that short lines do not reach get nothing.
+    """
     pixels = np.asarray(pixels, dtype=np.int64)
     if pixels.shape[0] < rows * BLOCK:
         return None
-    block = pixels[: rows * BLOCK, :WIDTH].reshape(rows, BLOCK, GRID_COLS, BLOCK)
+    lines = np.zeros((rows * BLOCK, WIDTH), dtype=np.int64)
+    width = min(pixels.shape[1], WIDTH)
+    lines[:, :width] = pixels[: rows * BLOCK, :width]
+    block = lines.reshape(rows, BLOCK, GRID_COLS, BLOCK)
     sums = block.sum(axis=(1, 3))
     return (sums >> 8) & 0xFF
 
@@ -291,6 +292,7 @@ def main(argv=None):
     parser.add_argument("--pattern", type=int, default=0, help="0 smooth triangles, 1 sharp blocks, 2 flash on odd frames")
     parser.add_argument("--shift", type=parse_pair, default=(2, 1), help="motion sx,sy in pixels a frame")
     parser.add_argument("--lines", type=int, default=HEIGHT, help="lines a frame")
+    parser.add_argument("--width", type=int, default=WIDTH, help="pixels a line")
     parser.add_argument("--pixels", help="frames from a .npy array [frames, lines, 384] instead of the pattern")
     parser.add_argument("--rows", type=int, default=36)
     parser.add_argument("--iterations", type=int, default=256)
@@ -306,7 +308,7 @@ def main(argv=None):
     if args.pixels:
         frames = list(np.load(args.pixels))
     else:
-        frames = [pattern_pixels(n, *args.shift, args.pattern, args.lines) for n in range(args.frames)]
+        frames = [pattern_pixels(n, *args.shift, args.pattern, args.lines, args.width) for n in range(args.frames)]
 
     chip = Chip(args.lanes)
     stream = []

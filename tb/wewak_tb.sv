@@ -137,6 +137,7 @@ module wewak_tb;
 
   task automatic send_frame(int k, int porch);
     int lines = tw(k, F_LINES);
+    int width = tw(k, F_WIDTH);
     int hblank = tw(k, F_HBLANK);
     int n = tw(k, F_N);
     int pattern = tw(k, F_PATTERN);
@@ -149,7 +150,7 @@ module wewak_tb;
     frame_start_ns[k] = $realtime;
     repeat (porch) pix_step();
     for (int y = 0; y < lines; y++) begin
-      for (int x = 0; x < LINE_PIXELS; x++) begin
+      for (int x = 0; x < width; x++) begin
         pix_lval = 1'b1;
         pix_data = pixel_value(pattern, x, y, n, sx, sy);
         @(posedge pix_clk);
@@ -174,13 +175,13 @@ module wewak_tb;
   endtask
 
   function automatic real line_ns(int k);
-    return (LINE_PIXELS + tw(k, F_HBLANK)) * PIX_NS;
+    return (tw(k, F_WIDTH) + tw(k, F_HBLANK)) * PIX_NS;
   endfunction
 
   // ring host
 
   task automatic ring_transfer(logic [47:0] write_bits, output logic [95:0] read_bits, input int shifts,
-                               output bit lock_steady, output bit lock_expected);
+                               output bit lock_steady, output bit lock_pin);
     logic [95:0] bits = {48'd0, write_bits};
     read_bits = '0;
     @(posedge ring_clk);
@@ -188,7 +189,7 @@ module wewak_tb;
     ring_en = 1'b1;
     @(posedge ring_clk);
     lock_steady = ($realtime - lock_change_ns) > 500.0;
-    lock_expected = pll_lock;
+    lock_pin = pll_lock;
     for (int i = 0; i < shifts; i++) begin
       #(RING_DRIVE_NS);
       ring_in = bits[i];
@@ -203,7 +204,7 @@ module wewak_tb;
     #0.001;
   endtask
 
-  // a full transfer: reads the committed configuration and status, checks them, writes a new one
+  // full transfer, checking the configuration and status it reads
   task automatic commit(config_t next, output status_t status);
     logic [95:0] bits;
     bit steady;
@@ -272,42 +273,46 @@ module wewak_tb;
     end
   endtask
 
-  logic [7:0] want;
+  bit rx_on = 1'b0;
+
+  task automatic take_byte();
+    logic [7:0] want;
+    if (flow_sof === 1'b1) begin
+      if (rx_frame >= 0) end_field("new sof");
+      advance_next();
+      while (rx_next < frame_count && cut_done[rx_next]) begin
+        rx_next++;
+        advance_next();
+      end
+      if (rx_next >= frame_count) begin
+        fail("field start with no field expected");
+      end else begin
+        rx_frame = rx_next;
+        rx_count = 0;
+        rx_next++;
+        advance_next();
+      end
+    end else if (rx_frame < 0) begin
+      fail($sformatf("flow_valid without a field (data %h)", flow_data));
+    end
+    if (rx_frame >= 0) begin
+      want = expected[tw(rx_frame, F_OFFSET) + rx_count];
+      if (flow_data !== want)
+        fail($sformatf("frame %0d byte %0d (point %0d) is %h, expected %h",
+                       rx_frame, rx_count, rx_count / 3, flow_data, want));
+      rx_count++;
+      if (rx_count == field_bytes(rx_frame)) begin
+        field_end_ns[rx_frame] = $realtime;
+        fields_done++;
+        rx_frame = -1;
+      end
+    end
+  endtask
 
   always @(posedge flow_clk) begin
-    if (flow_valid === 1'b1) begin
-      if (flow_sof === 1'b1) begin
-        if (rx_frame >= 0) end_field("new sof");
-        advance_next();
-        while (rx_next < frame_count && cut_done[rx_next]) begin
-          rx_next++;
-          advance_next();
-        end
-        if (rx_next >= frame_count) begin
-          fail("field start with no field expected");
-        end else begin
-          rx_frame = rx_next;
-          rx_count = 0;
-          rx_next++;
-          advance_next();
-        end
-      end else if (rx_frame < 0) begin
-        fail($sformatf("flow_valid without a field (data %h)", flow_data));
-      end
-      if (rx_frame >= 0) begin
-        want = expected[tw(rx_frame, F_OFFSET) + rx_count];
-        if (flow_data !== want) begin
-          fail($sformatf("frame %0d byte %0d (point %0d) is %h, expected %h",
-                         rx_frame, rx_count, rx_count / 3, flow_data, want));
-        end
-        rx_count++;
-        if (rx_count == field_bytes(rx_frame)) begin
-          field_end_ns[rx_frame] = $realtime;
-          fields_done++;
-          rx_frame = -1;
-        end
-      end
-    end else begin
+    if (rx_on && flow_valid === 1'b1) begin
+      take_byte();
+    end else if (rx_on) begin
       if (flow_check_on && $isunknown({flow_valid, flow_sof})) fail("flow_valid or flow_sof unknown");
       if (flow_sof === 1'b1) fail("flow_sof without flow_valid");
       if (rx_frame >= 0) end_field("flow_valid fell");
@@ -375,8 +380,8 @@ module wewak_tb;
     end
   end
 
-  // The receiver samples on the rising edge, so the outputs must hold still from the
-  // falling edge until just after the next rising edge, and change only in the first half.
+  // the receiver samples on the rising edge, so the outputs must hold still from the
+  // falling edge until just after the next rising edge
   logic [9:0] flow_at_fall;
 
   always @(negedge flow_clk) flow_at_fall = {flow_data, flow_valid, flow_sof};
@@ -435,8 +440,7 @@ module wewak_tb;
     pll_div_now = 6;
   endtask
 
-  // The first ring edge that the reset synchronizer releases is the third after rst_n rises,
-  // so the transfer that follows has its load edge there.
+  // the ring acts from the third edge after rst_n rises, so this transfer has its load edge there
   task automatic first_cycle_ring(config_t next);
     status_t status;
     @(posedge ring_clk);
@@ -750,6 +754,16 @@ module wewak_tb;
 
   task automatic run_frames();
     for (int k = 0; k < frame_count; k++) begin
+      if (tw(k, F_ACTION) == A_TRAILING) begin
+        // the sensor goes on with this frame while the run ends
+        fork
+          begin
+            repeat (tw(k, F_GAP)) @(posedge pix_clk);
+            send_frame(k, 4);
+          end
+        join_none
+        break;
+      end
       if (first_cycle_action(tw(k, F_ACTION))) begin
         first_cycle_frame(k);
       end else begin
@@ -800,13 +814,15 @@ module wewak_tb;
   // run-specific steps
 
   task automatic workload_figures(status_t status);
-    int last = frame_count - 1;
+    int last = 0;
+    for (int k = 0; k < frame_count; k++)
+      if (tw(k, F_EXPECT) != EXPECT_NONE) last = k;
     $display("FIGURE solve_cycles %0d", status.solve_cycles);
     $display("FIGURE latency_ns %0d", $rtoi(field_end_ns[last] - last_pixel_ns[last]));
-    $display("FIGURE idle_start_ns %0d", $rtoi(frame_start_ns[1] + 100000.0));
-    $display("FIGURE idle_end_ns %0d", $rtoi(last_pixel_ns[1] - 50000.0));
-    $display("FIGURE solve_start_ns %0d", $rtoi(last_pixel_ns[1] + 20000.0));
-    $display("FIGURE solve_end_ns %0d", $rtoi(last_pixel_ns[1] + 600000.0));
+    $display("FIGURE idle_start_ns %0d", $rtoi(frame_start_ns[last] + 100000.0));
+    $display("FIGURE idle_end_ns %0d", $rtoi(last_pixel_ns[last] - 50000.0));
+    $display("FIGURE solve_start_ns %0d", $rtoi(last_pixel_ns[last] + 20000.0));
+    $display("FIGURE solve_end_ns %0d", $rtoi(last_pixel_ns[last] + 600000.0));
   endtask
 
   task automatic ring_checks();
@@ -874,11 +890,15 @@ module wewak_tb;
     #2000.0;
 
     // a transfer while rst_n is low is not taken
+    c = reset_config();
+    c.iterations = 9'd5;
+    c.rows = 6'd10;
+    c.pll_en = 1'b0;
     fork
       pulse_rst_n(12000.0);
       begin
         #200.0;
-        ring_transfer({9'd5, 6'd10, 15'd7, 18'd0}, bits, 96, steady, locked);
+        ring_transfer(c, bits, 96, steady, locked);
       end
     join
     first_cycle_ring(shadow);
@@ -1039,7 +1059,7 @@ module wewak_tb;
     frame_count = header(H_FRAMES);
     watchdog_ns = 2.0e6;
     for (int k = 0; k < frame_count; k++)
-      watchdog_ns += (tw(k, F_GAP) + tw(k, F_LINES) * (LINE_PIXELS + tw(k, F_HBLANK))) * PIX_NS + 100000.0;
+      watchdog_ns += (tw(k, F_GAP) + tw(k, F_LINES) * (tw(k, F_WIDTH) + tw(k, F_HBLANK))) * PIX_NS + 100000.0;
     for (int k = 0; k < MAX_FRAMES; k++) begin
       allow_cut[k] = 1'b0;
       cut_done[k] = 1'b0;
@@ -1048,6 +1068,7 @@ module wewak_tb;
 
     shadow = reset_config();
     pulse_rst_n(1000.0);
+    rx_on = 1'b1;
     first_cycle_ring(reset_config());
     wait_lock(10000.0, "the chip reset");
     resume_flow();

@@ -9,8 +9,7 @@ package wewak_tb_pkg;
   localparam real RING_DRIVE_NS = 20.0;
   localparam real RING_SAMPLE_NS = 60.0;
 
-  localparam int LINE_PIXELS = 384;
-  localparam int WORDS = 16;
+  localparam int WORDS = 20;
   localparam int MAX_FRAMES = 64;
 
   // frame table columns, as written by model/make_cases.py
@@ -30,6 +29,7 @@ package wewak_tb_pkg;
   localparam int F_ARG = 13;
   localparam int F_EXPECT = 14;
   localparam int F_OFFSET = 15;
+  localparam int F_WIDTH = 16;
 
   // header columns
   localparam int H_FRAMES = 0;
@@ -58,6 +58,7 @@ package wewak_tb_pkg;
   localparam int A_LOCK_CUT_IN_SOLVE = 15;
   localparam int A_PLL_DIV_GAP = 16;
   localparam int A_CAPTURE_RESET_SPAN = 17;
+  localparam int A_TRAILING = 18;
 
   localparam int EXPECT_NONE = 0;
   localparam int EXPECT_FIELD = 1;
