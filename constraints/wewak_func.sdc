@@ -27,10 +27,10 @@ create_clock -name clk_ref -period 52.08 [get_ports ref_clk]
 set_clock_uncertainty -setup 1.5624 [get_clocks clk_ref]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_ref]
 
-# Transition limit on every clocked net. The analog pads' own 200 ns arcs
-# carry no clock and keep their library limit.
+# Transition limit on the clock nets. Data nets keep the Liberty limits,
+# because the nets from the output pads to the board carry the 10 pF load
+# with the pads' own slew, which no limit of the core's nets fits.
 set_max_transition 1.0 -clock_path [all_clocks]
-set_max_transition 1.0 -data_path [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -47,9 +47,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_disable_timing -from A1 -to X [get_cells -hierarchical *_mux.u_cell]
 
 # sensor
+# Port budgets at the pads count from the clock's edge at its own pin, so the
+# sensor and ring delays name the clock alone, with no reference pin inside.
 set sensor [get_ports {pix_data[*] pix_fval pix_lval}]
-set_input_delay {*}[at_mean_arrival clk_pix] -max 12.0 $sensor
-set_input_delay {*}[at_mean_arrival clk_pix] -min 2.0 $sensor
+set_input_delay -clock clk_pix -max 12.0 $sensor
+set_input_delay -clock clk_pix -min 2.0 $sensor
 
 # flow output
 set flow_outputs [get_ports {flow_data[*] flow_valid flow_sof}]
@@ -68,11 +70,11 @@ set_output_delay 0.0 -clock clk_core [get_ports flow_clk]
 
 # register ring
 set ring_inputs [get_ports {ring_en ring_in}]
-set_input_delay {*}[at_mean_arrival clk_ring] -max 40.0 $ring_inputs
-set_input_delay {*}[at_mean_arrival clk_ring] -min 0.0 $ring_inputs
+set_input_delay -clock clk_ring -max 40.0 $ring_inputs
+set_input_delay -clock clk_ring -min 0.0 $ring_inputs
 set ring_outputs [get_ports {ring_out ring_irq}]
-set_output_delay {*}[at_mean_arrival clk_ring] -max 45.0 $ring_outputs
-set_output_delay {*}[at_mean_arrival clk_ring] -min 0.0 $ring_outputs
+set_output_delay -clock clk_ring -max 45.0 $ring_outputs
+set_output_delay -clock clk_ring -min 0.0 $ring_outputs
 
 # chip reset
 # rst_n is asynchronous and reaches only the reset synchronizers, which

@@ -7,10 +7,10 @@ create_clock -name clk_scan -period 52.08 [get_ports ref_clk]
 set_clock_uncertainty -setup 1.5624 [get_clocks clk_scan]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 
-# Transition limit on every clocked net. The analog pads' own 200 ns arcs
-# carry no clock and keep their library limit.
+# Transition limit on the clock nets. Data nets keep the Liberty limits,
+# because the nets from the output pads to the board carry the 10 pF load
+# with the pads' own slew, which no limit of the core's nets fits.
 set_max_transition 1.0 -clock_path [all_clocks]
-set_max_transition 1.0 -data_path [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -27,13 +27,14 @@ set_case_analysis 1 [get_ports scan_en]
 # rst_n drives every flip-flop reset directly in this mode and is timed as a
 # tester input, with recovery and removal against clk_scan.
 set tester_inputs [get_ports {pix_clk pix_data[*] pix_fval pix_lval ring_clk ring_en ring_in rst_n}]
-set_input_delay {*}[at_mean_arrival clk_scan] -max 20.832 $tester_inputs
-set_input_delay {*}[at_mean_arrival clk_scan] -min 0.0 $tester_inputs
-set_output_delay {*}[at_mean_arrival clk_scan] -max 20.832 [all_outputs]
-set_output_delay {*}[at_mean_arrival clk_scan] -min 0.0 [all_outputs]
+# The budgets count from clk_scan's edge at the ref_clk pin.
+set_input_delay -clock clk_scan -max 20.832 $tester_inputs
+set_input_delay -clock clk_scan -min 0.0 $tester_inputs
+set_output_delay -clock clk_scan -max 20.832 [all_outputs]
+set_output_delay -clock clk_scan -min 0.0 [all_outputs]
 
 # PLL
-# EN and DIV are static inputs without timing arcs. test_mode holds EN low,
-# so DIV may move in this mode, and its net keeps the functional bound.
+# EN and DIV are static inputs without timing arcs, so they have no hold
+# check. test_mode holds EN low, and the flip-flops behind DIV stay out of
+# the scan chains and keep their value. The net keeps the functional bound.
 set_max_delay 20.0 -ignore_clock_latency -to [pll_pins {EN DIV*}]
-set_false_path -hold -to [pll_pins {EN DIV*}]

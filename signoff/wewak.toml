@@ -53,9 +53,52 @@ reason = "the output pads' Liberty capacitance limits (0.66 and 2.10 pF at slow)
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and stitched by the layout flow"
+reason = "scan flip-flops are swapped in and stitched by the layout flow, with the chains on pix_data[3:0] and flow_data[3:0] behind test_mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan chain segments of different clock domains"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.u_pll.u_pll.LOCK"]
+to = ["u_core.u_ring.u_lock_sync.*"]
+reason = "the raw PLL lock flag into the ring's two-flop synchronizer for the status field"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.settings_request", "u_core.u_ring.settings_answer", "u_core.u_ring.status_request", "u_core.u_status.answer", "u_core.u_fifo.write_gray", "u_core.u_fifo.read_gray", "u_core.u_fifo.u_write_hold.cleared", "u_core.u_fifo.u_write_hold.halted", "u_core.u_fifo.u_read_hold.cleared", "u_core.u_fifo.u_read_hold.halted"]
+reason = "request and answer toggles of the settings and status handshakes, the FIFO's Gray pointers and the two sides' hold flags, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_clock_reset.u_pll.u_pll.LOCK", "u_core.u_ring.capture_reset", "u_core.u_ring.core_reset", "u_core.u_status.running"]
+reason = "the chip reset, loss of lock and the ring's reset bits enter only the domains' reset synchronizers, asserted at once and released on the domain's own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_status.hold"]
+reason = "the status hold register is stable from the core's answer toggle until the next request, and the ring loads it only on the synchronized answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.settings_hold"]
+reason = "the settings hold register is stable from the ring's answer toggle until the next request, and the pixel domain loads it only on the synchronized answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.g_word[*].word"]
+reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
+
+# The model that the sign-off writes from the kit's Liberty gives the analog
+# pad the function pad = pad, which becomes a loop once the layout joins the
+# pad to the PLL supply net. The pad carries only that supply.
+[sim]
+models = ["views/sim/sg13g2_IOPadAnalog.v"]
 
 [power]
 workload = "test=workload"

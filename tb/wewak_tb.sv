@@ -9,7 +9,7 @@ module wewak_tb;
   logic [9:0] pix_data = 10'h2aa;
   logic pix_fval = 1'b0;
   logic pix_lval = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic ring_en = 1'b0;
   logic ring_in = 1'b0;
   logic scan_en = 1'b0;

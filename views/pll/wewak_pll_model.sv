@@ -52,9 +52,10 @@ module wewak_pll (
     LOCK        = 1'b0;
   end
 
-  // a change in the same instant as EN falls is a race, and flagged too
+  // a change in the same instant as EN falls is a race, and flagged too;
+  // the power-up value at time 0 is not a change
   always @(DIV) begin
-    if (EN === 1'b1 || $realtime == enable_fell) begin
+    if ($realtime > 0.0 && (EN === 1'b1 || $realtime == enable_fell)) begin
       $error("wewak_pll: DIV changed to %0d while EN is high", DIV);
     end
     settle_start = $realtime;
