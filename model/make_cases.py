@@ -111,6 +111,11 @@ def settings_changes():
 
 
 def restart():
+    # frame 13 starts while the last binned row of frame 12 is still being read out, and the
+    # columns not yet read must keep their sums through its clear. frame 14 ends inside a binned
+    # row, whose partial sums frame 15 must not see. the flash at alpha2 = 1 brings points with
+    # D = 1 and a nonzero It into the solve.
+    full = dict(width=384, hblank=1)
     frames = [
         frame(0, rows=3, iterations=8),
         frame(1),
@@ -122,6 +127,13 @@ def restart():
         frame(7),
         frame(8, lines=32, rows=4),
         frame(9, lines=32),
+        frame(10, pattern=2, rows=3, alpha2=1, **full),
+        frame(11, pattern=2, **full),
+        frame(12, pattern=2, **full),
+        frame(13, pattern=2, gap=0, **full),
+        frame(14, lines=20, alpha2=64, **full),
+        frame(15, **full),
+        frame(16, **full),
     ]
     return fill(frames, DEFAULTS)
 
@@ -309,6 +321,9 @@ def build(name):
     frames = SCENARIOS[name]()
 
     for index, item in enumerate(frames):
+        # the copy asked for at a frame end arrives within 4 ring and 4 pixel clock periods
+        if index > 0 and item["gap"] < 40 and item["settings"] != frames[index - 1]["settings"]:
+            raise ValueError(f"{name}: frame {index} starts before the settings copy and must repeat the settings")
         if item["action"] in RING_RESET and index + 1 < len(frames):
             after = frames[index + 1] if item["action"] != RST_GAP_FIRST_CYCLE else item
             if after["settings"] != DEFAULTS:

@@ -148,6 +148,10 @@ module wewak_tb;
     sensor_frame = k;
     sensor_lines_done = 0;
     frame_start_ns[k] = $realtime;
+    // a frame without a gap has to start while the last readout of the frame before still runs
+    if (k > 0 && tw(k, F_GAP) == 0 && frame_start_ns[k] - frame_end_ns[k - 1] > 2.0 * PIX_NS)
+      fail($sformatf("bench: frame %0d started %0.1f ns after frame %0d ended", k,
+                     frame_start_ns[k] - frame_end_ns[k - 1], k - 1));
     repeat (porch) pix_step();
     for (int y = 0; y < lines; y++) begin
       for (int x = 0; x < width; x++) begin
