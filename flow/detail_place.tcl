@@ -34,6 +34,7 @@ foreach iterm [$scan_enable_net getITerms] {
     }
 }
 set level 0
+set scan_enable_buffers {}
 while {[llength $loads] > $scan_enable_fanout} {
     set next {}
     foreach group [split_groups $loads $scan_enable_fanout] {
@@ -43,10 +44,21 @@ while {[llength $loads] > $scan_enable_fanout} {
         set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins $pins \
             -location [list [dbu_to_micron $x] [dbu_to_micron $y]] -buffer_name scan_enable_$level -net_name scan_enable_$level]
         lappend next [list $x $y "[get_full_name $buffer]/A"]
+        lappend scan_enable_buffers $buffer
     }
     puts "scan enable level $level: [llength $next] buffers for [llength $loads] loads"
     set loads $next
     incr level
+}
+
+# Repair would size the tree's buffers down to the weakest cell, which then
+# misses the slew limit on the die-wide upper levels once routed, so the tree
+# stays as built.
+foreach buffer $scan_enable_buffers {
+    set_dont_touch $buffer
+}
+foreach net [scan_enable_nets] {
+    $net setDoNotTouch 1
 }
 
 # slew, load and fanout

@@ -58,4 +58,22 @@ connect_by_abutment
 place_bondpad -bond $bond_pad_master -offset $bond_pad_offset {*}[concat $pads_west $pads_east $pads_south $pads_north]
 remove_io_rows
 
+# The bond pad's pin reaches from Metal2 to TopMetal2. The die's signal pins
+# are drawn on Metal5 over it, since signals keep to Metal1 to Metal5.
+set pin_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach rect $boxes {
+            odb::dbBox_create $bpin $pin_layer {*}$rect
+        }
+        $bpin setPlacementStatus FIRM
+    }
+}
+
 write_stage 2_pads

@@ -162,7 +162,23 @@ foreach drop [lsort -integer -index 0 $drops] {
         add_wire $swire [$pll_layer getName] $pll_x1 $pll_y1 $pll_x2 $pll_y2
     }
 
-    # a pin on the bond pad, as the other supplies have
+    puts [format "%s from %s at x %.2f, along y %.2f and x %.2f to the PLL pin on %s" $net_name [$pad_inst getName] \
+        [dbu_to_micron $drop_x] [dbu_to_micron $strip_y] [dbu_to_micron $strip_x] [$pll_layer getName]]
+    incr track
+}
+
+# vias where the PLL supply wires meet
+set_voltage_domain -name CORE -power VDDA -ground VSSA
+define_pdn_grid -existing -name pll_supply
+add_pdn_connect -grid pll_supply -layers {Metal2 TopMetal2}
+add_pdn_connect -grid pll_supply -layers {TopMetal1 TopMetal2}
+pdngen
+
+# A pin on each analog bond pad, as the other supplies have. It is drawn only
+# now, because the via step would otherwise join it to the bond pad's own
+# TopMetal1 with TopVia2 cuts under the pad opening.
+foreach {net_name pad_name} $analog_pads {
+    set net [$block findNet $net_name]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] getName] eq $bond_pad_master && [$block findBTerm $net_name] eq "NULL"} {
@@ -175,17 +191,7 @@ foreach drop [lsort -integer -index 0 $drops] {
             $bpin setPlacementStatus FIRM
         }
     }
-    puts [format "%s from %s at x %.2f, along y %.2f and x %.2f to the PLL pin on %s" $net_name [$pad_inst getName] \
-        [dbu_to_micron $drop_x] [dbu_to_micron $strip_y] [dbu_to_micron $strip_x] [$pll_layer getName]]
-    incr track
 }
-
-# vias where the PLL supply wires meet
-set_voltage_domain -name CORE -power VDDA -ground VSSA
-define_pdn_grid -existing -name pll_supply
-add_pdn_connect -grid pll_supply -layers {Metal2 TopMetal2}
-add_pdn_connect -grid pll_supply -layers {TopMetal1 TopMetal2}
-pdngen
 
 foreach net_name {VDD VSS VDDA VSSA} {
     check_power_grid -net $net_name -floorplanning

@@ -188,24 +188,32 @@ foreach domain $domain_names {
     }
 }
 
-# a chain that would end on a first stage ends on the nearest flop of its domain before it
+# No first stage may end a chain or the run of its domain within one, where a lockup latch would
+# follow it: such a stage swaps places with the nearest flop of its domain before it.
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set cells [lindex $chains $chain]
     set last [expr {[llength $cells] - 1}]
-    if {![dict exists $first_stages [lindex $cells $last]]} {
-        continue
-    }
-    set domain [dict get $domain_of [lindex $cells $last]]
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-        set candidate [lindex $cells $index]
-        if {[dict get $domain_of $candidate] eq $domain && ![dict exists $first_stages $candidate]} {
-            break
+    for {set end 0} {$end <= $last} {incr end} {
+        set cell [lindex $cells $end]
+        set domain [dict get $domain_of $cell]
+        if {$end < $last && [dict get $domain_of [lindex $cells [expr {$end + 1}]]] eq $domain} {
+            continue
         }
+        if {![dict exists $first_stages $cell]} {
+            continue
+        }
+        for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
+            set candidate [lindex $cells $index]
+            if {[dict get $domain_of $candidate] eq $domain && ![dict exists $first_stages $candidate]} {
+                break
+            }
+        }
+        if {$index < 0} {
+            stop_flow "chain $chain can only end its $domain flops on a first synchronizer stage"
+        }
+        set cells [lreplace [lreplace $cells $index $index $cell] $end $end $candidate]
     }
-    if {$index < 0} {
-        stop_flow "chain $chain can only end on a first synchronizer stage"
-    }
-    lset chains $chain [lreplace [lreplace $cells $index $index [lindex $cells $last]] $last $last $candidate]
+    lset chains $chain $cells
 }
 
 # scan outputs: the test-mode mux before each output pad, on the input that test mode selects and

@@ -12,12 +12,70 @@ if {$scan_enable eq "NULL"} {
     stop_flow "$scan_enable_pin drives no net"
 }
 
+# The flip-flops behind the PLL's DIV and EN pins stay plain and outside the chains. A scan flop
+# would shift chain data onto DIV, while the plain ones hold their value in test mode.
+proc drivers_behind {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            lappend found $inst
+        } elseif {$depth > 0 && [$master isCore]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend found {*}[drivers_behind [$input getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc matches_any {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set kept_plain [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $pll_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![matches_any $pll_control_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach flop [drivers_behind [$iterm getNet] $pll_control_depth] {
+            set name [string map {\\ {}} [$flop getName]]
+            if {[matches_any $pll_control_scope $name]} {
+                dict set kept_plain [$flop getName] [[$iterm getMTerm] getName]
+            }
+        }
+    }
+}
+foreach pin_name {EN DIV} {
+    if {[lsearch -glob [dict values $kept_plain] $pin_name*] < 0} {
+        stop_flow "no flip-flop found behind the PLL's $pin_name pins"
+    }
+}
+dict for {name pin} $kept_plain {
+    puts "keeping $name plain, behind the PLL's $pin"
+}
+
 # every flip-flop becomes its scan twin under the same name, with the scan enable joined at once; the
 # twin has two more pins, which swapMaster refuses, so the cell is made anew
 set swapped [dict create]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![dict exists $scan_twins $name]} {
+    if {![dict exists $scan_twins $name] || [dict exists $kept_plain [$inst getName]]} {
         continue
     }
     set twin [[ord::get_db] findMaster [dict get $scan_twins $name]]
@@ -55,7 +113,8 @@ dict for {name count} $swapped {
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isCore] && [$master isSequential] && [$master findMTerm D] ne "NULL" && [$master findMTerm SCD] eq "NULL"} {
+    if {[$master isCore] && [$master isSequential] && [$master findMTerm D] ne "NULL" && [$master findMTerm SCD] eq "NULL"
+        && ![dict exists $kept_plain [$inst getName]]} {
         lappend plain "[$inst getName] ([$master getName])"
     }
 }

@@ -189,12 +189,14 @@ set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 # the kit's fanout limit of 8 binds the tree as well as the data nets
 set cts_cluster_size 8
 set cts_cluster_diameter 50
+# bound on the skew that a tree builder may spend on data paths, where it does so
 set cts_max_skew 0.3
+set cts_options {}
 
 # timing repair
 set setup_margin 0.05
-# the SRAM inputs ask for about 1 ns of hold at the slow corner, and smaller margins have left misses
-# at sign-off on this kit
+# The SRAM inputs need about 1 ns of hold at the slow corner. The margin covers the difference
+# between the flow's parasitics and those that sign-off extracts.
 set hold_margin 0.1
 
 # global route
@@ -204,17 +206,16 @@ set route_layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5
 set route_congestion_iterations 100
 set diode_master sg13g2_antennanp
 set antenna_margin 30
-# detailed routing waits for these at global route
+# worst slack at global route below which detailed routing does not start
 set route_gate_setup -0.1
 set route_gate_hold -0.05
 
 # detailed route
 set route_thread_count [setting_from_env ROUTE_THREADS 8]
 set rcx_rules $platform_dir/rcx_patterns.rules
+set extraction_options {}
 
 # routed repair
-# sign-off reads hold with a margin of its own, so the routed repair keeps less in hand
-set eco_hold_margin 0.05
 set eco_rounds 3
 set antenna_rounds 3
 
