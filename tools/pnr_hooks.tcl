@@ -10,3 +10,6 @@ proc routed_repair {rounds hold_margin drc_report} {
 # The PLL's supply nets join the analog pads' signal pins, which the extraction counts as a fault of
 # the layout and then keeps no parasitics at all.
 lappend ::extraction_options -allow_connection_faults
+
+# The router's tree builder spends skew on data paths unless a bound is given.
+lappend ::cts_options -max_skew $::cts_max_skew
