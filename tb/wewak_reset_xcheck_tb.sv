@@ -15,7 +15,8 @@ module wewak_reset_xcheck_tb;
     logic ref_clk = 1'b0;
     logic pix_clk = 1'b0;
     logic ring_clk = 1'b0;
-    logic rst_n = 1'b0;
+    // unknown at power-up, so that the assertion is an edge for every asynchronous reset
+    logic rst_n = 1'bx;
     wire flow_clk;
     wire [7:0] flow_data;
     wire flow_valid;
@@ -98,6 +99,8 @@ module wewak_reset_xcheck_tb;
     realtime lock_ns;
 
     initial begin
+        #1.0;
+        rst_n = 1'b0;
         #(RESET_NS);
         rst_n = 1'b1;
         $display("XCHECK RESET_END %0.1f ns", $realtime);

@@ -1,7 +1,3 @@
-// Clock gate for two-state simulation with cells read from Liberty, which
-// leaves out clock-gating cells. The enable is taken on the falling edge, so
-// that flops on the gated clock never see a new enable in the edge that
-// opens the gate.
 module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
 
     output GCLK;
@@ -11,6 +7,9 @@ module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
 
     reg enabled;
 
+    // The two-state cells read from Liberty leave this cell out. Its latch is
+    // taken as a falling-edge flop, so that no flop on the gated clock sees a
+    // new enable in the edge that opens the gate.
     always @(negedge CLK) begin
         enabled <= GATE | SCE;
     end

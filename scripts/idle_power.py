@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+
+import argparse
+import glob
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+
+from simulation import CheckError, kit_models, kit_path, require_files
+
+BENCH_TOP = "wewak_power_window_tb"
+BENCH_FILES = ["tb/wewak_power_window_tb.sv", "tb/wewak_tb_pkg.sv", "tb/wewak_tb.sv"]
+CLOCK_GATE_MODEL = "tb/cells/sg13g2_slgcp_1.v"
+PLL_MODEL = "views/pll/wewak_pll_model.sv"
+SCOPE = ["wewak_power_window_tb", "bench", "dut"]
+WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "solve": ("solve_start_ns", "solve_end_ns")}
+STANDARD_CELL_GROUPS = ("Sequential", "Combinational", "Clock")
+OTHER_GROUPS = ("Macro", "Pad")
+LIMIT = 0.15
+# share of pins that the activity must reach, as for the sign-off power figure
+MIN_ANNOTATED = 0.95
+
+children = []
+
+
+def run(command, log_path, timeout, cwd=None):
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd)
+    except FileNotFoundError:
+        raise CheckError(f"{command[0]} not found")
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{command[0]} still running after {timeout} s (log {log_path})")
+    with open(log_path, errors="replace") as log:
+        return result.returncode, log.read().splitlines()
+
+
+def cell_models(work_dir):
+    """Kit cells in two states, from the typical Liberty, with the clock gate that Liberty leaves out."""
+    liberty = kit_path("sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+    require_files([liberty, CLOCK_GATE_MODEL])
+    models = os.path.join(work_dir, "sg13g2_cells.v")
+    script = f"read_liberty -ignore_miss_func -ignore_miss_data_latch {liberty}; write_verilog -noattr {models}"
+    code, _lines = run(["yosys", "-q", "-p", script], os.path.join(work_dir, "cells.log"), 600)
+    if code != 0 or not os.path.isfile(models):
+        raise CheckError(f"cell models not written (log {work_dir}/cells.log)")
+    return [models, CLOCK_GATE_MODEL]
+
+
+def build(template, sources, work_dir, name, timeout):
+    require_files(sources)
+    build_dir = os.path.join(work_dir, name)
+    os.makedirs(build_dir, exist_ok=True)
+    file_list = os.path.join(build_dir, "files.f")
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(os.path.abspath(path) for path in sources) + "\n")
+    fields = {"top": BENCH_TOP, "files": file_list, "dir": os.path.join(build_dir, "obj"), "binary": name}
+    for field in fields:
+        if "{" + field + "}" not in template:
+            raise CheckError(f"simulator build command '{template}' lacks {{{field}}}")
+    command = [word.format(**fields) for word in shlex.split(template)]
+    code, _lines = run(command, os.path.join(build_dir, "build.log"), timeout)
+    binary = os.path.join(fields["dir"], name)
+    if code != 0 or not os.path.isfile(binary):
+        raise CheckError(f"simulator build failed (log {build_dir}/build.log)")
+    return binary
+
+
+def launch(command, log_path, environment=None):
+    log = open(log_path, "w")
+    process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment)
+    children.append(process)
+    return process, log
+
+
+def start_run(binary, plusargs, log_path):
+    return launch([binary, "+test=workload"] + plusargs, log_path)
+
+
+def finish_run(process, log, log_path, deadline):
+    try:
+        process.wait(timeout=max(1, deadline - time.time()))
+    except subprocess.TimeoutExpired:
+        process.kill()
+        process.wait()
+        raise CheckError(f"simulation still running at its time limit (log {log_path})")
+    finally:
+        log.close()
+    with open(log_path, errors="replace") as handle:
+        return process.returncode, handle.read().splitlines()
+
+
+def figures(lines):
+    values = {}
+    for line in lines:
+        words = line.split()
+        if len(words) == 3 and words[0] == "FIGURE":
+            values[words[1]] = float(words[2])
+    return values
+
+
+def scope_activity(source, target, scope, start_ps):
+    """Copy the scope's part of a SAIF file as its only instance, over the window alone.
+
+    The simulator counts DURATION from time zero though the dump starts at the
+    window, so the window's start is taken off.
+    """
+    stack = []
+    copying = 0
+    header = []
+    body = []
+    duration = None
+    with open(source) as handle:
+        for line in handle:
+            text = line.strip()
+            opens = text.startswith("(") and text.count("(") > text.count(")")
+            if copying:
+                body.append(line)
+                if opens:
+                    copying += 1
+                elif text == ")":
+                    copying -= 1
+                    if copying == 0:
+                        break
+                continue
+            if text.startswith("(SAIFILE") or text.startswith("//"):
+                continue
+            match = re.fullmatch(r"\(DURATION\s+(\d+)\)", text)
+            if match and not stack:
+                duration = int(match.group(1)) - start_ps
+                header.append(f"(DURATION {duration})\n")
+            elif opens:
+                instance = re.fullmatch(r"\(INSTANCE\s+(\S+)", text)
+                stack.append(instance.group(1) if instance else None)
+                if stack == scope:
+                    copying = 1
+                    body.append(line)
+            elif text == ")":
+                if stack:
+                    stack.pop()
+            elif not stack and text:
+                header.append(line)
+    if not body or copying:
+        raise CheckError(f"{source} has no complete instance {'/'.join(scope)}")
+    if duration is None or duration <= 0:
+        raise CheckError(f"{source} has no DURATION after the window's start")
+    with open(target, "w") as handle:
+        handle.write("(SAIFILE\n")
+        handle.writelines(header)
+        handle.writelines(body)
+        handle.write(")\n")
+    return duration
+
+
+def read_power(lines, log_path):
+    groups = {}
+    annotated = unannotated = None
+    done = False
+    parasitics = None
+    for line in lines:
+        words = line.split()
+        if len(words) >= 5 and words[0] in STANDARD_CELL_GROUPS + OTHER_GROUPS + ("Total",):
+            try:
+                groups[words[0]] = float(words[4])
+            except ValueError:
+                raise CheckError(f"power line not understood: {line}")
+        elif len(words) == 2 and words[0] == "saif" and words[1].isdigit():
+            annotated = int(words[1])
+        elif len(words) == 2 and words[0] == "unannotated" and words[1].isdigit():
+            unannotated = int(words[1])
+        elif words[:2] == ["POWER", "PARASITICS"]:
+            parasitics = words[2]
+        elif words == ["POWER", "DONE"]:
+            done = True
+    missing = [group for group in STANDARD_CELL_GROUPS + OTHER_GROUPS + ("Total",) if group not in groups]
+    if not done or missing or annotated is None or unannotated is None:
+        raise CheckError(f"power report incomplete{', no ' + ' '.join(missing) if missing else ''} (log {log_path})")
+    return groups, annotated, unannotated, parasitics
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Idle-power ratio from the workload's activity on a netlist.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", default="", help="extracted parasitics of the netlist")
+    parser.add_argument("--def", dest="def_file", default="",
+                        help="placed layout of the netlist, for estimated parasitics where no SPEF exists")
+    parser.add_argument("--simulator", required=True, help="build command with {top}, {files}, {dir} and {binary}")
+    parser.add_argument("--work", default="build/checks/idle_power")
+    parser.add_argument("--window-ns", type=float, default=0.0,
+                        help="longest window, from the start of each; the whole window by default")
+    parser.add_argument("--timeout", type=int, default=7200)
+    args = parser.parse_args()
+
+    try:
+        if not args.spef and not args.def_file:
+            raise CheckError("neither a SPEF nor a placed DEF gives parasitics")
+        require_files([args.netlist] + [path for path in (args.spef, args.def_file) if path])
+        os.makedirs(args.work, exist_ok=True)
+
+        # The layout may be rebuilt during the run, so every step reads one copy of it.
+        inputs = os.path.join(args.work, "inputs")
+        os.makedirs(inputs, exist_ok=True)
+        netlist, spef, def_file = [shutil.copy(path, inputs) if path else ""
+                                   for path in (args.netlist, args.spef, args.def_file)]
+        deadline = time.time() + args.timeout
+        started = time.time()
+
+        # windows from the workload on the RTL
+        others = [PLL_MODEL] + cell_models(args.work) + [path for path in kit_models() if "sg13g2_stdcell" not in path]
+        rtl = sorted(glob.glob("rtl/*.sv"))
+        rtl_binary = build(args.simulator, BENCH_FILES + rtl + others, args.work, "rtl", args.timeout)
+        rtl_log = os.path.join(args.work, "rtl_workload.log")
+        process, log = start_run(rtl_binary, [], rtl_log)
+        netlist_binary = build(args.simulator, BENCH_FILES + [netlist] + others, args.work, "netlist",
+                               args.timeout)
+        code, lines = finish_run(process, log, rtl_log, deadline)
+        values = figures(lines)
+        if code != 0 or "BENCH PASS" not in lines:
+            raise CheckError(f"the workload does not pass on the RTL (log {rtl_log})")
+        missing = [name for window in WINDOWS.values() for name in window if name not in values]
+        if missing:
+            raise CheckError(f"the workload prints no FIGURE {', '.join(missing)} (log {rtl_log})")
+        if args.window_ns > 0.0:
+            for start, end in WINDOWS.values():
+                values[end] = min(values[end], values[start] + args.window_ns)
+        print(f"windows from the workload on the RTL, {time.time() - started:.0f} s")
+
+        # activity of each window on the netlist, side by side
+        runs = {}
+        for name, (start, end) in WINDOWS.items():
+            saif = os.path.join(args.work, f"{name}_full.saif")
+            plusargs = [f"+activity_file={saif}", f"+activity_start_ns={values[start]:.0f}",
+                        f"+activity_end_ns={values[end]:.0f}"]
+            log_path = os.path.join(args.work, f"{name}_netlist.log")
+            runs[name] = (start_run(netlist_binary, plusargs, log_path), log_path, saif)
+        scopes = {}
+        for name, ((process, log), log_path, saif) in runs.items():
+            code, lines = finish_run(process, log, log_path, deadline)
+            if code != 0 or not any(line.startswith("POWER WINDOW_END") for line in lines):
+                raise CheckError(f"the {name} window did not end on the netlist (log {log_path})")
+            if any(line.startswith("BENCH FAIL") for line in lines):
+                raise CheckError(f"the workload fails on the netlist before the {name} window ends (log {log_path})")
+            start_ps = round(values[WINDOWS[name][0]] * 1000)
+            scopes[name] = os.path.join(args.work, f"{name}.saif")
+            duration = scope_activity(saif, scopes[name], SCOPE, start_ps)
+            expected = round((values[WINDOWS[name][1]] - values[WINDOWS[name][0]]) * 1000)
+            if abs(duration - expected) > 1000:
+                raise CheckError(f"{saif} lasts {duration} ps, the window {expected} ps")
+        print(f"activity of both windows on {args.netlist}, {time.time() - started:.0f} s")
+
+        # power of each window
+        sessions = {}
+        for name, saif in scopes.items():
+            environment = dict(os.environ, POWER_NETLIST=netlist, POWER_SPEF=spef,
+                               POWER_DEF=def_file, POWER_SAIF=saif, POWER_SCOPE="dut")
+            log_path = os.path.join(args.work, f"{name}_power.log")
+            process, log = launch(["openroad", "-no_splash", "-exit", "scripts/idle_power.tcl"], log_path, environment)
+            sessions[name] = (process, log, log_path)
+        reports = {}
+        for name, (process, log, log_path) in sessions.items():
+            code, lines = finish_run(process, log, log_path, deadline)
+            if code != 0:
+                raise CheckError(f"power of the {name} window failed (log {log_path})")
+            reports[name] = read_power(lines, log_path)
+    except (CheckError, OSError) as error:
+        for process in children:
+            if process.poll() is None:
+                process.kill()
+        print(f"idle power: ERROR: {error}")
+        return 2
+
+    failed = False
+    power = {}
+    print(f"{'window':8} {'from ns':>10} {'to ns':>10} {'cells mW':>9} {'macros mW':>10} {'pads mW':>8} {'pins':>8}")
+    for name, (groups, annotated, unannotated, parasitics) in reports.items():
+        power[name] = sum(groups[group] for group in STANDARD_CELL_GROUPS)
+        start, end = WINDOWS[name]
+        share = annotated / max(1, annotated + unannotated)
+        print(f"{name:8} {values[start]:10.0f} {values[end]:10.0f} {power[name] * 1e3:9.3f} "
+              f"{groups['Macro'] * 1e3:10.3f} {groups['Pad'] * 1e3:8.3f} {share:8.1%}")
+        if share < MIN_ANNOTATED:
+            print(f"{name}: activity reaches {share:.1%} of the pins, under {MIN_ANNOTATED:.0%}: FAIL")
+            failed = True
+    if reports["idle"][3] != "extracted":
+        print("note: parasitics estimated from placement, since no SPEF was given")
+    if power["solve"] <= 0.0:
+        print("idle power: ERROR: no standard-cell power during the solve")
+        return 2
+    ratio = power["idle"] / power["solve"]
+    verdict = "PASS" if ratio <= LIMIT and not failed else "FAIL"
+    print(f"standard-cell power {power['idle'] * 1e3:.3f} mW idle, {power['solve'] * 1e3:.3f} mW solving, "
+          f"ratio {ratio:.1%} against {LIMIT:.0%}: {verdict}")
+    print(f"idle power: {verdict}")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    # a crash must not read as a miss, which exits with 1
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"idle power: ERROR: {type(error).__name__}: {error}")
+        sys.exit(2)
