@@ -9,6 +9,10 @@ leaves on an 8-bit port with a forwarded 28.8 MHz clock. A serial register
 ring carries configuration and status, and a PLL delivered as a black box
 makes the core clock from a 19.2 MHz reference.
 
+The RTL is frozen at commit 0d1368c. A later change of rtl/ needs a reason
+from a report, a review finding or a failing test, written in its commit
+message.
+
 The chip is one sign-off level, ``wewak``. The design top is ``wewak_chip``
 (pad ring and core) and the logic is ``wewak_core``. The twelve SRAMs and the
 PLL are macros of that level. The sizing parameter ``LANES`` of
