@@ -30,7 +30,7 @@ def read_views(path):
                 views[key].append(values[0])
             elif key in ("design", "tech", "map", "black_box"):
                 views[key] = values[0]
-            elif key in ("keepout", "die"):
+            elif key in ("keepout", "die", "fill_area"):
                 views[key] = [float(value) for value in values]
             else:
                 fail(f"{path} line {number} not understood: {line.strip()}")

@@ -204,6 +204,8 @@ set hold_margin 0.1
 # over capacity at the SRAM pin edges, where the router ends its rounds early.
 set route_layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 set route_congestion_iterations 100
+# gcell edges that may stay one track short after global routing
+set route_overflow_allowed 5
 set diode_master sg13g2_antennanp
 set antenna_margin 30
 # worst slack at global route below which detailed routing does not start
