@@ -72,3 +72,27 @@ idle-power-bad-input: $(POWER_NETLIST)
 		> $(BAD_DIR)/idle_power.log; \
 	code=$$?; cat $(BAD_DIR)/idle_power.log; \
 	test $$code -eq 1 || { echo "idle power gave $$code with every clock gate open"; exit 1; }
+
+# Capture-cycle timing in test mode, where clk_scan clocks the core, pixel and ring trees
+# together, at the slow and fast corners. It times the routed layout as it stands and does
+# not rebuild it, because a new file in constraints/ makes synthesis out of date.
+CAPTURE_NETLIST ?= $(LAYOUT_DIR)/final.v
+CAPTURE_SPEF    ?= $(LAYOUT_DIR)/final.spef
+CAPTURE_SDC     ?= constraints/wewak_capture.sdc
+CAPTURE_WORK    ?= $(CHECKS_DIR)/capture_timing
+CAPTURE_TIMING   = CAPTURE_NETLIST=$(CAPTURE_NETLIST) CAPTURE_SPEF=$(CAPTURE_SPEF) \
+                   sta -no_init -no_splash -threads 4 -exit scripts/capture_timing.tcl
+
+.PHONY: capture-timing capture-timing-bad-input
+
+capture-timing:
+	CAPTURE_SDC=$(CAPTURE_SDC) CAPTURE_WORK=$(CAPTURE_WORK) $(CAPTURE_TIMING)
+
+capture-timing-bad-input:
+	mkdir -p $(CAPTURE_WORK)_bad
+	CAPTURE_SDC=tests/cases/capture_hold_uncertainty.sdc CAPTURE_WORK=$(CAPTURE_WORK)_bad $(CAPTURE_TIMING) \
+		> $(CAPTURE_WORK)_bad/capture_timing.log; \
+	code=$$?; cat $(CAPTURE_WORK)_bad/capture_timing.log; \
+	test $$code -eq 1 || { echo "capture timing gave $$code with a 1 ns hold uncertainty"; exit 1; }; \
+	grep -Eq '^(slow|fast) +cross-domain +[0-9.]+ +-[0-9.]+ ' $(CAPTURE_WORK)_bad/capture_timing.log \
+		|| { echo "capture timing did not show a negative cross-domain hold slack"; exit 1; }

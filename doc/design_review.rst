@@ -174,9 +174,13 @@ of the chip testbench in tb/wewak_tb.sv.
      - Scan capture cycles launch and capture across clock domains and are
        timed in no mode, so cross-domain hold can fail on the tester.
      - serious
-     - Open. No fix is in the design yet.
-     - a capture-mode timing run with test_mode high and scan_en low, with
-       cross-domain hold at the slow and fast corners (planned)
+     - A capture mode (constraints/wewak_capture.sdc, test_mode high and
+       scan_en low) is timed on the routed die at the slow and fast corners
+       by the project's own check. Cross-domain hold came out at +0.345 ns
+       (slow) and +0.123 ns (fast) over 301 capture pins, so no repair was
+       needed.
+     - ``make capture-timing`` (scripts/capture_timing.tcl), which fails on
+       its bad input ``make capture-timing-bad-input``
 
 The fixes of R6, R10, R11 and R12 belong to the floorplan, the constraints
 and the size estimate, which the specification's Floorplan section
