@@ -6,7 +6,7 @@ LANES   ?= 6
 
 export THREADS LANES
 
-.PHONY: all ci signoff-ci signoff-early check-floorplan check-floorplan-bad equiv-placed clean
+.PHONY: all ci signoff signoff-ci signoff-early check-floorplan check-floorplan-bad equiv-placed handoff clean
 
 all: place
 
@@ -35,5 +35,21 @@ check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
 equiv-placed: $(LAYOUT_PLACED_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_PLACED_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equiv_placed "EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
 
+# the whole sign-off: GDS, the project's own checks, then every check of the sign-off command
+signoff: $(LAYOUT_GDS)
+	$(MAKE) checks capture-timing check-routed
+	signoff run signoff/wewak.toml
+
+# hand-off views: GDS, abstract LEF, Liberty at three corners, netlist, SPEF and the constraints
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: $(LAYOUT_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow typ fast; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(LAYOUT_GDS) $(HANDOFF_DIR)/wewak_chip.gds
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/handoff
