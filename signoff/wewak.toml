@@ -102,3 +102,5 @@ models = ["views/sim/sg13g2_IOPadAnalog.v"]
 
 [power]
 workload = "test=workload"
+# 4 mA at 1.2 V on the PLL's own supply
+macro_mw.wewak_pll = 4.8
