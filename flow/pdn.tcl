@@ -174,9 +174,38 @@ add_pdn_connect -grid pll_supply -layers {Metal2 TopMetal2}
 add_pdn_connect -grid pll_supply -layers {TopMetal1 TopMetal2}
 pdngen
 
-# A pin on each analog bond pad, as the other supplies have. It is drawn only
-# now, because the via step would otherwise join it to the bond pad's own
-# TopMetal1 with TopVia2 cuts under the pad opening.
+# The via step also joins the bond pads' own TopMetal1 and TopMetal2 pin
+# shapes, which puts TopVia2 cuts under the pad opening, where the kit
+# forbids them. The bond pad needs none, so they are taken out again.
+foreach {net_name pad_name} $analog_pads {
+    set net [$block findNet $net_name]
+    set bonds {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $bond_pad_master} {
+            lappend bonds [[$iterm getInst] getBBox]
+        }
+    }
+    set removed 0
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            foreach bond $bonds {
+                if {[$sbox xMin] < [$bond xMax] && [$sbox xMax] > [$bond xMin]
+                    && [$sbox yMin] < [$bond yMax] && [$sbox yMax] > [$bond yMin]} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+    puts "$net_name: $removed vias taken out under its bond pad"
+}
+
+# A pin on each analog bond pad, as the other supplies have, drawn after
+# the via step for the same reason.
 foreach {net_name pad_name} $analog_pads {
     set net [$block findNet $net_name]
     foreach iterm [$net getITerms] {
