@@ -2,22 +2,36 @@ Runs
 ====
 
 One row a run that reached a stage worth recording. Slack figures are at the
-slow corner (slow_1p08V_125C) in func mode. Before the clock tree they come
-from placement estimates with ideal clocks, and hold is not judged there.
-The commit is the one whose files the run used.
+slow corner (slow_1p08V_125C) in func mode, hold at the fast corner. Before
+the clock tree they come from placement estimates with ideal clocks, and
+hold is not judged there. The commit is the first one that holds the files
+the run used.
 
-===  ========  ======================  ==========  ========  ========  ========  ========  =====  =============  =======================
-run  commit    stage reached           clk_core    TNS (ns)  hold      overflow  router    util.  std-cell area  record
-                                       WNS (ns)                                  DRC
-===  ========  ======================  ==========  ========  ========  ========  ========  =====  =============  =======================
-r01  0d1368c   synthesis               -1.78 [1]   n/a       n/a       n/a       n/a       n/a    0.592 mm2      `r01_lane_count.rst`_
-r02  46bc519   detailed placement      +0.74       0         n/a       n/a       n/a       51.1%  0.753 mm2      `r02_placed_die.rst`_
-r03  ba0a9a8   early sign-off          n/a         n/a       n/a       n/a       n/a       51.1%  0.753 mm2      `r03_early_signoff.rst`_
-===  ========  ======================  ==========  ========  ========  ========  ========  =====  =============  =======================
+===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
+run  commit    stage reached         clk_core    TNS (ns)  hold      overflow  router    util.  std-cell area  record
+                                     WNS (ns)                                  DRC
+===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
+r01  0d1368c   synthesis             -1.78 [1]   n/a       n/a       n/a       n/a       n/a    0.592 mm2      `r01_lane_count.rst`_
+r02  46bc519   detailed placement    +0.74       0         n/a       n/a       n/a       51.1%  0.753 mm2      `r02_placed_die.rst`_
+r03  ba0a9a8   early sign-off        n/a         n/a       n/a       n/a       n/a       51.1%  0.753 mm2      `r03_early_signoff.rst`_
+r04  5acab8d   GDS (flow figures)    +0.69       0         +0.10     0         0         51.8%  0.795 mm2      `r04_routed_die.rst`_
+r05  223ae13   whole sign-off        +1.18       0         +0.085    0         0         51.8%  0.795 mm2      `r05_first_signoff.rst`_
+r06  34a9d0d   whole sign-off        +1.18       0         +0.086    3 [2]     0         51.8%  0.797 mm2      `r06_second_signoff.rst`_
+===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
+
+The mutant runs are recorded in `r07_mutant_survivors.rst`_.
 
 [1] Synthesis's own estimate with ideal clocks before any repair. The timer
 reads +1.33 ns on the same netlist without wires.
 
+[2] Three gcell edges one track short after global routing, absorbed by
+detailed routing. The router DRC column counts the detailed router's
+markers; the kit DRC results are in the records.
+
 .. _r01_lane_count.rst: r01_lane_count.rst
 .. _r02_placed_die.rst: r02_placed_die.rst
 .. _r03_early_signoff.rst: r03_early_signoff.rst
+.. _r04_routed_die.rst: r04_routed_die.rst
+.. _r05_first_signoff.rst: r05_first_signoff.rst
+.. _r06_second_signoff.rst: r06_second_signoff.rst
+.. _r07_mutant_survivors.rst: r07_mutant_survivors.rst
