@@ -408,28 +408,28 @@ enable on ``scan_en``.
 Pads and ports
 --------------
 
-=============  =======  =====  ====================================  ================================
-port           side     dir    function                              timing
-=============  =======  =====  ====================================  ================================
-pix_clk        west     in     pixel clock, 38.4 MHz                 clock
-pix_data[9:0]  west     in     pixel; scan_in[3:0] in test mode      valid 2 to 12 ns after pix_clk
-pix_fval       west     in     frame valid                           as pix_data
-pix_lval       west     in     line valid                            as pix_data
-flow_clk       east     out    clk_core / 4                          forwarded clock
-flow_data[7:0] east     out    flow byte; scan_out[3:0] in test mode 15 ns output delay
-flow_valid     east     out    byte valid                            as flow_data
-flow_sof       east     out    first byte of a field                 as flow_data
-rst_n          south    in     chip reset, active low                asynchronous
-ring_clk       south    in     ring clock, 10 MHz                    clock
-ring_en        south    in     ring transfer frame                   40 ns input delay
-ring_in        south    in     ring serial input                     40 ns input delay
-ring_out       south    out    ring serial output                    45 ns output delay
-ring_irq       south    out    interrupt, active high                45 ns output delay
-scan_en        south    in     scan shift enable                     static in func
-test_mode      south    in     test mode                             static
-ref_clk        north    in     PLL reference, 19.2 MHz               clock
-pll_lock       north    out    raw PLL lock                          bounded by a maximum delay
-=============  =======  =====  ====================================  ================================
+==============  =====  ===  =====================================  ==============================
+port            side   dir  function                               timing
+==============  =====  ===  =====================================  ==============================
+pix_clk         west   in   pixel clock, 38.4 MHz                  clock
+pix_data[9:0]   west   in   pixel; scan_in[3:0] in test mode       valid 2 to 12 ns after pix_clk
+pix_fval        west   in   frame valid                            as pix_data
+pix_lval        west   in   line valid                             as pix_data
+flow_clk        east   out  clk_core / 4                           forwarded clock
+flow_data[7:0]  east   out  flow byte; scan_out[3:0] in test mode  15 ns output delay
+flow_valid      east   out  byte valid                             as flow_data
+flow_sof        east   out  first byte of a field                  as flow_data
+rst_n           south  in   chip reset, active low                 asynchronous
+ring_clk        south  in   ring clock, 10 MHz                     clock
+ring_en         south  in   ring transfer frame                    40 ns input delay
+ring_in         south  in   ring serial input                      40 ns input delay
+ring_out        south  out  ring serial output                     45 ns output delay
+ring_irq        south  out  interrupt, active high                 45 ns output delay
+scan_en         south  in   scan shift enable                      static in func
+test_mode       south  in   test mode                              static
+ref_clk         north  in   PLL reference, 19.2 MHz                clock
+pll_lock        north  out  raw PLL lock                           bounded by a maximum delay
+==============  =====  ===  =====================================  ==============================
 
 There are 34 signal pads, 16 core supply pads (VDD, VSS), 12 I/O supply pads
 (IOVDD, IOVSS) and the PLL's analog pair on ``sg13g2_IOPadAnalog``, 64 in

@@ -7,12 +7,12 @@ all modules. The restart run then gained full-width frames back to back: a
 frame that starts inside the previous frame's last readout, a frame that
 ends inside a binned row, and flash frames at alpha2 = 1.
 
-==============  ========  =======  ======
-draw            before    after    bar
-==============  ========  =======  ======
+==============  ========  ========  ===
+draw            before    after     bar
+==============  ========  ========  ===
 all modules     25 of 30  27 of 30  26
 control logic   14 of 20  16 of 20  14
-==============  ========  =======  ======
+==============  ========  ========  ===
 
 The four mutants caught since are the column clear of the capture
 (rtl/wewak_capture.sv:214, three columns) and its row count
