@@ -158,8 +158,9 @@ of the chip testbench in tb/wewak_tb.sv.
      - serious
      - The PLL register's EN resets to 0 and DIV is not reset. DIV is loaded
        while EN is 0, and EN rises one ring_clk edge later.
-     - ``+test=pll`` with the PLL model's assertion on every DIV change.
-       rst_n while the PLL runs at DIV = 4 is not in the testbench yet
+     - ``+test=pll``: rst_n while the PLL runs at DIV = 4, with the PLL
+       model's assertion on every DIV change, the reset configuration read
+       back and the core clock back at 115.2 MHz
    * - C5
      - A core reset in the middle of a status handshake could leave the
        request and answer toggles out of step, so the status stopped for

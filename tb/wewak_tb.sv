@@ -998,6 +998,27 @@ module wewak_tb;
     resume_flow();
     #3000.0;
     read_status(status);
+
+    // warm reset while the PLL runs at divider 4
+    quiet_flow();
+    c = shadow;
+    c.pll_div = 6'd4;
+    commit(c, status);
+    expect_lock_low(400.0, "pll_div 4 before rst_n");
+    wait_lock(5000.0, "pll_div 4 before rst_n");
+    pll_div_now = 4;
+    resume_flow();
+    #3000.0;
+    if (flow_edges < 20) fail($sformatf("flow_clk checked for %0d edges at pll_div 4", flow_edges));
+
+    // DIV keeps 4 through rst_n and may take 6 only while EN is low, which the PLL model checks
+    pulse_rst_n(1000.0);
+    first_cycle_ring(shadow);
+    wait_lock(6000.0, "rst_n at pll_div 4");
+    resume_flow();
+    #3000.0;
+    if (flow_edges < 20) fail($sformatf("flow_clk checked for %0d edges after rst_n at pll_div 4", flow_edges));
+    read_status(status);
   endtask
 
   task automatic test_after_frame(int k);
