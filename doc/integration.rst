@@ -284,10 +284,11 @@ rises and never changes it while EN is high.
        by ``views/pll/make_pll_lib.py``
    * - ``views/pll/wewak_pll.cdl``
      - empty subcircuit for LVS, pins REF EN DIV<5:0> CLK LOCK VDDA VSSA
-   * - stub (planned)
-     - empty module with the same pins, for synthesis and equivalence
-   * - model (planned)
-     - behavioural model for simulation
+   * - ``views/pll/wewak_pll_stub.v``
+     - empty module with the signal pins, for synthesis and equivalence
+   * - ``views/pll/wewak_pll_model.sv``
+     - behavioural model for simulation, which flags a DIV change while EN
+       is high
 
 Against these views the analog team must deliver:
 
@@ -308,26 +309,30 @@ Against these views the analog team must deliver:
 Hand-off views
 --------------
 
-The Makefile does not build the hand-off views yet. All of them are planned:
+``make handoff`` writes the views into build/handoff from the routed die.
+The Liberty views are written one corner a session, so that each carries
+its own corner's delays.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
    * - view
      - contents
-   * - GDS
-     - the die with its pad ring, seal ring and fill, the SRAMs and the PLL
-       GDS merged in
-   * - LEF
+   * - ``wewak_chip.gds``
+     - the die with its pad ring, seal ring and fill, with the kit's cells,
+       pads and SRAMs merged in and the PLL as a black box of its outline
+       and pins
+   * - ``wewak_chip.lef``
      - abstract of the die
-   * - Liberty
-     - timing model of the die at the slow, typical and fast corners
-   * - netlist
+   * - ``wewak_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the die at slow_1p08V_125C, typ_1p20V_25C and
+       fast_1p32V_m40C, from the func constraints
+   * - ``wewak_chip.v``
      - the routed Verilog netlist of ``wewak_chip``, with scan chains
-   * - SPEF
-     - parasitics of the routed die at each corner
-   * - SDC
+   * - ``wewak_chip.spef``
+     - parasitics of the routed die, as the flow extracts them
+   * - ``wewak_func.sdc``, ``wewak_shift.sdc``, ``wewak_common.sdc``
      - constraints of the ``func`` and ``shift`` modes
 
 With them go the PLL views above, this pad list, and the timing and power
