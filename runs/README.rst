@@ -17,6 +17,7 @@ r03  ba0a9a8   early sign-off        n/a         n/a       n/a       n/a       n
 r04  5acab8d   GDS (flow figures)    +0.69       0         +0.10     0         0         51.8%  0.795 mm2      `r04_routed_die.rst`_
 r05  223ae13   whole sign-off        +1.18       0         +0.085    0         0         51.8%  0.795 mm2      `r05_first_signoff.rst`_
 r06  34a9d0d   whole sign-off        +1.18       0         +0.086    3 [2]     0         51.8%  0.797 mm2      `r06_second_signoff.rst`_
+r08  4d01fd0   sign-off, 25 checks   +1.18       0         +0.086    3 [2]     0         51.8%  0.797 mm2      `r08_rebuilt_die.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_.
@@ -35,3 +36,4 @@ markers; the kit DRC results are in the records.
 .. _r05_first_signoff.rst: r05_first_signoff.rst
 .. _r06_second_signoff.rst: r06_second_signoff.rst
 .. _r07_mutant_survivors.rst: r07_mutant_survivors.rst
+.. _r08_rebuilt_die.rst: r08_rebuilt_die.rst
