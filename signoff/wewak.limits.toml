@@ -108,3 +108,9 @@ max = 73728
 [[goal]]
 figure = "bench_latency_ns"
 max = 1250000
+
+# die outline: a 2,268 um square core at 52% utilization, with the core ring
+# gap, pad ring, bond pads and seal ring, 3,018 um square
+[[goal]]
+figure = "die_area_um2"
+max = 9108324
