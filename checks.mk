@@ -24,10 +24,10 @@ RESET_XCHECK = python3 scripts/reset_xcheck.py --simulator '$(SIM_CHECK_CMD)'
 reset-xcheck:
 	$(RESET_XCHECK) --work $(CHECKS_DIR)/reset_xcheck $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST))
 
-# Idle-power ratio, with the netlist's SPEF where it exists, else with
-# parasitics estimated from its DEF. POWER_WINDOW_NS shortens both windows
-# for a quicker estimate, and two binned rows (183,322 ns) are enough for the
-# bad input.
+# Idle-power ratio, judged at the slow corner and printed at typical beside
+# it, with the netlist's SPEF where it exists, else with parasitics estimated
+# from its DEF. POWER_WINDOW_NS shortens both windows for a quicker estimate,
+# and two binned rows (183,322 ns) are enough for the bad input.
 POWER_NETLIST   ?= $(CHECKS_NETLIST)
 POWER_SPEF      ?= $(wildcard $(POWER_NETLIST:.v=.spef))
 POWER_DEF       ?= $(POWER_NETLIST:.v=.def)
@@ -71,7 +71,9 @@ idle-power-bad-input: $(POWER_NETLIST)
 	$(IDLE_POWER) --netlist $(BAD_DIR)/gates_open.v --window-ns 183322 --work $(BAD_DIR)/idle_power \
 		> $(BAD_DIR)/idle_power.log; \
 	code=$$?; cat $(BAD_DIR)/idle_power.log; \
-	test $$code -eq 1 || { echo "idle power gave $$code with every clock gate open"; exit 1; }
+	test $$code -eq 1 || { echo "idle power gave $$code with every clock gate open"; exit 1; }; \
+	grep -q '^slow_1p08V_125C: .*: FAIL$$' $(BAD_DIR)/idle_power.log \
+		|| { echo "idle power did not fail on the slow corner's ratio"; exit 1; }
 
 # Capture-cycle timing in test mode, where clk_scan clocks the core, pixel and ring trees
 # together, at the slow and fast corners. It times the routed layout as it stands and does

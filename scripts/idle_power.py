@@ -20,6 +20,8 @@ SCOPE = ["wewak_power_window_tb", "bench", "dut"]
 WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "solve": ("solve_start_ns", "solve_end_ns")}
 STANDARD_CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 OTHER_GROUPS = ("Macro", "Pad")
+# the first corner is judged, the others are printed beside it
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C"}
 LIMIT = 0.15
 # share of pins that the activity must reach, as for the sign-off power figure
 MIN_ANNOTATED = 0.95
@@ -156,30 +158,37 @@ def scope_activity(source, target, scope, start_ps):
     return duration
 
 
-def read_power(lines, log_path):
+def read_power(lines, log_path, corner):
     groups = {}
+    leakage = {}
     annotated = unannotated = None
     done = False
     parasitics = None
+    read_corner = None
     for line in lines:
         words = line.split()
         if len(words) >= 5 and words[0] in STANDARD_CELL_GROUPS + OTHER_GROUPS + ("Total",):
             try:
                 groups[words[0]] = float(words[4])
+                leakage[words[0]] = float(words[3])
             except ValueError:
                 raise CheckError(f"power line not understood: {line}")
         elif len(words) == 2 and words[0] == "saif" and words[1].isdigit():
             annotated = int(words[1])
         elif len(words) == 2 and words[0] == "unannotated" and words[1].isdigit():
             unannotated = int(words[1])
+        elif words[:2] == ["POWER", "CORNER"] and len(words) == 3:
+            read_corner = words[2]
         elif words[:2] == ["POWER", "PARASITICS"]:
             parasitics = words[2]
         elif words == ["POWER", "DONE"]:
             done = True
     missing = [group for group in STANDARD_CELL_GROUPS + OTHER_GROUPS + ("Total",) if group not in groups]
-    if not done or missing or annotated is None or unannotated is None:
+    if not done or missing or annotated is None or unannotated is None or parasitics is None:
         raise CheckError(f"power report incomplete{', no ' + ' '.join(missing) if missing else ''} (log {log_path})")
-    return groups, annotated, unannotated, parasitics
+    if read_corner != corner:
+        raise CheckError(f"power report of corner {read_corner}, expected {corner} (log {log_path})")
+    return groups, leakage, annotated, unannotated, parasitics
 
 
 def main():
@@ -252,20 +261,23 @@ def main():
                 raise CheckError(f"{saif} lasts {duration} ps, the window {expected} ps")
         print(f"activity of both windows on {args.netlist}, {time.time() - started:.0f} s")
 
-        # power of each window
+        # power of each window at each corner
         sessions = {}
-        for name, saif in scopes.items():
-            environment = dict(os.environ, POWER_NETLIST=netlist, POWER_SPEF=spef,
-                               POWER_DEF=def_file, POWER_SAIF=saif, POWER_SCOPE="dut")
-            log_path = os.path.join(args.work, f"{name}_power.log")
-            process, log = launch(["openroad", "-no_splash", "-exit", "scripts/idle_power.tcl"], log_path, environment)
-            sessions[name] = (process, log, log_path)
+        for corner in CORNERS:
+            for name, saif in scopes.items():
+                environment = dict(os.environ, POWER_NETLIST=netlist, POWER_SPEF=spef, POWER_DEF=def_file,
+                                   POWER_SAIF=saif, POWER_SCOPE="dut", POWER_CORNER=corner)
+                log_path = os.path.join(args.work, f"{name}_power_{corner}.log")
+                command = ["openroad", "-no_splash", "-exit", "scripts/idle_power.tcl"]
+                process, log = launch(command, log_path, environment)
+                sessions[corner, name] = (process, log, log_path)
         reports = {}
-        for name, (process, log, log_path) in sessions.items():
+        for (corner, name), (process, log, log_path) in sessions.items():
             code, lines = finish_run(process, log, log_path, deadline)
             if code != 0:
-                raise CheckError(f"power of the {name} window failed (log {log_path})")
-            reports[name] = read_power(lines, log_path)
+                raise CheckError(f"power of the {name} window at {CORNERS[corner]} failed (log {log_path})")
+            reports[corner, name] = read_power(lines, log_path, CORNERS[corner])
+        print(f"power at {' and '.join(CORNERS.values())}, {time.time() - started:.0f} s")
     except (CheckError, OSError) as error:
         for process in children:
             if process.poll() is None:
@@ -274,26 +286,46 @@ def main():
         return 2
 
     failed = False
+    kinds = {report[4] for report in reports.values()}
+    if kinds == {"extracted"}:
+        print(f"parasitics: {args.spef}, extracted once by the flow at nominal RC, the same at every corner")
+    elif kinds == {"estimated"}:
+        print(f"parasitics: estimated from the placement in {args.def_file} with the platform's layer RC, "
+              f"the same at every corner")
+    else:
+        print(f"idle power: ERROR: parasitics differ between sessions ({', '.join(sorted(kinds))})")
+        return 2
+
+    print(f"{'corner':16} {'window':6} {'from ns':>9} {'to ns':>9} {'seq mW':>8} {'comb mW':>8} {'clock mW':>8} "
+          f"{'leak mW':>8} {'cells mW':>9} {'macros mW':>9} {'pads mW':>8} {'pins':>7}")
     power = {}
-    print(f"{'window':8} {'from ns':>10} {'to ns':>10} {'cells mW':>9} {'macros mW':>10} {'pads mW':>8} {'pins':>8}")
-    for name, (groups, annotated, unannotated, parasitics) in reports.items():
-        power[name] = sum(groups[group] for group in STANDARD_CELL_GROUPS)
+    for (corner, name), (groups, leakage, annotated, unannotated, _parasitics) in reports.items():
+        power[corner, name] = sum(groups[group] for group in STANDARD_CELL_GROUPS)
+        cell_leakage = sum(leakage[group] for group in STANDARD_CELL_GROUPS)
         start, end = WINDOWS[name]
         share = annotated / max(1, annotated + unannotated)
-        print(f"{name:8} {values[start]:10.0f} {values[end]:10.0f} {power[name] * 1e3:9.3f} "
-              f"{groups['Macro'] * 1e3:10.3f} {groups['Pad'] * 1e3:8.3f} {share:8.1%}")
+        print(f"{CORNERS[corner]:16} {name:6} {values[start]:9.0f} {values[end]:9.0f} "
+              f"{groups['Sequential'] * 1e3:8.3f} {groups['Combinational'] * 1e3:8.3f} {groups['Clock'] * 1e3:8.3f} "
+              f"{cell_leakage * 1e3:8.3f} {power[corner, name] * 1e3:9.3f} {groups['Macro'] * 1e3:9.3f} "
+              f"{groups['Pad'] * 1e3:8.3f} {share:7.1%}")
         if share < MIN_ANNOTATED:
-            print(f"{name}: activity reaches {share:.1%} of the pins, under {MIN_ANNOTATED:.0%}: FAIL")
+            print(f"{CORNERS[corner]} {name}: activity reaches {share:.1%} of the pins, under {MIN_ANNOTATED:.0%}: FAIL")
             failed = True
-    if reports["idle"][3] != "extracted":
-        print("note: parasitics estimated from placement, since no SPEF was given")
-    if power["solve"] <= 0.0:
-        print("idle power: ERROR: no standard-cell power during the solve")
-        return 2
-    ratio = power["idle"] / power["solve"]
-    verdict = "PASS" if ratio <= LIMIT and not failed else "FAIL"
-    print(f"standard-cell power {power['idle'] * 1e3:.3f} mW idle, {power['solve'] * 1e3:.3f} mW solving, "
-          f"ratio {ratio:.1%} against {LIMIT:.0%}: {verdict}")
+
+    judged = next(iter(CORNERS))
+    verdict = None
+    for corner, corner_name in CORNERS.items():
+        if power[corner, "solve"] <= 0.0:
+            print(f"idle power: ERROR: no standard-cell power during the solve at {corner_name}")
+            return 2
+        ratio = power[corner, "idle"] / power[corner, "solve"]
+        figures_line = (f"{corner_name}: standard-cell power {power[corner, 'idle'] * 1e3:.3f} mW idle, "
+                        f"{power[corner, 'solve'] * 1e3:.3f} mW solving, ratio {ratio:.1%}")
+        if corner == judged:
+            verdict = "PASS" if ratio <= LIMIT and not failed else "FAIL"
+            print(f"{figures_line} against {LIMIT:.0%}: {verdict}")
+        else:
+            print(f"{figures_line}, for information")
     print(f"idle power: {verdict}")
     return 0 if verdict == "PASS" else 1
 
