@@ -254,19 +254,7 @@ proc global_route_overflow {args} {
     if {$overflow eq ""} {
         stop_flow "global_route printed no congestion report"
     }
-    set ::tightest_area ""
-    foreach line [split $output \n] {
-        regexp {GRT-9011\].*: ([0-9.]+)% of what detailed routing can fill} $line -> ::tightest_area
-    }
     return $overflow
-}
-
-# the fill of the tightest area that the last global route reported, in percent of what detailed routing can fill
-proc tightest_area_pct {} {
-    if {$::tightest_area eq ""} {
-        stop_flow "global_route reported no tightest area"
-    }
-    return $::tightest_area
 }
 
 proc set_layer_adjustments {} {

@@ -1,9 +1,9 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-# the router starts only from a global route within its overflow allowance whose timing is met or nearly so
+# the router starts only from a global route without overflow whose timing is met or nearly so
 lassign [read_stage_metrics 10_global_route] figures timing
-if {![dict exists $figures overflow] || [dict get $figures overflow] > $route_overflow_allowed} {
+if {![dict exists $figures overflow] || [dict get $figures overflow] > 0} {
     stop_flow "global route left overflow"
 }
 set misses {}

@@ -11,10 +11,7 @@ set_layer_adjustments
 
 set overflow [global_route_overflow -allow_congestion -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $layout_dir/congestion.rpt]
-# A few single-track misses remain in gcells under the strap via stacks, where the adjusted capacity
-# drops to two or three tracks. They go on to detailed routing only while the router reports the
-# tightest area within what detailed routing can fill, and that stage must end without a marker.
-if {$overflow > $route_overflow_allowed || [tightest_area_pct] > 100.0} {
+if {$overflow > 0} {
     stop_flow "global route overflows by $overflow; see $layout_dir/congestion.rpt"
 }
 

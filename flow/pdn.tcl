@@ -32,7 +32,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
     -offset [expr {$strap_pitch / 2.0}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
     -offset [expr {$strap_pitch / 2.0}] -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $strap_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAMs: their own TopMetal1 straps, which drop stacked vias onto the Metal4 supply pins, and a VDD strap

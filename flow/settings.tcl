@@ -133,6 +133,9 @@ set strap_pitch 60.0
 set ring_width 10.0
 set ring_spacing 5.0
 set ring_core_offset 6.0
+# The rail-to-strap stacks keep to four cuts across, about 1.5 um on Metal2 and Metal4, where a full-width
+# stack under a 6 um strap closed the vertical tracks of its gcell column in the logic bands.
+set strap_via_columns 4
 # the PLL's supply nets and their analog pads
 set analog_pads {VDDA pad_north_vdda VSSA pad_north_vssa}
 set pll_supply_width 12.0
@@ -204,8 +207,6 @@ set hold_margin 0.1
 # over capacity at the SRAM pin edges, where the router ends its rounds early.
 set route_layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 set route_congestion_iterations 100
-# gcell edges that may stay one track short after global routing
-set route_overflow_allowed 5
 set diode_master sg13g2_antennanp
 set antenna_margin 30
 # worst slack at global route below which detailed routing does not start
