@@ -98,3 +98,20 @@ capture-timing-bad-input:
 	test $$code -eq 1 || { echo "capture timing gave $$code with a 1 ns hold uncertainty"; exit 1; }; \
 	grep -Eq '^(slow|fast) +cross-domain +[0-9.]+ +-[0-9.]+ ' $(CAPTURE_WORK)_bad/capture_timing.log \
 		|| { echo "capture timing did not show a negative cross-domain hold slack"; exit 1; }
+
+# The worst clk_core setup paths at the slow corner by group, and the worst ring link between
+# lanes, on the routed layout as it stands. With PATHS_RUN set to a sign-off run's folder, the
+# paths are timed on that run's own parasitics and effective constraints.
+PATHS_RUN  ?=
+PATHS_WORK ?= $(CHECKS_DIR)/worst_paths
+PATHS_ENV   = PATHS_NETLIST=$(LAYOUT_DIR)/final.v \
+              $(if $(PATHS_RUN),PATHS_SPEF=$(PATHS_RUN)/parasitics/slow_1p08V_125C.spef \
+              PATHS_SDC=$(PATHS_RUN)/timing/func/slow_1p08V_125C/effective.sdc,PATHS_SPEF=$(LAYOUT_DIR)/final.spef)
+
+.PHONY: worst-paths
+
+worst-paths:
+	mkdir -p $(PATHS_WORK)
+	$(PATHS_ENV) sta -no_init -no_splash -threads 4 -exit scripts/worst_paths.tcl > $(PATHS_WORK)/worst_paths.log 2>&1 \
+		|| { grep -v '^Warning' $(PATHS_WORK)/worst_paths.log | tail -20; exit 1; }
+	grep -v '^Warning' $(PATHS_WORK)/worst_paths.log | sed -n '/^slack/,/^Startpoint/p'
