@@ -35,21 +35,85 @@ check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
 equiv-placed: $(LAYOUT_PLACED_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_PLACED_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equiv_placed "EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
 
-# the whole sign-off: GDS, the project's own checks, then every check of the sign-off command
+# the whole sign-off: GDS, the project's own checks, the built PLL views, then every check of the
+# sign-off command
 signoff: $(LAYOUT_GDS)
-	$(MAKE) checks capture-timing check-routed
+	$(MAKE) checks capture-timing check-routed pll-libs
 	signoff run signoff/wewak.toml
 
-# hand-off views: GDS, abstract LEF, Liberty at three corners, netlist, SPEF and the constraints
-HANDOFF_DIR := $(BUILD)/handoff
+# The PLL's Liberty views as their script writes them, where the sign-off compares them with the
+# committed ones.
+PLL_BUILT_DIR := $(BUILD)/hand/pll
+
+.PHONY: pll-libs
+
+pll-libs:
+	mkdir -p $(PLL_BUILT_DIR)
+	python3 views/pll/make_pll_lib.py $(PLL_BUILT_DIR)
+
+# hand-off views of the routed die, and the reports of the sign-off run in SIGNOFF_OUT
+HANDOFF_DIR    ?= $(BUILD)/handoff
+HANDOFF_WORK    = $(HANDOFF_DIR).work
+SIGNOFF_OUT    ?= $(BUILD)/signoff/wewak
+IDLE_POWER_OUT ?= $(BUILD)/checks/idle_power
+HANDOFF_SDC     = $(LAYOUT_SDC_FUNC) $(LAYOUT_SDC_SHIFT) $(dir $(LAYOUT_SDC_FUNC))wewak_common.sdc constraints/wewak_capture.sdc
+HANDOFF_PLL     = views/pll/wewak_pll.lef views/pll/wewak_pll_slow.lib views/pll/wewak_pll_typ.lib \
+                  views/pll/wewak_pll_fast.lib views/pll/wewak_pll.cdl views/pll/wewak_pll_stub.v views/pll/wewak_pll_model.sv
+
+# Constraints of the timing models. The board's driving cell is dropped, since the model writer
+# counts it into every port arc. clk_core becomes a clock generated from ref_clk through the PLL's
+# REF to CLK arc at the reset divider, so that flow_clk and the flow outputs get arcs from a port.
+HANDOFF_MODEL_SDC = sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' \
+	-e 's/^create_clock -name clk_core -period 8.68 \(.*\)$$/create_generated_clock -name clk_core -source [get_ports ref_clk] -multiply_by 6 \1/'
+
+.PHONY: handoff-views handoff-reports handoff-check handoff-check-bad-input
 
 handoff: $(LAYOUT_GDS)
-	mkdir -p $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(MAKE) handoff-views handoff-reports
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+handoff-views:
+	mkdir -p $(HANDOFF_DIR)/pll $(HANDOFF_WORK)/sdc
+	$(HANDOFF_MODEL_SDC) $(LAYOUT_SDC_FUNC) > $(HANDOFF_WORK)/sdc/wewak_func.sdc
+	$(HANDOFF_MODEL_SDC) $(dir $(LAYOUT_SDC_FUNC))wewak_common.sdc > $(HANDOFF_WORK)/sdc/wewak_common.sdc
+	grep -q '^create_generated_clock -name clk_core ' $(HANDOFF_WORK)/sdc/wewak_func.sdc \
+		|| { echo "the model constraints define no generated clk_core"; exit 1; }
 	for corner in slow typ fast; do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_WORK)/sdc/wewak_func.sdc \
+			$(PNR_CMD) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
 	done
 	cp $(LAYOUT_GDS) $(HANDOFF_DIR)/wewak_chip.gds
+	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/wewak_chip.v
+	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/wewak_chip.spef
+	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/
+	cp $(HANDOFF_PLL) $(HANDOFF_DIR)/pll/
+	python3 scripts/handoff_scan_chains.py --chains $(LAYOUT_CHAINS) --settings flow/settings.tcl \
+		--netlist $(LAYOUT_DIR)/final.v --output $(HANDOFF_DIR)/wewak_scan_chains.txt
+
+handoff-reports:
+	python3 scripts/handoff_reports.py --signoff $(SIGNOFF_OUT) --config signoff/wewak.toml \
+		--layout-def $(LAYOUT_FINAL_DEF) --netlist $(LAYOUT_DIR)/final.v --idle-power $(IDLE_POWER_OUT) \
+		--output $(HANDOFF_DIR)/reports
+
+# Each view read back by another tool than the one that wrote it. The check reads the views as
+# they stand and rebuilds nothing.
+HANDOFF_CHECK = python3 scripts/handoff_check.py --views $(HANDOFF_DIR) --layout $(LAYOUT_DIR)
+
+handoff-check:
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check
+
+# the check must fail on a slow view with one arc moved, with a miss (exit 1) that names the arc
+handoff-check-bad-input:
+	mkdir -p $(HANDOFF_WORK)/bad
+	python3 tests/cases/handoff_moved_arc.py $(HANDOFF_DIR)/wewak_chip_slow.lib $(HANDOFF_WORK)/bad/wewak_chip_slow.lib
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/bad/check --corners slow \
+		--replace wewak_chip_slow.lib=$(HANDOFF_WORK)/bad/wewak_chip_slow.lib > $(HANDOFF_WORK)/bad/check.log; \
+	code=$$?; cat $(HANDOFF_WORK)/bad/check.log; \
+	test $$code -eq 1 || { echo "the hand-off check gave $$code on a moved arc"; exit 1; }; \
+	grep -q '^FAIL  liberty/slow/pix_data\[3\]/setup:' $(HANDOFF_WORK)/bad/check.log \
+		|| { echo "the hand-off check did not name the moved arc"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/handoff

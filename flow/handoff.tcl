@@ -5,6 +5,9 @@ source flow/common.tcl
 # delays and not the slow corner's clock-to-output.
 set corner [setting_from_env HANDOFF_CORNER slow]
 set handoff_dir [setting_from_env HANDOFF_DIR $layout_dir/handoff]
+# The model is written from a copy of the func constraints without the board's
+# driving cell, which the model writer would count into every port arc.
+set model_sdc [setting_from_env HANDOFF_SDC $sdc_func]
 file mkdir $handoff_dir
 
 set ::clock_tree_built 1
@@ -24,18 +27,13 @@ foreach master $sram_masters {
 read_liberty views/pll/wewak_pll_$corner.lib
 
 # constraints and parasitics
-read_sdc $sdc_func
+read_constraints $model_sdc
 read_spef $layout_dir/final.spef
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name wewak_chip_$corner $handoff_dir/wewak_chip_$corner.lib
 
-# views that do not depend on the corner
+# the abstract does not depend on the corner
 if {$corner eq "slow"} {
     write_abstract_lef $handoff_dir/wewak_chip.lef
-    write_verilog $handoff_dir/wewak_chip.v
-    file copy -force $layout_dir/final.spef $handoff_dir/wewak_chip.spef
-    file copy -force $sdc_func $handoff_dir/wewak_func.sdc
-    file copy -force $sdc_shift $handoff_dir/wewak_shift.sdc
-    file copy -force [file dirname $sdc_func]/wewak_common.sdc $handoff_dir/wewak_common.sdc
 }
