@@ -100,6 +100,11 @@ reason = "FIFO words, read only once the synchronized Gray write pointer shows t
 [sim]
 models = ["views/sim/sg13g2_IOPadAnalog.v"]
 
+# the PLL's Liberty views as their script writes them (make pll-libs)
+[[rebuilt]]
+committed = "views/pll/wewak_pll_*.lib"
+built = "build/hand/pll/wewak_pll_*.lib"
+
 [power]
 workload = "test=workload"
 # 4 mA at 1.2 V on the PLL's own supply
