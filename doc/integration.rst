@@ -309,9 +309,10 @@ Against these views the analog team must deliver:
 Hand-off views
 --------------
 
-``make handoff`` writes the views into build/handoff from the routed die.
-The Liberty views are written one corner a session, so that each carries
-its own corner's delays.
+``make handoff`` writes the views into build/handoff (``HANDOFF_DIR``) from
+the routed die in the layout folder, and copies the reports of the sign-off
+run in ``SIGNOFF_OUT`` (build/signoff/wewak by default) beside them. Nothing
+in the folder is edited by hand. SHA256SUMS lists a checksum of every file.
 
 .. list-table::
    :header-rows: 1
@@ -324,19 +325,119 @@ its own corner's delays.
        pads and SRAMs merged in and the PLL as a black box of its outline
        and pins
    * - ``wewak_chip.lef``
-     - abstract of the die
+     - abstract of the die, 3,018 um square, with the 34 signal pins and
+       the six supply pins on the bond pads
    * - ``wewak_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the die at slow_1p08V_125C, typ_1p20V_25C and
-       fast_1p32V_m40C, from the func constraints
+       fast_1p32V_m40C, each written in a session with only its own corner
+       loaded
    * - ``wewak_chip.v``
-     - the routed Verilog netlist of ``wewak_chip``, with scan chains
+     - the routed Verilog netlist of ``wewak_chip``, with scan chains, as
+       the sign-off reads it (no corner cells, bond pads or fillers)
    * - ``wewak_chip.spef``
-     - parasitics of the routed die, as the flow extracts them
+     - parasitics of the routed die, as the flow extracts them, one file
+       for every corner
    * - ``wewak_func.sdc``, ``wewak_shift.sdc``, ``wewak_common.sdc``
      - constraints of the ``func`` and ``shift`` modes
+   * - ``wewak_capture.sdc``
+     - constraints of the scan capture cycles, which ``make capture-timing``
+       times
+   * - ``wewak_scan_chains.txt``
+     - the four scan chains: for each its length, its scan-in and scan-out
+       pads, and its cells in shift order with their clock domains
+   * - ``pll/``
+     - the PLL views listed under `PLL`_
+   * - ``reports/``
+     - the sign-off run's reports, listed below
 
-With them go the PLL views above, this pad list, and the timing and power
-reports of the sign-off run.
+The timing models are written from a copy of the func constraints that
+differs in two places. The board's driving cell is left out, because the
+model writer would count it into every port arc. clk_core is a clock
+generated from ref_clk at six times its frequency on the PLL's CLK pin,
+where the func constraints create it as a clock of its own. The PLL view's
+arc from REF to CLK then carries ref_clk into the core, and flow_clk and the
+flow outputs get arcs from ref_clk, which they would otherwise lack. The
+time of a flow output after flow_clk is the difference of the two arcs. The
+arcs themselves hold the PLL view's placeholder delay from REF to CLK, and
+give no phase of the real PLL.
+
+The models carry no clock uncertainty. Their setup and hold checks at the
+inputs include the func mode's timing derates, and their output arcs do
+not, so the integrating level applies its own derates to the outputs. The
+model writer leaves out path exceptions with -through or -to, so the
+bounds on rst_n, LOCK, EN and DIV are not in the models. Output arcs are
+tabulated for loads from 1.62 to 15 pF, which covers the 10 pF board load.
+
+.. list-table:: Reports
+   :header-rows: 1
+   :widths: 30 70
+
+   * - report
+     - contents
+   * - ``signoff_run.txt``, ``report.json``
+     - the run, its verdict and the status of each check; the run must have
+       read the DEF that is handed off
+   * - ``timing.txt``, ``timing/``
+     - worst setup and hold slack by mode, corner and path group, with the
+       timer's reports of the five worst paths of each group
+   * - ``interfaces.txt``
+     - slack of the port paths at the sensor, flow, ring, reset and test
+       ports in both modes, and the skew of the registers at the ports
+   * - ``clock_trees.txt``
+     - insertion delay and skew of each tree by mode and corner, over the
+       latencies of its sinks
+   * - ``electrical.txt``, ``electrical/``
+     - slew, capacitance and fanout at each mode and corner
+   * - ``power.txt``
+     - power by group and by kind, with the workload and its window
+   * - ``idle_power.txt``, ``idle_power/``
+     - idle-power ratio at slow_1p08V_125C and typ_1p20V_25C, from the
+       work folder of ``make idle-power`` (``IDLE_POWER_OUT``), with the
+       netlist it was measured on
+   * - ``ir_drop.txt``, ``ir/``
+     - static IR drop of VDD, VSS, VDDA and VSSA
+
+``make handoff-check`` reads each view back with another tool than the one
+that wrote it, and fails when one disagrees with the routed die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - view
+     - read by
+     - held against
+   * - abstract
+     - OpenROAD
+     - the DEF's design name, die size and pins with their directions
+   * - netlist
+     - OpenROAD
+     - links against the kit's and the PLL's views; its ports equal the
+       abstract's signal pins
+   * - scan chain list
+     - OpenROAD
+     - each cell takes its scan input from the one before it, past buffers
+       and an even number of inverters, from the scan-in pad and to the
+       scan-out pad
+   * - constraints
+     - OpenSTA
+     - each mode's file reads on the netlist without a name that matches
+       nothing
+   * - timing models
+     - OpenSTA
+     - flat timing of the netlist with the SPEF at the same corner: setup
+       and hold of the sensor inputs against pix_clk, and the early and late
+       time of each flow output after flow_clk, within 15 ps
+   * - SPEF
+     - OpenSTA
+     - every driven net with a load has parasitics
+   * - GDS
+     - KLayout
+     - the DEF's design name as the only top cell, the die outline, and the
+       pads and bond pads by cell
+   * - copies
+     - checksum
+     - the file that each copy is made from
 
 Modes and test pins
 -------------------
