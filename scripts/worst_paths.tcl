@@ -27,8 +27,18 @@ proc run_checked {what script} {
     }
 }
 
+# The platform's copy of a cell or SRAM Liberty file where it has one, as sign-off reads it. The
+# flow repairs against the kit's later revision, which reads up to 0.2 ns slower on a long path.
+proc timing_view {lib} {
+    set platform_lib $::platform_dir/lib/[file tail $lib]
+    if {[regexp {^(sg13g2_stdcell|RM_)} [file tail $lib]] && [file exists $platform_lib]} {
+        return $platform_lib
+    }
+    return $lib
+}
+
 # slow corner, extracted wires
-foreach lib [concat $slow_libs [list $pll_lib]] {
+foreach lib [concat [lmap lib $slow_libs {timing_view $lib}] [list $pll_lib]] {
     run_checked "reading $lib" [list read_liberty $lib]
 }
 run_checked "reading $netlist" [list read_verilog $netlist]
