@@ -498,7 +498,8 @@ Frame settings
 ~~~~~~~~~~~~~~
 
 The pixel domain asks for a copy of the frame settings when it leaves reset
-and at every edge that sees pix_fval fall, whether it took the frame or not.
+and at every edge that sees pix_fval fall, whether it took the frame or not,
+and at no other time.
 The ring copies the six committed fields at one clk_ring edge, so a copy never
 mixes two commits. A frame uses the copy held by the pixel domain when it
 starts, and that copy goes with the frame through the FIFO and all later

@@ -121,8 +121,10 @@ bits     field
 3:0      f
 =======  =================================
 
-Every write is a masked write of only the fields that it changes. The SRAM
-outputs are registered next to the macros. The delay inputs ``A_DLY`` and
+Every write is a masked write of only the fields that it changes. A read
+has the write enable low, because the macros take a cycle with both enables
+high as a write even when every mask bit is 0. The SRAM outputs are
+registered next to the macros. The delay inputs ``A_DLY`` and
 ``B_DLY`` are tied high, and every BIST input is tied low.
 
 The region bit selects which half of the gradient SRAM is written by the
@@ -202,6 +204,10 @@ stage    work
 8        u and v, saturated, into the bypass and port B write register
 =======  =============================================================
 
+Stages 4 and 5 form T in every pass from the P, k and f that stage 3 holds,
+and hold it to 13 bits, which gives the same u and v as ``sat_16`` because
+any nonzero Ix*T with a magnitude of T above 4095 saturates u and v anyway.
+
 The new value of a point leaves stage 8 in the cycle before the point below
 it enters stage 1, so the loop through the three multiplies is eight stages.
 With four lanes COLS is 12 and the loop is the same eight stages plus four
@@ -244,9 +250,11 @@ and while it is read out.
 
 The FIFO carries three kinds of entries: a frame start with the frame's
 settings and its first flag, a point with its row, column and value, and a
-frame end with a flag that says whether the frame was complete. A frame is
-complete when all ROWS binned rows were sent and no entry was lost to a full
-FIFO. The capture sends nothing of a frame that starts while its capture
+frame end with a flag that says whether the frame was complete. The first
+flag is set unless the frame is the only one that began since the last frame
+start entry, with no reset of the pixel domain and no FIFO hold in between.
+A frame is complete when all ROWS binned rows were sent and no entry was
+lost to a full FIFO. The capture sends nothing of a frame that starts while its capture
 enable is off, or while the FIFO is held (see `Resets`_).
 
 Restart and drop rules
@@ -366,6 +374,8 @@ clk_scan    ref_clk pad, through every test clock mux           52.08        shi
 
 The four functional sources are asynchronous to each other. The PLL
 multiplies its reference by DIV, so the reset value 6 gives 115.2 MHz.
+Every flip-flop, those of the synchronizers included, is clocked on the
+rising edge of its domain's clock.
 
 Resets
 ------
@@ -515,6 +525,21 @@ the SRAM clock pins. clk_pix enters from the west side and reaches the
 capture accumulators through their column clock gates. clk_ring enters from
 the south side. flow_clk is a register output in clk_core, sent through its
 16 mA pad with the flow data, so that data and clock leave together.
+
+Clock gating
+------------
+
+Each lane has two clock gates on clk_core. The datapath gate is open while a
+pass runs. The SRAM gate clocks both SRAMs of the lane and their input and
+output registers. For a single access it opens in the cycle of the request,
+so that one edge loads the input registers and the next makes the access,
+and after a read it passes one more edge, which loads the output register.
+During a pass it stays open until the pass has drained its pipeline. After
+the lane's last access to either SRAM, the SRAM clock gives at most
+COLS + 9 more rising edges (17 with six lanes). The longest such run lies
+between the last write of a clear pass and the first read of the gradient
+pass that follows it. Outside passes, as between the capture's writes, the
+SRAM clock stops.
 
 Scan
 ----
