@@ -49,7 +49,8 @@
     "top": "wewak_tb",
     "files": [
       "tb/wewak_tb_pkg.sv",
-      "tb/wewak_tb.sv"
+      "tb/wewak_tb.sv",
+      "tb/wewak_checks.sv"
     ],
     "inc": [],
     "data": [
