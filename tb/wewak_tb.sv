@@ -916,6 +916,32 @@ module wewak_tb;
     if (ring_irq !== 1'b0) fail("ring_irq high with no frame done");
   endtask
 
+  // At divider 1 the core takes a FIFO entry in about every other pixel cycle,
+  // so the readout of a binned row fills the FIFO. Frame B begins and ends while
+  // the end entry of frame A waits behind the readout, so its start entry is
+  // never sent, and frame C starts before the FIFO has room again.
+  task automatic fifo_full_frames();
+    pix_step();
+    pix_fval = 1'b1;
+    repeat (2) pix_step();
+    for (int y = 0; y < 8; y++) begin
+      pix_lval = 1'b1;
+      repeat (8) pix_step();
+      pix_lval = 1'b0;
+      pix_step();
+    end
+    pix_fval = 1'b0;
+    repeat (2) pix_step();
+    pix_fval = 1'b1;
+    repeat (2) pix_step();
+    pix_fval = 1'b0;
+    repeat (2) pix_step();
+    pix_fval = 1'b1;
+    repeat (200) pix_step();
+    pix_fval = 1'b0;
+    #5000.0;
+  endtask
+
   task automatic pll_checks();
     config_t c;
     status_t status;
@@ -955,6 +981,7 @@ module wewak_tb;
     pll_div_now = 1;
     resume_flow();
     #3000.0;
+    fifo_full_frames();
 
     quiet_flow();
     c.pll_div = 6'd63;
@@ -987,7 +1014,22 @@ module wewak_tb;
     test_mode = 1'b1;
     #500.0;
     rst_n = 1'b1;
-    #10000.0;
+
+    // In test mode rst_n reaches the flip-flops without the synchronizers, so a
+    // pulse between two ref_clk edges resets the capture while pix_fval stays high.
+    #2000.0;
+    @(posedge ref_clk);
+    #(PIX_DRIVE_NS);
+    pix_fval = 1'b1;
+    #2000.0;
+    @(posedge ref_clk);
+    #10.0;
+    rst_n = 1'b0;
+    #5.0;
+    rst_n = 1'b1;
+    #2000.0;
+    pix_fval = 1'b0;
+    #4000.0;
     if (pll_lock !== 1'b0) fail("pll_lock high in test mode");
     rst_n = 1'b0;
     #500.0;
