@@ -49,8 +49,7 @@
     "top": "wewak_tb",
     "files": [
       "tb/wewak_tb_pkg.sv",
-      "tb/wewak_tb.sv",
-      "tb/wewak_checks.sv"
+      "tb/wewak_tb.sv"
     ],
     "inc": [],
     "data": [

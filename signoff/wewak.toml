@@ -105,6 +105,13 @@ models = ["views/sim/sg13g2_IOPadAnalog.v"]
 committed = "views/pll/wewak_pll_*.lib"
 built = "build/hand/pll/wewak_pll_*.lib"
 
+# the bench with the checks that bind into cells, macros and RTL modules, in
+# the runs that reach every state they need
+[[extra_bench]]
+top = "wewak_tb"
+files = ["tb/wewak_tb_pkg.sv", "tb/wewak_tb.sv", "tb/wewak_checks.sv"]
+plusargs = ["+test=ring", "+test=pll"]
+
 [power]
 workload = "test=workload"
 # 4 mA at 1.2 V on the PLL's own supply
