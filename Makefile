@@ -13,6 +13,7 @@ all: place
 include tools/tools.mk
 include flow/layout.mk
 -include checks.mk
+include tb/bench.mk
 
 # checks that run on every landing
 ci: signoff-ci place check-floorplan check-floorplan-bad signoff-early equiv-placed

@@ -35,11 +35,12 @@ def require_files(paths):
             raise CheckError(f"{path} not found")
 
 
-def run_simulator(template, top, sources, work_dir, timeout):
+def run_simulator(template, top, sources, work_dir, timeout, plusargs=()):
     """Run the simulator on a file list and return its printed lines.
 
     The template holds the command with {top} and {files}, so that the
-    simulator's own options stay with the tool settings.
+    simulator's own options stay with the tool settings. Plusargs go into
+    the file list after the sources.
     """
     if "{top}" not in template or "{files}" not in template:
         raise CheckError(f"simulator command '{template}' lacks {{top}} or {{files}}")
@@ -47,7 +48,7 @@ def run_simulator(template, top, sources, work_dir, timeout):
     os.makedirs(work_dir, exist_ok=True)
     file_list = os.path.join(work_dir, "files.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(os.path.abspath(path) for path in sources) + "\n")
+        handle.write("\n".join([os.path.abspath(path) for path in sources] + list(plusargs)) + "\n")
     command = [word.format(top=top, files=file_list) for word in shlex.split(template)]
     log_path = os.path.join(work_dir, "simulation.log")
     try:
