@@ -189,7 +189,7 @@ def model_arcs(path):
             key = (name, attributes.get("related_pin", ""), attributes.get("timing_type", ""),
                    "early" if "sdf_cond" in attributes else "late")
             arcs[key] = {child[0]: Table(child, templates) for child in timing[3]}
-    return cells[0][1], arcs, templates
+    return cells[0][1], arcs
 
 
 # the load point of the output tables nearest the board's load that every flow arc has
@@ -248,9 +248,9 @@ def read_path(path):
     return found
 
 
-def compare_corner(results, corner, views, work, layout_dir):
+def compare_corner(results, corner, views, work):
     model_path = os.path.join(views, f"wewak_chip_{corner}.lib")
-    cell, arcs, _templates = model_arcs(model_path)
+    cell, arcs = model_arcs(model_path)
     if cell != "wewak_chip":
         raise CheckError(f"{model_path} models {cell}")
     load = model_load(arcs)
@@ -263,12 +263,16 @@ def compare_corner(results, corner, views, work, layout_dir):
             target.writelines(line for line in source if not re.match(r"\s*set_driving_cell\s", line))
     reports = os.path.join(work, corner)
     os.makedirs(reports, exist_ok=True)
-    run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", "scripts/handoff_check_timing.tcl"],
-        os.path.join(work, f"timing_{corner}.log"),
-        {"CHECK_STEP": "timing", "CHECK_CORNER": corner, "CHECK_VIEWS": views, "CHECK_WORK": reports,
-         "CHECK_SDC": os.path.join(sdc_dir, "wewak_func.sdc"), "CHECK_LOAD": f"{load:.7f}",
-         "CHECK_MODEL": model_path, "CHECK_INPUTS": " ".join(SENSOR_INPUTS),
-         "CHECK_OUTPUTS": " ".join(FLOW_OUTPUTS)})
+    lines = run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", "scripts/handoff_check_timing.tcl"],
+                os.path.join(work, f"timing_{corner}.log"),
+                {"CHECK_STEP": "timing", "CHECK_CORNER": corner, "CHECK_VIEWS": views, "CHECK_WORK": reports,
+                 "CHECK_SDC": os.path.join(sdc_dir, "wewak_func.sdc"), "CHECK_LOAD": f"{load:.7f}",
+                 "CHECK_MODEL": model_path, "CHECK_INPUTS": " ".join(SENSOR_INPUTS),
+                 "CHECK_OUTPUTS": " ".join(FLOW_OUTPUTS)})
+    floating = [line.split()[1] for line in lines if line.startswith("CHECK-SPEF")]
+    results.item(bool(floating), f"spef/{corner}",
+                 f"every driven net with a load has parasitics; {floating[0] if floating else '?'} drivers "
+                 f"without a load have none")
 
     def report(port, delay):
         return read_path(os.path.join(reports, f"{corner}.{port}.{delay}.rpt"))
@@ -498,7 +502,7 @@ def main():
         check_netlist(results, views, args.work, lef_pins, chain_lengths(os.path.join(args.layout, "scan_chains.tsv")))
         check_constraints(results, views, args.work)
         for corner in args.corners:
-            load = compare_corner(results, corner, views, args.work, args.layout)
+            load = compare_corner(results, corner, views, args.work)
             print(f"note: {corner} outputs compared at {load:.3f} pF, the model's load point nearest "
                   f"{BOARD_LOAD_PF:.0f} pF", flush=True)
         check_gds(results, views, def_info)
