@@ -42,4 +42,5 @@ test at the pins shows it:
   chains that would show it exist only in the layout's netlist, where the
   scan shift check runs.
 
-These stand as weaknesses of the testbench, not as proofs of equivalence.
+These stood as weaknesses of the testbench, not as proofs of equivalence,
+until run r10 caught four of them.
