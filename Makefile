@@ -16,7 +16,7 @@ include flow/layout.mk
 include tb/bench.mk
 
 # checks that run on every landing
-ci: signoff-ci place check-floorplan check-floorplan-bad signoff-early equiv-placed
+ci: signoff-ci bench-checks-bad-inputs place check-floorplan check-floorplan-bad signoff-early equiv-placed
 
 signoff-ci:
 	signoff run signoff/wewak.toml --only lock,design,bench,coverage,mutants
