@@ -489,7 +489,10 @@ other net's wire, and the core ring passes outside it.
 
 The power grid has Metal1 rails, 6 um TopMetal1 straps running north and
 6 um TopMetal2 straps running east at a 60 um pitch, and a 10 um core ring
-on both top metals joined to the pad ring's supply rails. Over each SRAM the
+on both top metals joined to the pad ring's supply rails. Each Metal1 rail
+joins a TopMetal1 strap through a via stack four cuts across, which leaves
+most of the vertical Metal2 and Metal4 tracks under the strap to the
+router. Over each SRAM the
 TopMetal1 straps drop stacked vias onto its Metal4 supply pins, and one VDD
 strap lands on the periphery stripes by its pin edge. No strap crosses the
 PLL or its keep-out. VDDA and VSSA leave their analog pads on Metal2 under
