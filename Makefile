@@ -36,15 +36,16 @@ check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
 equiv-placed: $(LAYOUT_PLACED_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_PLACED_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equiv_placed "EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
 
-# the whole sign-off: GDS, the project's own checks, the built PLL views, then every check of the
-# sign-off command
+# the whole sign-off: GDS, the project's own checks, the built PLL views, every check of the
+# sign-off command, and the worst paths on its parasitics
 signoff: $(LAYOUT_GDS)
 	$(MAKE) checks capture-timing check-routed pll-libs
 	signoff run signoff/wewak.toml
+	$(MAKE) worst-paths PATHS_RUN=$(BUILD)/signoff/wewak
 
 # The PLL's Liberty views as their script writes them, where the sign-off compares them with the
 # committed ones.
-PLL_BUILT_DIR := $(BUILD)/hand/pll
+PLL_BUILT_DIR := $(BUILD)/pll
 
 .PHONY: pll-libs
 

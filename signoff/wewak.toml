@@ -103,7 +103,7 @@ models = ["views/sim/sg13g2_IOPadAnalog.v"]
 # the PLL's Liberty views as their script writes them (make pll-libs)
 [[rebuilt]]
 committed = "views/pll/wewak_pll_*.lib"
-built = "build/hand/pll/wewak_pll_*.lib"
+built = "build/pll/wewak_pll_*.lib"
 
 # the bench with the checks that bind into cells, macros and RTL modules, in
 # the runs that reach every state they need
