@@ -10,8 +10,7 @@ earlier runs.
 
 The run took the routed netlist and SPEF of the rebuilt die of r08 (layout
 scripts of commit 4d01fd0) with the workload of the testbench, LAYOUT being
-that layout's folder. Naming the netlist alone keeps make from rebuilding
-the layout::
+that layout's folder, after ``make -n`` had shown no other step to run::
 
     make idle-power POWER_NETLIST=$LAYOUT/final.v CHECKS_DIR=build/power/checks
 
