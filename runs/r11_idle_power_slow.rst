@@ -52,3 +52,25 @@ on the same netlist, 183 us windows), fails as it must, on the slow ratio::
 Not run: the fast corner, and any corner with maximum RC. The netlist
 simulation of both windows took 46 minutes and the four power sessions
 under a minute.
+
+Scan checks on the same netlist
+-------------------------------
+
+The scan shift and capture timing checks had been run on the routed
+netlist of r04 and on the layout before the rebuild of r08. Both were run
+again on the netlist and SPEF of r08, with the layout's chain file::
+
+    chain 0: 1721 flip-flops, 2 lockup latches, pattern out after 1721 cycles, every flop holds its bit: PASS
+    chain 1: 1721 flip-flops, 2 lockup latches, pattern out after 1721 cycles, every flop holds its bit: PASS
+    chain 2: 1720 flip-flops, 2 lockup latches, pattern out after 1720 cycles, every flop holds its bit: PASS
+    chain 3: 1720 flip-flops, 2 lockup latches, pattern out after 1720 cycles, every flop holds its bit: PASS
+    PLL EN 0 and DIV 000xxx held through 3508 shift cycles: PASS
+
+    corner paths          setup (ns)    hold (ns)   end pins      pairs
+    slow   cross-domain       45.470        0.345        301       5651
+    fast   cross-domain       48.445        0.123        301       5651
+
+The capture figures equal those of the layout before the rebuild, whose
+netlist and SPEF are the same files byte for byte. The capture check reads
+the one SPEF at both corners, so both figures use nominal RC, not the
+maximum and minimum RC with which sign-off times the slow and fast corners.
