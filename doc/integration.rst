@@ -6,7 +6,12 @@ side around a square core of about 2.25 mm and a die of about 3.0 mm. The
 design top is ``wewak_chip``, which holds the pad ring and the core
 ``wewak_core``. The twelve SRAMs and the analog team's PLL are macros of the
 one sign-off level ``wewak``. The behaviour at the pins is given in the
-Wewak-OFP interface document.
+Wewak-OFP interface document, and the derivations in the Wewak-OFP
+specification.
+
+Figures that follow from the layout, such as scan chain lengths, slack and
+IR drop, are those of the routed die of run r08 and are measured again on
+the final layout. Each names the run record that holds it.
 
 Pads
 ----
@@ -226,6 +231,12 @@ kit's pad fillers. Each pad has a 70 um bond pad. The inputs have no pull
 resistors, so the board must tie test_mode and scan_en low for functional
 use.
 
+The floorplan rule check (``make check-routed``, part of ``make signoff``)
+holds the routed DEF to the pad list of the layout settings: every pad is
+present and on its planned side, sixteen a side. It does not compare the
+order along a side, the cell types or the signals of the tables above with
+the DEF.
+
 Supplies
 --------
 
@@ -256,7 +267,228 @@ and VSSA reach the PLL's pins from the ``pad`` pin of their analog pads,
 never from ``padres``, which passes through the pad's series protection
 resistor. They pass under the core ring on Metal2 or Metal3 and join no
 other net, although the pads' own clamps and diodes tie them to IOVDD and
-IOVSS.
+IOVSS. On the routed die of r08 the static drop is 0.98% on VDDA, 0.83% on
+VSSA, 0.07% on VDD and 0.10% on VSS (sign-off reports of r08, listed in
+r12).
+
+Power-up
+~~~~~~~~
+
+The project sets no order between VDD, IOVDD and VDDA. rst_n must be low
+while they rise and until all three are stable, because the PLL's EN and
+DIV come from flip-flops that hold no defined value before a reset, and EN
+low is what keeps the PLL stopped. ref_clk, pix_clk and ring_clk run before
+rst_n rises, since a domain whose clock is stopped stays in reset and
+ring_clk clocks the PLL start. No ring transfer is needed: the reset values
+of the configuration start the PLL at DIV 6 and enable capture, solve and
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - event
+     - when
+   * - rst_n rises
+     - after the supplies and clocks are stable
+   * - DIV loaded with pll_div (6)
+     - third ring_clk edge after rst_n rises, the first edge the ring acts on
+   * - the PLL's EN rises
+     - fourth ring_clk edge, one ring_clk period after DIV
+   * - LOCK rises, and pll_lock with it
+     - the PLL's lock time after EN (64 ref_clk periods, 3.3 us, in the
+       behavioural model)
+   * - clk_core leaves reset
+     - second clk_core edge after LOCK rises, with rst_n high and
+       core_reset 0
+   * - flow_clk starts
+     - within four clk_core cycles after that
+   * - pll_lock reads 1 in the ring status
+     - within three ring_clk periods of LOCK
+   * - FIFO hold ends
+     - within 8 pix_clk and 8 clk_core periods after clk_pix and clk_core
+       are both out of reset
+   * - first frame taken
+     - a first frame, with a clear pass and gradient pass but no field
+   * - next complete frame
+     - solved and sent on the flow port
+
+clk_pix leaves reset on its second pix_clk edge after rst_n rises, whether
+or not the PLL has locked. A commit of another pll_div later lowers EN,
+loads DIV one ring_clk edge later and raises EN one edge after that, and
+clk_core stays in reset from the fall of LOCK until the PLL has locked
+again.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 24 27 38
+
+   * - clock
+     - source
+     - frequency
+     - relation
+   * - clk_ref
+     - ref_clk pad
+     - 19.2 MHz
+     - PLL reference only, no register of its own
+   * - clk_core
+     - the PLL's CLK, through the core test clock mux
+     - ref_clk x DIV, 115.2 MHz at DIV 6 (timed at 8.68 ns)
+     - made from ref_clk by the PLL, with no path between the two, so it is
+       timed as a clock of its own
+   * - clk_flow
+     - flow_clk pad, an output
+     - clk_core / 4, 28.8 MHz at DIV 6, 50% duty cycle
+     - divided from clk_core by a register, so synchronous to it
+   * - clk_pix
+     - pix_clk pad, through the pixel test clock mux
+     - 38.4 MHz at most (timed at 26.04 ns)
+     - asynchronous to clk_core and clk_ring
+   * - clk_ring
+     - ring_clk pad, through the ring test clock mux
+     - 10 MHz at most (timed at 100 ns), running whenever the chip is
+       powered
+     - asynchronous to clk_core and clk_pix
+   * - clk_scan
+     - ref_clk pad in test mode, through all three test clock muxes
+     - 19.2 MHz (timed at 52.08 ns)
+     - takes the place of clk_core, clk_pix and clk_ring
+
+ref_clk, pix_clk and ring_clk may come from independent sources. Every
+crossing between clk_core, clk_pix and clk_ring enters a two-flop
+synchronizer, as a toggle, a Gray pointer or a reset request, and the words
+that such a toggle qualifies are held until it has been seen. Each crossing
+is timed with a maximum delay of the faster clock's period. The setup
+uncertainty of each clock is 3% of its period, and the jitter of its source
+must fit inside it (0.26 ns for clk_core). The hold uncertainty is 50 ps.
+
+Resets
+------
+
+rst_n is asynchronous and resets every domain. Each domain also has causes
+of its own and leaves reset on the second edge of its own clock after the
+last cause has gone. A reset of one domain changes no output pin of another
+domain, and the SRAM contents survive every reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 19 35 35
+
+   * - domain
+     - causes
+     - ports during the reset
+     - ports after it
+   * - clk_ring
+     - rst_n only
+     - ring_out and ring_irq 0, ring_en and ring_in ignored, and the PLL's
+       EN low
+     - the ring acts from the third ring_clk edge, an edge with ring_en high
+       is a load, and the configuration holds its reset values
+   * - clk_pix
+     - rst_n, capture_reset
+     - pix_data, pix_fval and pix_lval ignored. No output changes, and a
+       solve or field already running goes on to its end.
+     - the domain asks for a settings copy, and the first frame taken after
+       the FIFO hold ends is a first frame, with no field
+   * - clk_core
+     - rst_n, core_reset, LOCK low
+     - flow_clk low, flow_valid, flow_sof and flow_data 0 at once, cutting
+       a field short. pll_lock follows the PLL.
+     - flow_clk starts within four clk_core cycles, the next frame taken is
+       a first frame, and frames_done, overruns and solve_cycles read 0 from
+       the first status snapshot after the reset (within 10 ring_clk
+       periods)
+
+core_reset and capture_reset are bits of the ring's configuration, so the
+host asserts and releases them with ring transfers. The interface
+document's sections Resets of one domain and Requests that meet give the
+outcome of each reset against traffic.
+
+Test mode
+---------
+
+In func mode test_mode and scan_en are low, the core runs from the PLL, and
+the sensor, flow and ring ports work as the interface document describes.
+test_mode changes only while rst_n is low, and the chip starts as from
+power-up after it falls. While test_mode is high, ref_clk clocks every
+domain through the test clock muxes, the PLL's EN is held low so that the
+PLL is bypassed and stopped, and rst_n resets the flip-flops directly, past
+their synchronizers. rst_n is therefore held high while shifting and
+capturing, and is timed as a tester input with recovery and removal against
+clk_scan. pix_clk and ring_clk are unused.
+
+scan_en high shifts four chains, chain i from pix_data[i] to flow_data[i].
+Each chain visits clk_pix, then clk_ring, then clk_core flip-flops, with a
+lockup latch (sg13g2_dllrq_1) at each change of domain, which adds no shift
+cycle. The PLL's EN and DIV register stays out of the chains and keeps DIV
+through a shift. On the routed die of r08 (run r11) the chains are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 15 15 14 12 12 12 12
+
+   * - chain
+     - scan in
+     - scan out
+     - flip-flops
+     - clk_pix
+     - clk_ring
+     - clk_core
+     - lockup latches
+   * - 0
+     - pix_data[0]
+     - flow_data[0]
+     - 1,721
+     - 321
+     - 56
+     - 1,344
+     - 2
+   * - 1
+     - pix_data[1]
+     - flow_data[1]
+     - 1,721
+     - 321
+     - 56
+     - 1,344
+     - 2
+   * - 2
+     - pix_data[2]
+     - flow_data[2]
+     - 1,720
+     - 321
+     - 55
+     - 1,344
+     - 2
+   * - 3
+     - pix_data[3]
+     - flow_data[3]
+     - 1,720
+     - 320
+     - 55
+     - 1,345
+     - 2
+
+A full load takes 1,721 shift cycles, 89.6 us at 19.2 MHz. Shift runs from
+clk_scan at 52.08 ns, and each scan input and output has 40% of that period
+(20.832 ns) for its delay from the clk_scan edge at the ref_clk pin. The
+scan shift check simulated every chain of the r08 netlist with the pattern
+out after exactly its number of flip-flops (run r11). The sign-off times
+the shift mode at the slow and fast corners, and it met both in r08. The
+other outputs show their flip-flops in test mode.
+
+In a capture cycle (test_mode high, scan_en low) one ref_clk edge clocks
+all three domains, whose clock trees are not balanced with each other.
+constraints/wewak_capture.sdc times these cycles as paths of the one clock
+clk_scan, with the tester budgets of the shift mode, and
+``make capture-timing`` runs it at the slow and fast corners, since the
+sign-off times only the func and shift modes. On the routed die of r08
+(run r11) the 301 capture pins reached from another domain have a hold
+slack of +0.345 ns at slow and +0.123 ns at fast, and a setup slack of
++45.470 and +48.445 ns. The check reads the flow's one SPEF, at nominal RC,
+at both corners.
 
 PLL
 ---
@@ -281,7 +513,8 @@ rises and never changes it while EN is high.
        every layer, open only at the pins
    * - ``views/pll/wewak_pll_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, written
-       by ``views/pll/make_pll_lib.py``
+       by ``views/pll/make_pll_lib.py``, which the sign-off runs again and
+       compares with the committed files
    * - ``views/pll/wewak_pll.cdl``
      - empty subcircuit for LVS, pins REF EN DIV<5:0> CLK LOCK VDDA VSSA
    * - ``views/pll/wewak_pll_stub.v``
@@ -302,8 +535,9 @@ Against these views the analog team must deliver:
 * LOCK that falls as soon as EN falls and stays low while CLK is off
   frequency, and no short CLK pulse while LOCK is high, because LOCK low
   holds the core in reset.
-* The lock time, and the pin capacitances, drive and delays of the Liberty
-  views confirmed or corrected at each corner.
+* The lock time, which the behavioural model takes as 64 ref_clk periods,
+  and the pin capacitances, drive and delays of the Liberty views,
+  confirmed or corrected at each corner.
 * A current of at most 4 mA from VDDA while running.
 
 Hand-off views
@@ -330,13 +564,14 @@ in the folder is edited by hand. SHA256SUMS lists a checksum of every file.
    * - ``wewak_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the die at slow_1p08V_125C, typ_1p20V_25C and
        fast_1p32V_m40C, each written in a session with only its own corner
-       loaded
+       loaded, the fast one with the SRAMs' fast_1p32V_m55C views, the
+       kit's only fast SRAM corner
    * - ``wewak_chip.v``
      - the routed Verilog netlist of ``wewak_chip``, with scan chains, as
        the sign-off reads it (no corner cells, bond pads or fillers)
    * - ``wewak_chip.spef``
-     - parasitics of the routed die, as the flow extracts them, one file
-       for every corner
+     - parasitics of the routed die, as the flow extracts them at nominal
+       RC, one file for every corner
    * - ``wewak_func.sdc``, ``wewak_shift.sdc``, ``wewak_common.sdc``
      - constraints of the ``func`` and ``shift`` modes
    * - ``wewak_capture.sdc``
@@ -438,16 +673,3 @@ that wrote it, and fails when one disagrees with the routed die.
    * - copies
      - checksum
      - the file that each copy is made from
-
-Modes and test pins
--------------------
-
-The modes are ``func`` and ``shift``. In func mode test_mode and scan_en are
-low, the core runs from the PLL, and the sensor, flow and ring ports work as
-described in the interface document. While test_mode is high, ref_clk
-(19.2 MHz) clocks every domain through the test clock muxes, the PLL's EN is
-held low, and rst_n resets the flip-flops directly. scan_en high shifts four
-chains from pix_data[3:0] to flow_data[3:0], chain i from pix_data[i] to
-flow_data[i]. Each scan input and output has 40% of the 52.08 ns scan period
-for its delay. test_mode changes only while rst_n is low. Capture cycles are
-not yet timed, so scan capture across clock domains is still an open risk.
