@@ -544,6 +544,48 @@ between the last write of a clear pass and the first read of the gradient
 pass that follows it. Outside passes, as between the capture's writes, the
 SRAM clock stops.
 
+Idle power
+----------
+
+Standard-cell power (the sequential, combinational and clock groups, without
+SRAMs, PLL and pads) while a frame is captured and no pass runs is at most
+15% of that during a solve, at slow_1p08V_125C like every other target.
+The gates above decide it, because the lanes hold most of the flip-flops
+and are clocked only during passes. The flip-flops in the scan chains of
+the routed die of r08, by the clock edges they see:
+
+======================================  ======  ==========  ============================  ==============
+unit                                    flops   clock       capturing, no pass            solving
+======================================  ======  ==========  ============================  ==============
+lanes                                   5,022   clk_core    stopped, but for single       every edge
+                                                            capture writes
+capture column sums and flags           816     clk_pix     one column of 17 at a time    the same
+FIFO words                              288     clk_pix     one word on a write           the same
+capture and FIFO write side, the rest   175     clk_pix     every edge                    the same
+sequencer, framer, status, FIFO read    355     clk_core    every edge                    the same
+side, clock and reset
+ring                                    220     clk_ring    at most every edge            the same
+======================================  ======  ==========  ============================  ==============
+
+Capturing then takes about 355 x 115.2 MHz + (175 + 17) x 38.4 MHz +
+220 x 10 MHz, or 50 x 10^9 flip-flop edges a second, and a solve adds
+5,022 x 115.2 MHz, or 579 x 10^9, for a ratio of about 8%. The lanes' logic switches only
+during a solve, so the ratio of power lies below that of edges.
+
+The ratio hardly moves between corners. Dynamic power makes up nearly all
+of both states, and it scales with the square of the supply in both (0.81
+from 1.20 V to 1.08 V). Leakage is four to five times higher at 125 C than
+at 25 C but stays near 0.05 mW, against some 3.5 mW while capturing, so it
+raises the slow ratio by about 0.1 points.
+
+``make idle-power`` measures the ratio on the routed netlist from the
+activity of the testbench's workload. Its capturing window runs from 100 us
+after the start of the workload's last frame to 50 us before that frame's
+last pixel, and its solve window from 20 us to 600 us after that pixel.
+The check judges the ratio at slow_1p08V_125C and prints it at
+typ_1p20V_25C beside it, both with the flow's one SPEF at nominal RC. Run
+r11 measured 6.3% at both corners.
+
 Scan
 ----
 
