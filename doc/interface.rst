@@ -625,8 +625,9 @@ unused in test mode. The other outputs show their flip-flops.
 The chains exist only in the netlist after the layout flow has stitched
 them. In RTL simulation the scan outputs of the core are tied low, so
 flow_data[3:0] carry no scan data there. Capture cycles (test_mode high and
-scan_en low) are not yet timed. After test mode the chip starts as from
-power-up, with rst_n low while test_mode falls.
+scan_en low) are timed as the Wewak-OFP integration notes describe (section
+Test mode). After test mode the chip starts as from power-up, with rst_n
+low while test_mode falls.
 
 Requests that meet
 ------------------
