@@ -36,12 +36,19 @@ check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
 equiv-placed: $(LAYOUT_PLACED_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_PLACED_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equiv_placed "EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
 
-# the whole sign-off: GDS, the project's own checks, the built PLL views, every check of the
-# sign-off command, and the worst paths on its parasitics
+# The whole sign-off: the GDS, then the project's own checks beside every check of the sign-off
+# command, since the idle-power simulation alone takes most of an hour, and last the worst paths
+# on the sign-off's parasitics.
 signoff: $(LAYOUT_GDS)
-	$(MAKE) checks capture-timing check-routed pll-libs
-	signoff run signoff/wewak.toml
+	$(MAKE) -j 4 own-checks signoff-run
 	$(MAKE) worst-paths PATHS_RUN=$(BUILD)/signoff/wewak
+
+.PHONY: own-checks signoff-run
+
+own-checks: checks capture-timing check-routed
+
+signoff-run: pll-libs
+	signoff run signoff/wewak.toml
 
 # The PLL's Liberty views as their script writes them, where the sign-off compares them with the
 # committed ones.
