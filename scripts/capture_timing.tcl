@@ -48,7 +48,7 @@ proc time_corner {corner} {
     run_checked "reading $netlist" [list read_verilog $netlist]
     run_checked "linking $design" [list link_design $design]
 
-    # The flow extracts a single RC corner, at maximum RC, so both library corners read the same
+    # The flow extracts a single RC corner, at the nominal rules, so both library corners read the same
     # file. The bond pads are not in the netlist, and their nets in it only warn.
     if {[catch {read_spef $spef} message]} {
         give_up "reading $spef: $message"
