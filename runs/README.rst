@@ -18,9 +18,14 @@ r04  5acab8d   GDS (flow figures)    +0.69       0         +0.10     0         0
 r05  223ae13   whole sign-off        +1.18       0         +0.085    0         0         51.8%  0.795 mm2      `r05_first_signoff.rst`_
 r06  34a9d0d   whole sign-off        +1.18       0         +0.086    3 [2]     0         51.8%  0.797 mm2      `r06_second_signoff.rst`_
 r08  4d01fd0   sign-off, 25 checks   +1.18       0         +0.086    3 [2]     0         51.8%  0.797 mm2      `r08_rebuilt_die.rst`_
+r09  2b78844   GDS (flow figures)    +0.70       0         +0.10     0         0         51.8%  0.797 mm2      `r09_route_overflow.rst`_
+r10  e504487   mutant and CI checks  n/a         n/a       n/a       n/a       n/a       n/a    n/a            `r10_mutants.rst`_
+r11  4a0e590   idle power and scan   n/a         n/a       n/a       n/a       n/a       n/a    n/a            `r11_idle_power_slow.rst`_
+r12  b225ec4   hand-off views        +1.18       0         +0.086    3 [2]     0         51.8%  0.797 mm2      `r12_handoff_views.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
-The mutant runs are recorded in `r07_mutant_survivors.rst`_.
+The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
+`r10_mutants.rst`_.
 
 [1] Synthesis's own estimate with ideal clocks before any repair. The timer
 reads +1.33 ns on the same netlist without wires.
@@ -37,3 +42,7 @@ markers; the kit DRC results are in the records.
 .. _r06_second_signoff.rst: r06_second_signoff.rst
 .. _r07_mutant_survivors.rst: r07_mutant_survivors.rst
 .. _r08_rebuilt_die.rst: r08_rebuilt_die.rst
+.. _r09_route_overflow.rst: r09_route_overflow.rst
+.. _r10_mutants.rst: r10_mutants.rst
+.. _r11_idle_power_slow.rst: r11_idle_power_slow.rst
+.. _r12_handoff_views.rst: r12_handoff_views.rst

@@ -5,17 +5,17 @@ wewak,bench_latency_ns,824388
 wewak,bench_solve_cycles,73728
 wewak,bench_solve_end_ns,7.24537e+06
 wewak,bench_solve_start_ns,6.66537e+06
-wewak,cell_area_um2,797028
+wewak,cell_area_um2,797309
 wewak,core_area_um2,5.14382e+06
 wewak,die_area_um2,9.10832e+06
 wewak,excepted_endpoints,703
 wewak,exceptions,27
-wewak,hold_slack_ns,0.085759
+wewak,hold_slack_ns,0.088966
 wewak,max_delays_ns,54.72
 wewak,multicycles,6
 wewak,period_ns,52.08
-wewak,power_mw,39.8254
-wewak,setup_slack_ns,1.1807
+wewak,power_mw,39.7999
+wewak,setup_slack_ns,1.1861
 wewak,synth_cells,33571
 wewak,timed_endpoints,34218
-wewak,wire_length_um,2.72981e+06
+wewak,wire_length_um,2.72286e+06
