@@ -32,6 +32,13 @@ record          ERROR   written
 ==============  ======  ======
 
 Not run on the rebuilt die: coverage, mutants, gatesim and rtl, which
-passed in r06 on the same netlist and RTL, and the kit's extra DRC rules.
-Every check has therefore passed, but across runs r06 and r08; no single
-whole run has given SIGNOFF PASS yet.
+passed in r06 on the same netlist and RTL. Every check has therefore
+passed, but across runs r06 and r08; no single whole run has given SIGNOFF
+PASS yet.
+
+This record first said that the kit's extra DRC rules had not run. The
+drc report of the run shows that they had: the deck item reads "ran 863
+KLayout rules, density", and the run's folder holds the six parts of the
+extra rule set, each ending with "Number of DRC errors for maximum rule
+set: 0". They had also run in r06, where the Pad.kR and Pad.gR markers
+came from the first of them.
