@@ -10,8 +10,8 @@ Wewak-OFP interface document, and the derivations in the Wewak-OFP
 specification.
 
 Figures that follow from the layout, such as scan chain lengths, slack and
-IR drop, are those of the routed die of run r08 and are measured again on
-the final layout. Each names the run record that holds it.
+IR drop, are those of the signed-off die of run r13 (commit 04a0f12). Each
+names the run record that holds it.
 
 Pads
 ----
@@ -267,9 +267,8 @@ and VSSA reach the PLL's pins from the ``pad`` pin of their analog pads,
 never from ``padres``, which passes through the pad's series protection
 resistor. They pass under the core ring on Metal2 or Metal3 and join no
 other net, although the pads' own clamps and diodes tie them to IOVDD and
-IOVSS. On the routed die of r08 the static drop is 0.98% on VDDA, 0.83% on
-VSSA, 0.07% on VDD and 0.10% on VSS (sign-off reports of r08, listed in
-r12).
+IOVSS. On the signed-off die the static drop is 0.98% on VDDA, 0.83% on
+VSSA, 0.10% on VDD and 0.13% on VSS (run r13).
 
 Power-up
 ~~~~~~~~
@@ -424,7 +423,7 @@ scan_en high shifts four chains, chain i from pix_data[i] to flow_data[i].
 Each chain visits clk_pix, then clk_ring, then clk_core flip-flops, with a
 lockup latch (sg13g2_dllrq_1) at each change of domain, which adds no shift
 cycle. The PLL's EN and DIV register stays out of the chains and keeps DIV
-through a shift. On the routed die of r08 (run r11) the chains are:
+through a shift. On the signed-off die (run r13) the chains are:
 
 .. list-table::
    :header-rows: 1
@@ -474,9 +473,10 @@ through a shift. On the routed die of r08 (run r11) the chains are:
 A full load takes 1,721 shift cycles, 89.6 us at 19.2 MHz. Shift runs from
 clk_scan at 52.08 ns, and each scan input and output has 40% of that period
 (20.832 ns) for its delay from the clk_scan edge at the ref_clk pin. The
-scan shift check simulated every chain of the r08 netlist with the pattern
-out after exactly its number of flip-flops (run r11). The sign-off times
-the shift mode at the slow and fast corners, and it met both in r08. The
+scan shift check simulated every chain of the signed-off netlist with the
+pattern out after exactly its number of flip-flops (run r13). The sign-off
+times the shift mode at the slow and fast corners, with a setup slack of
++16.96 ns at slow and a hold slack of +0.089 ns at fast in r13. The
 other outputs show their flip-flops in test mode.
 
 In a capture cycle (test_mode high, scan_en low) one ref_clk edge clocks
@@ -484,10 +484,10 @@ all three domains, whose clock trees are not balanced with each other.
 constraints/wewak_capture.sdc times these cycles as paths of the one clock
 clk_scan, with the tester budgets of the shift mode, and
 ``make capture-timing`` runs it at the slow and fast corners, since the
-sign-off times only the func and shift modes. On the routed die of r08
-(run r11) the 301 capture pins reached from another domain have a hold
-slack of +0.345 ns at slow and +0.123 ns at fast, and a setup slack of
-+45.470 and +48.445 ns. The check reads the flow's one SPEF, at nominal RC,
+sign-off times only the func and shift modes. On the signed-off die (run
+r13) the 301 capture pins reached from another domain have a hold slack of
++0.335 ns at slow and +0.121 ns at fast, and a setup slack of +45.517 and
++48.461 ns. The check reads the flow's one SPEF, at nominal RC,
 at both corners.
 
 PLL

@@ -53,6 +53,10 @@ framer, 1,728 points x 3 bytes at 28.8 MHz        20,736           180 us
 total                                                              about 830 us
 ================================================  ===============  ==========
 
+The testbench's workload measures 824,388 ns from the last pixel to the
+last flow byte, on the RTL and on the routed netlist's gate-level run alike
+(the sign-off's bench and gatesim checks, run r13).
+
 The latency limit is 1.25 ms. With four lanes the solve takes 110,592 cycles
 (960 us) and the total is about 1.15 ms. The solve overlaps the next frame's
 capture, which is why the gradient SRAM holds two regions.
@@ -552,7 +556,8 @@ SRAMs, PLL and pads) while a frame is captured and no pass runs is at most
 15% of that during a solve, at slow_1p08V_125C like every other target.
 The gates above decide it, because the lanes hold most of the flip-flops
 and are clocked only during passes. The flip-flops in the scan chains of
-the routed die of r08, by the clock edges they see:
+the signed-off die (r08 and r13 have the same chains), by the clock edges
+they see:
 
 ======================================  ======  ==========  ============================  ==============
 unit                                    flops   clock       capturing, no pass            solving
@@ -583,8 +588,9 @@ activity of the testbench's workload. Its capturing window runs from 100 us
 after the start of the workload's last frame to 50 us before that frame's
 last pixel, and its solve window from 20 us to 600 us after that pixel.
 The check judges the ratio at slow_1p08V_125C and prints it at
-typ_1p20V_25C beside it, both with the flow's one SPEF at nominal RC. Run
-r11 measured 6.3% at both corners.
+typ_1p20V_25C beside it, both with the flow's one SPEF at nominal RC. On
+the signed-off die it measured 6.3% at both corners (3.487 mW against
+55.350 mW at slow, run r13).
 
 Scan
 ----

@@ -143,6 +143,11 @@ Ix*T and Iy*T). The worst of them ends in stage 2, where alpha squared from
 the sequencer enters the product P, at +1.232 ns. The ring link, which
 crosses two SRAM strips on Metal5, has +1.606 ns.
 
+The latency of the workload, 824,388 ns from the last pixel to the last
+flow byte, is the same on the RTL (bench) and on the routed netlist, whose
+gate-level workload run (gatesim, final/test=workload) printed it from each
+of its four start states.
+
 Findings of the read of what landed
 -----------------------------------
 
