@@ -4,7 +4,7 @@ Wewak-OFP design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets (R1 to R12). A
 second review read the plan as fixed, with nothing run, and found the cases C1
-to C6. Runs marked planned do not exist yet. Each ``+test=`` name is a run
+to C6. Each ``+test=`` name is a run
 of the chip testbench in tb/wewak_tb.sv.
 
 .. list-table::
@@ -59,8 +59,8 @@ of the chip testbench in tb/wewak_tb.sv.
        ring_clk edge later, pll_div is clamped to 1 to 6, and test_mode holds
        EN low and DIV still.
      - ``+test=pll`` with an assertion in the PLL model that DIV never
-       changes while EN is high, and the scan shift simulation (planned) with
-       the PLL pins observed
+       changes while EN is high, and ``make scan-shift``, which holds EN at 0
+       and DIV still through 3,508 shift cycles of the routed netlist (r13)
    * - R5
      - After rst_n the host sets rows = 18 and later 36. The previous pixels
        of rows 18 to 35 were never written, and the error spreads down whole
@@ -70,8 +70,9 @@ of the chip testbench in tb/wewak_tb.sv.
      - A change of rows, a capture enable that was off and a dropped or
        incomplete frame make the next frame a first frame, which clears u and
        v and stores the pixels without a solve.
-     - ``+test=restart``: each cause. The sign-off gate-level runs start
-       from random SRAM contents (planned with the final netlist)
+     - ``+test=restart``: each cause. The sign-off's gate-level runs of
+       the routed netlist pass from three random start states and from all
+       ones (r13)
    * - R6
      - With the PLL in the corner of the core, its 40 um keep-out reaches
        past the core's west and north edges into the core ring and the pads,
@@ -81,7 +82,7 @@ of the chip testbench in tb/wewak_tb.sv.
        die (about 3.0 mm) is derived with that margin, and the PLL supply
        passes under the core ring on Metal2 or Metal3.
      - ``scripts/check_floorplan.py`` in CI (keep-out free of cells and other
-       nets), and DRC and LVS of the die in the sign-off run (planned)
+       nets), and DRC and LVS of the die in the sign-off run (r13)
    * - R7
      - The overlap of a solve with the next frame's capture was given as an
        upper bound. It is a lower bound, at least 224 us with six lanes and
