@@ -4,8 +4,8 @@ Wewak-OFP design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets (R1 to R12). A
 second review read the plan as fixed, with nothing run, and found the cases C1
-to C6. Each ``+test=`` name is a run
-of the chip testbench in tb/wewak_tb.sv.
+to C6. Each ``+test=`` name is a run of the chip testbench in
+tb/wewak_tb.sv.
 
 .. list-table::
    :header-rows: 1
