@@ -55,7 +55,7 @@ A second trial in this run gave the flow the platform's Liberty of the
 cells and the gradient SRAM, which sign-off times with, in place of the
 kit's later revision. Routing ended without overflow again, but the
 router's own repair on the routed database stopped with an internal fault
-(an index out of bounds in its buffer site search) at both thread counts,
-so the flow keeps the kit's Liberty. It is the slower of the two on long
+at both thread counts (its lines are in tools/README.rst), so the flow
+keeps the kit's Liberty. It is the slower of the two on long
 paths, by up to 0.2 ns at the slow corner, so the flow's setup figures are
 the more pessimistic.
