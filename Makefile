@@ -25,12 +25,20 @@ signoff-early: $(LAYOUT_PLACED_DEF)
 	signoff run signoff/wewak.toml --early $(LAYOUT_PLACED_DEF)
 
 check-floorplan: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
-	python3 scripts/check_floorplan.py --def $(LAYOUT_PLACED_DEF) --settings flow/settings.tcl --chains $(LAYOUT_CHAINS)
+	python3 scripts/check_floorplan.py --def $(LAYOUT_PLACED_DEF) --settings flow/settings.tcl --chains $(LAYOUT_CHAINS) \
+		--pad-list doc/integration.rst
 
-# the rule check must reject both bad inputs
+# the rule check must reject every bad input: settings, a keep-out, and two faults of the pad list
 check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
 	! python3 scripts/check_floorplan.py --def $(LAYOUT_PLACED_DEF) --settings tests/cases/floorplan_bad_settings.tcl --chains $(LAYOUT_CHAINS)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_keepout.def --settings flow/settings.tcl --chains tests/cases/floorplan_keepout_chains.tsv
+	mkdir -p $(BUILD)/checks/bad_inputs
+	for fault in cell order; do \
+		python3 tests/cases/pad_list_fault.py $$fault --notes doc/integration.rst --output $(BUILD)/checks/bad_inputs/pad_list_$$fault.rst || exit 1; \
+		python3 scripts/check_floorplan.py --def $(LAYOUT_PLACED_DEF) --settings flow/settings.tcl --chains $(LAYOUT_CHAINS) \
+			--pad-list $(BUILD)/checks/bad_inputs/pad_list_$$fault.rst; \
+		test $$? -eq 1 || { echo "the floorplan rule check let the $$fault fault of the pad list pass"; exit 1; }; \
+	done
 
 # the placed, scan-stitched netlist against the RTL, in functional mode
 equiv-placed: $(LAYOUT_PLACED_NETLIST)

@@ -231,11 +231,11 @@ kit's pad fillers. Each pad has a 70 um bond pad. The inputs have no pull
 resistors, so the board must tie test_mode and scan_en low for functional
 use.
 
-The floorplan rule check (``make check-routed``, part of ``make signoff``)
-holds the routed DEF to the pad list of the layout settings: every pad is
-present and on its planned side, sixteen a side. It does not compare the
-order along a side, the cell types or the signals of the tables above with
-the DEF.
+The floorplan rule check holds the DEF to the tables above: each pad's
+side, position along the side, signal and cell. It runs on the placed DEF
+in CI (``make check-floorplan``) and on the routed DEF in ``make signoff``
+(``make check-routed``), and fails on a copy of this document with one
+cell type or two supply pads swapped (``make check-floorplan-bad``).
 
 Supplies
 --------

@@ -64,7 +64,8 @@ $(eval $(call layout_stage,final,final,13_fill,$(LAYOUT_TIMING),$(LAYOUT_DIR)/fi
 
 # the floorplan rules on the routed layout, ahead of the fillers that the utilization would count
 check-routed: $(LAYOUT_DIR)/12_eco.def
-	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --chains $(LAYOUT_CHAINS)
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --chains $(LAYOUT_CHAINS) \
+		--pad-list doc/integration.rst
 
 # GDS: the streamed layout with the kit's cells, then in its top cell the kit's seal ring and metal
 # fill, and Activ, GatPoly and more metal fill of the flow's own where the density needs it

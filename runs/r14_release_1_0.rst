@@ -112,6 +112,15 @@ macros 10.1, sequential 6.0, clock 2.3 and combinational 1.4 mW
 0.102% on VDD, 0.131% on VSS, 0.978% on VDDA and 0.829% on VSSA
 (reports/ir_drop.txt).
 
+Pad list
+--------
+
+After the release run the floorplan rule check was given the pad tables of
+the integration notes (commit after 04a0f12): it now holds each pad's side,
+position, signal and cell to the DEF. On the routed DEF of this release it
+passed with all 64 pads matching, and it failed on both bad copies of the
+tables (one cell type changed, two supply pads swapped).
+
 Not run
 -------
 

@@ -254,6 +254,99 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def expand_positions(text):
+    positions = []
+    for part in text.split(","):
+        part = part.strip()
+        span = re.fullmatch(r"(\d+) to (\d+)", part)
+        if span:
+            positions.extend(range(int(span.group(1)), int(span.group(2)) + 1))
+        elif part.isdigit():
+            positions.append(int(part))
+        else:
+            raise CheckError(f"pad list position '{text}' is not understood")
+    return positions
+
+
+def expand_signals(text):
+    span = re.fullmatch(r"(\w+)\[(\d+)\] to (\w+)\[(\d+)\]", text)
+    if span:
+        if span.group(1) != span.group(3):
+            raise CheckError(f"pad list signals '{text}' span two buses")
+        first, last = int(span.group(2)), int(span.group(4))
+        step = 1 if last >= first else -1
+        return [f"{span.group(1)}[{index}]" for index in range(first, last + step, step)]
+    if not re.fullmatch(r"\w+(\[\d+\])?", text):
+        raise CheckError(f"pad list signal '{text}' is not understood")
+    return [text]
+
+
+def read_pad_list(path):
+    """pads of the integration notes' tables: side -> {position: (signal, cell)}"""
+    text = open(path).read()
+    pads = {}
+    for table in re.finditer(r"^\.\. list-table:: (West|East|South|North)\b.*\n((?:[ \t]+.*\n|[ \t]*\n)+)", text, re.M):
+        side = table.group(1).lower()
+        rows = re.split(r"^\s*\* - ", table.group(2), flags=re.M)[1:]
+        listed = pads.setdefault(side, {})
+        for row in rows:
+            cells = [" ".join(cell.split()) for cell in re.split(r"\n\s+- ", row.strip())]
+            if cells[0] == "pos":
+                continue
+            if len(cells) < 3:
+                raise CheckError(f"pad list row '{cells[0]}' on the {side} side has no cell column")
+            positions = expand_positions(cells[0])
+            signals = expand_signals(cells[1])
+            if len(signals) == 1:
+                signals = signals * len(positions)
+            if len(signals) != len(positions):
+                raise CheckError(f"pad list row '{cells[0]}' on the {side} side lists {len(signals)} signals")
+            for position, signal in zip(positions, signals):
+                if position in listed:
+                    raise CheckError(f"pad list gives position {position} on the {side} side twice")
+                listed[position] = (signal, cells[2])
+    if sorted(pads) != sorted(SIDES):
+        raise CheckError(f"pad list has tables for {sorted(pads)}, not for all four sides")
+    return pads
+
+
+def pad_signal(instance, buses):
+    name = instance[len("pad_"):] if instance.startswith("pad_") else instance
+    supply = re.fullmatch(r"(?:west|east|south|north)_([a-z]+?)\d*", name)
+    if supply:
+        return supply.group(1).upper()
+    bit = re.fullmatch(r"(\w+)_(\d+)", name)
+    if bit and bit.group(1) in buses:
+        return f"{bit.group(1)}[{bit.group(2)}]"
+    return name
+
+
+def check_pad_list(design, settings, pad_list, box_of):
+    faults = []
+    buses = Counter()
+    for side in SIDES:
+        for pad in settings[f"pads_{side}"]:
+            bit = re.fullmatch(r"pad_(\w+)_(\d+)", pad)
+            if bit:
+                buses[bit.group(1)] += 1
+    buses = {base for base, count in buses.items() if count > 1}
+    for side in SIDES:
+        placed = [name for name, component in design["components"].items()
+                  if component["master"].startswith("sg13g2_IOPad") and name in settings[f"pads_{side}"]]
+        along = 1 if side in ("west", "east") else 0
+        placed.sort(key=lambda name: box_of(name)[along] + box_of(name)[along + 2])
+        listed = pad_list[side]
+        if sorted(listed) != list(range(1, len(placed) + 1)):
+            faults.append(f"pad list gives positions {sorted(listed)} on the {side} side, the DEF {len(placed)} pads")
+            continue
+        for position, name in enumerate(placed, start=1):
+            signal, cell = listed[position]
+            found = (pad_signal(name, buses), design["components"][name]["master"])
+            if found != (signal, cell):
+                faults.append(f"{side} pad {position} is {found[0]} on {found[1]} in the DEF, {signal} on {cell} in the pad list")
+    return faults
+
+
 def check(design, settings, macros, chains_path):
     faults = []
     units = design["units"]
@@ -486,12 +579,19 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="the layout flow's settings (Tcl)")
     parser.add_argument("--chains", required=True, help="scan chain order written by the flow")
+    parser.add_argument("--pad-list", help="integration notes whose pad tables must match the DEF")
     args = parser.parse_args()
     try:
         settings = read_settings(args.settings)
         macros, sites = read_lef([settings["tech_lef"], *settings["cell_lefs"], settings["pll_lef"]])
         design = read_def(args.def_path, sites)
         faults = check(design, settings, macros, args.chains)
+        if args.pad_list:
+            pad_list = read_pad_list(args.pad_list)
+            print(f"pad list: {sum(len(listed) for listed in pad_list.values())} pads in {args.pad_list}")
+            faults += check_pad_list(design, settings, pad_list, lambda name: component_box(
+                design["components"][name],
+                {"size": [round(side * design["units"]) for side in macros[design["components"][name]["master"]]["size"]]}))
     except CheckError as error:
         print(f"check_floorplan: cannot check: {error}")
         return 2
