@@ -116,7 +116,7 @@ Pad list
 --------
 
 After the release run the floorplan rule check was given the pad tables of
-the integration notes (commit after 04a0f12): it now holds each pad's side,
+the integration notes (commit 9db29bc): it now holds each pad's side,
 position, signal and cell to the DEF. On the routed DEF of this release it
 passed with all 64 pads matching, and it failed on both bad copies of the
 tables (one cell type changed, two supply pads swapped).
