@@ -184,6 +184,12 @@ only a higher metal joins, ran on the GDS of the recording run (the same
 layout) in 37 minutes and found no marker. It is not part of
 ``make signoff``.
 
-Not run: idle power and capture timing at maximum RC (both use the flow's
-one SPEF at nominal RC), and the sign-off's release bars, which r14
-applies.
+The idle-power check reads the flow's one SPEF, at nominal RC, at both
+corners. Its two windows' activity was therefore also priced once with the
+parasitics that the sign-off extracted for its slow corner, by the check's
+own power script at slow_1p08V_125C: 3.532 mW while capturing against
+56.16 mW while solving, a ratio of 6.3%, the same as on the flow's SPEF
+(3.487 against 55.350 mW).
+
+Not run: capture timing with the sign-off's slow parasitics, and the
+sign-off's release bars, which r14 applies.
