@@ -49,7 +49,8 @@ proc time_corner {corner} {
     run_checked "linking $design" [list link_design $design]
 
     # The flow extracts a single RC corner, at the nominal rules, so both library corners read the same
-    # file. The bond pads are not in the netlist, and their nets in it only warn.
+    # file. The bond pads are not in the netlist, and their nets in it only warn, and the board side
+    # of an input pad may have no parasitics.
     if {[catch {read_spef $spef} message]} {
         give_up "reading $spef: $message"
     }
@@ -61,6 +62,9 @@ proc time_corner {corner} {
     foreach line [split $annotation \n] {
         set name [string trim $line]
         if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        if {[get_ports -quiet $name] ne ""} {
             continue
         }
         set pin [get_pins -quiet $name]
