@@ -191,5 +191,12 @@ own power script at slow_1p08V_125C: 3.532 mW while capturing against
 56.16 mW while solving, a ratio of 6.3%, the same as on the flow's SPEF
 (3.487 against 55.350 mW).
 
-Not run: capture timing with the sign-off's slow parasitics, and the
-sign-off's release bars, which r14 applies.
+The capture timing check, which refused the sign-off's parasitics because
+the board side of the input ports has none there, now passes over port
+nets, as it already did over the bond pads' nets. Run once with the
+sign-off's parasitics of each corner, the worst cross-domain capture hold
+is +0.409 ns at slow and +0.094 ns at fast, setup +45.508 and +48.571 ns;
+on the flow's SPEF they are +0.335 and +0.121 ns. The check's bad input
+still fails.
+
+Not run: the sign-off's release bars, which r14 applies.

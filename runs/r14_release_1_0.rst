@@ -125,9 +125,8 @@ Not run
 -------
 
 - The kit's extra DRC rules in the release run (they ran in r13).
-- Capture timing with the sign-off's slow-corner parasitics, and idle
-  power at the fast corner. Idle power with the sign-off's slow-corner
-  parasitics gave 6.3%, once (r13).
+- Idle power at the fast corner. Idle power and capture timing with the
+  sign-off's parasitics ran once outside ``make signoff`` (r13).
 - A read-back of the PLL's CDL, stub and model beyond their checksums, of
   the LEF's pin shapes against the DEF, of the Liberty arcs of the ring
   ports, rst_n, pll_lock and the clocks, of the SPEF's values and of the
