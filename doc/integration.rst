@@ -488,7 +488,8 @@ sign-off times only the func and shift modes. On the signed-off die (run
 r13) the 301 capture pins reached from another domain have a hold slack of
 +0.335 ns at slow and +0.121 ns at fast, and a setup slack of +45.517 and
 +48.461 ns. The check reads the flow's one SPEF, at nominal RC,
-at both corners.
+at both corners. With the sign-off's parasitics of each corner the hold
+slack is +0.409 ns at slow and +0.094 ns at fast (run r13).
 
 PLL
 ---
