@@ -10,6 +10,10 @@ specification (sections Number formats, Gradient pass and Solve), which the
 reference model implements. Figures are for six lanes, where a lane row
 ``COLS`` is 8 points, unless four lanes (``COLS`` = 12) are named.
 
+This document describes release 1.1, which is release 1.0 with ECO 1. ECO 1
+adds the ``dropped`` count to the status (see `Status`_) and changes nothing
+else: no port, configuration bit, interrupt or timing.
+
 Ports
 -----
 
@@ -220,7 +224,7 @@ Each frame that the capture takes then has one of these outcomes:
      - no field, overruns counts up, the next frame is a first frame
    * - dropped
      - incomplete, and no solve or framer runs
-     - no field, no count, the next frame is a first frame
+     - no field, dropped counts up, the next frame is a first frame
    * - first frame
      - complete, no solve or framer runs, and a first-frame cause holds
      - clear pass and gradient pass, no solve, no field, no count
@@ -229,6 +233,12 @@ Each frame that the capture takes then has one of these outcomes:
      - gradient pass, then the solve if solve_en is 1, then the field if
        output_en is also 1, and frames_done counts up when the last of these
        ends
+
+A frame counts in at most one of frames_done, overruns and dropped. An
+incomplete frame whose end reaches the sequencer while a solve or framer runs
+counts once, as an overrun. A frame that is not taken, and a first frame,
+count nowhere. In release 1.0 a frame dropped without an overrun counts
+nowhere.
 
 A frame is a first frame when any of these holds:
 
@@ -465,15 +475,22 @@ Status
        last, inclusive, which is ``iterations * ROWS * COLS`` (73,728 at 36
        rows and 256 iterations), or 0 if no solve has ended since the last
        core reset
-   * - 95:82
+   * - 89:82
+     - dropped
+     - frames with the outcome dropped without an overrun since the last core
+       reset, modulo 256 (see `Frame outcomes`_)
+   * - 95:90
      - reserved
      - 0
 
-All status fields read 0 after rst_n. The core fields come from a
-snapshot that the core takes at one clk_core edge on the ring's request, so
-they always agree with each other. The ring asks for a new snapshot as soon
-as the previous one has arrived. A solve that runs during a load is therefore
-not seen in solve_cycles until it has ended.
+Release 1.0 has no dropped field and reads bits 89:82 as 0 (reserved).
+
+All status fields read 0 after rst_n. The core fields (frames_done, overruns,
+dropped and solve_cycles) come from a snapshot that the core takes at one
+clk_core edge on the ring's request, so they always agree with each other. The
+ring asks for a new snapshot as soon as the previous one has arrived. A solve
+that runs during a load is therefore not seen in solve_cycles until it has
+ended.
 
 While clk_core is in reset the ring asks for no snapshot, and the core
 fields read either the last snapshot from before the reset or 0. The ring
@@ -488,11 +505,11 @@ frame was done since the last load, or while irq_overrun_en is 1 and an
 overrun was counted since the last load. The two pending conditions are kept
 whatever the enables, so committing an enable while a condition is pending
 raises ring_irq at the edge after the commit. A load clears both conditions,
-and ring_irq falls at the edge after the load unless a new condition has
-come. A snapshot that arrives at the load edge itself is not in the loaded
-status, and the change it brings stays pending. A core reset sets no
-condition and clears none. Clearing an enable lowers ring_irq but keeps the
-condition pending.
+and ring_irq falls at the edge after the load unless a new condition has come.
+A snapshot that arrives at the load edge itself is not in the loaded status,
+and the change it brings stays pending. A core reset sets no condition and
+clears none. A count of dropped sets no condition. Clearing an enable lowers
+ring_irq but keeps the condition pending.
 
 Frame settings
 ~~~~~~~~~~~~~~
@@ -593,8 +610,8 @@ rst_n, which resets the configuration.
        and sensor inputs are ignored
    * - clk_core
      - core_reset = 1, LOCK low, rst_n
-     - the solve, framer and sequencer stop, frames_done, overruns and
-       solve_cycles are cleared, the capture region goes to 0, the FIFO is
+     - the solve, framer and sequencer stop, frames_done, overruns, dropped
+       and solve_cycles are cleared, the capture region goes to 0, the FIFO is
        held, the capture abandons its open frame, and the status handshake
        stops
      - flow_clk low, flow_valid, flow_sof and flow_data 0 at once, cutting a
@@ -703,7 +720,7 @@ outcomes are allowed and the testbench must accept either.
    * - binned rows arrive during a gradient pass
      - they wait in the FIFO, and if it fills the frame becomes incomplete
    * - incomplete frame ends while a solve or framer runs
-     - dropped with an overrun
+     - dropped with an overrun, and not counted in dropped
    * - read of solve_cycles during a solve
      - the count of the last solve that ended
 
