@@ -41,16 +41,16 @@ def run(command, log_path, timeout, cwd=None):
         return result.returncode, log.read().splitlines()
 
 
-def cell_models(work_dir):
+def cell_models(work_dir, clock_gate_model):
     """Kit cells in two states, from the typical Liberty, with the clock gate that Liberty leaves out."""
     liberty = kit_path("sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
-    require_files([liberty, CLOCK_GATE_MODEL])
+    require_files([liberty, clock_gate_model])
     models = os.path.join(work_dir, "sg13g2_cells.v")
     script = f"read_liberty -ignore_miss_func -ignore_miss_data_latch {liberty}; write_verilog -noattr {models}"
     code, _lines = run(["yosys", "-q", "-p", script], os.path.join(work_dir, "cells.log"), 600)
     if code != 0 or not os.path.isfile(models):
         raise CheckError(f"cell models not written (log {work_dir}/cells.log)")
-    return [models, CLOCK_GATE_MODEL]
+    return [models, clock_gate_model]
 
 
 def build(template, sources, work_dir, name, timeout):
@@ -198,6 +198,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default="",
                         help="placed layout of the netlist, for estimated parasitics where no SPEF exists")
     parser.add_argument("--simulator", required=True, help="build command with {top}, {files}, {dir} and {binary}")
+    parser.add_argument("--sources", default=".", help="folder with the rtl/, tb/, views/ and tests/cases of the design")
     parser.add_argument("--work", default="build/checks/idle_power")
     parser.add_argument("--window-ns", type=float, default=0.0,
                         help="longest window, from the start of each; the whole window by default")
@@ -219,12 +220,19 @@ def main():
         started = time.time()
 
         # windows from the workload on the RTL
-        others = [PLL_MODEL] + cell_models(args.work) + [path for path in kit_models() if "sg13g2_stdcell" not in path]
-        rtl = sorted(glob.glob("rtl/*.sv"))
-        rtl_binary = build(args.simulator, BENCH_FILES + rtl + others, args.work, "rtl", args.timeout)
+        bench_files = [os.path.join(args.sources, path) for path in BENCH_FILES]
+        others = ([os.path.join(args.sources, PLL_MODEL)]
+                  + cell_models(args.work, os.path.join(args.sources, CLOCK_GATE_MODEL))
+                  + [path for path in kit_models() if "sg13g2_stdcell" not in path])
+        rtl = sorted(glob.glob(os.path.join(args.sources, "rtl", "*.sv")))
+        if not rtl:
+            raise CheckError(f"no RTL in {os.path.join(args.sources, 'rtl')}")
+        # the bench reads its cases from tests/cases below the working folder unless told otherwise
+        cases = [] if args.sources == "." else [f"+cases={os.path.join(args.sources, 'tests', 'cases')}"]
+        rtl_binary = build(args.simulator, bench_files + rtl + others, args.work, "rtl", args.timeout)
         rtl_log = os.path.join(args.work, "rtl_workload.log")
-        process, log = start_run(rtl_binary, [], rtl_log)
-        netlist_binary = build(args.simulator, BENCH_FILES + [netlist] + others, args.work, "netlist",
+        process, log = start_run(rtl_binary, cases, rtl_log)
+        netlist_binary = build(args.simulator, bench_files + [netlist] + others, args.work, "netlist",
                                args.timeout)
         code, lines = finish_run(process, log, rtl_log, deadline)
         values = figures(lines)
@@ -245,7 +253,7 @@ def main():
             plusargs = [f"+activity_file={saif}", f"+activity_start_ns={values[start]:.0f}",
                         f"+activity_end_ns={values[end]:.0f}"]
             log_path = os.path.join(args.work, f"{name}_netlist.log")
-            runs[name] = (start_run(netlist_binary, plusargs, log_path), log_path, saif)
+            runs[name] = (start_run(netlist_binary, plusargs + cases, log_path), log_path, saif)
         scopes = {}
         for name, ((process, log), log_path, saif) in runs.items():
             code, lines = finish_run(process, log, log_path, deadline)

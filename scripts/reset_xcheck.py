@@ -22,18 +22,22 @@ def rtl_sources(rtl_dir):
 def main():
     parser = argparse.ArgumentParser(description="Four-state check that no control output is unknown after reset.")
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
-    parser.add_argument("--rtl", default="rtl", help="folder of the RTL, one module a file")
+    parser.add_argument("--sources", default=".", help="folder with the tb/ and views/ of the design")
+    parser.add_argument("--rtl", help="folder of the RTL, one module a file (default: rtl/ in --sources)")
     parser.add_argument("--netlist", help="a netlist of the chip in place of the RTL")
     parser.add_argument("--work", default="build/checks/reset_xcheck")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
+    if not args.rtl:
+        args.rtl = os.path.normpath(os.path.join(args.sources, "rtl"))
     try:
         if args.netlist:
             design = [args.netlist]
         else:
             design = rtl_sources(args.rtl)
-        sources = [BENCH] + design + [PLL_MODEL] + kit_models()
+        bench, pll_model = [os.path.join(args.sources, path) for path in (BENCH, PLL_MODEL)]
+        sources = [bench] + design + [pll_model] + kit_models()
         code, lines, log = run_simulator(args.simulator, BENCH_TOP, sources, args.work, args.timeout)
     except CheckError as error:
         print(f"reset x-check: ERROR: {error}")
