@@ -2,8 +2,14 @@
 
 CHECKS_DIR := $(BUILD)/checks
 
-# the routed netlist where it exists, else the placed one
-CHECKS_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v) $(LAYOUT_PLACED_NETLIST))
+# The layout that the checks read, with its netlist, parasitics and scan chains, and the folder
+# with the rtl/, tb/, views/ and tests/cases of the simulations. The netlist is the routed one where
+# it exists, else in LAYOUT_DIR the placed one.
+CHECKS_LAYOUT  ?= $(LAYOUT_DIR)
+CHECKS_NETLIST ?= $(or $(wildcard $(CHECKS_LAYOUT)/final.v),$(if $(filter $(LAYOUT_DIR),$(CHECKS_LAYOUT)),$(LAYOUT_PLACED_NETLIST),$(CHECKS_LAYOUT)/final.v))
+CHECKS_SPEF    ?= $(CHECKS_LAYOUT)/final.spef
+CHECKS_CHAINS  ?= $(LAYOUT_CHAINS)
+CHECKS_SOURCES ?= .
 
 .PHONY: checks scan-shift reset-xcheck idle-power
 .PHONY: checks-bad-inputs scan-shift-bad-input reset-xcheck-bad-input idle-power-bad-input
@@ -12,14 +18,14 @@ checks: scan-shift reset-xcheck idle-power
 
 # scan shift through every chain
 SCAN_NETLIST ?= $(CHECKS_NETLIST)
-SCAN_CHAINS  ?= $(LAYOUT_CHAINS)
+SCAN_CHAINS  ?= $(CHECKS_CHAINS)
 SCAN_SHIFT    = python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator '$(SIM_CHECK_CMD)'
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan_shift
 
 # no control output unknown after reset, on the RTL or on XCHECK_NETLIST
-RESET_XCHECK = python3 scripts/reset_xcheck.py --simulator '$(SIM_CHECK_CMD)'
+RESET_XCHECK = python3 scripts/reset_xcheck.py --simulator '$(SIM_CHECK_CMD)' --sources $(CHECKS_SOURCES)
 
 reset-xcheck:
 	$(RESET_XCHECK) --work $(CHECKS_DIR)/reset_xcheck $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST))
@@ -32,7 +38,7 @@ POWER_NETLIST   ?= $(CHECKS_NETLIST)
 POWER_SPEF      ?= $(wildcard $(POWER_NETLIST:.v=.spef))
 POWER_DEF       ?= $(POWER_NETLIST:.v=.def)
 POWER_WINDOW_NS ?= 0
-IDLE_POWER       = python3 scripts/idle_power.py --simulator '$(SIM_ACTIVITY_CMD)' \
+IDLE_POWER       = python3 scripts/idle_power.py --simulator '$(SIM_ACTIVITY_CMD)' --sources $(CHECKS_SOURCES) \
                    $(if $(POWER_SPEF),--spef $(POWER_SPEF),--def $(POWER_DEF))
 
 idle-power: $(POWER_NETLIST)
@@ -78,8 +84,8 @@ idle-power-bad-input: $(POWER_NETLIST)
 # Capture-cycle timing in test mode, where clk_scan clocks the core, pixel and ring trees
 # together, at the slow and fast corners. It times the routed layout as it stands and does
 # not rebuild it, because a new file in constraints/ makes synthesis out of date.
-CAPTURE_NETLIST ?= $(LAYOUT_DIR)/final.v
-CAPTURE_SPEF    ?= $(LAYOUT_DIR)/final.spef
+CAPTURE_NETLIST ?= $(CHECKS_LAYOUT)/final.v
+CAPTURE_SPEF    ?= $(CHECKS_SPEF)
 CAPTURE_SDC     ?= constraints/wewak_capture.sdc
 CAPTURE_WORK    ?= $(CHECKS_DIR)/capture_timing
 CAPTURE_TIMING   = CAPTURE_NETLIST=$(CAPTURE_NETLIST) CAPTURE_SPEF=$(CAPTURE_SPEF) \
@@ -104,9 +110,9 @@ capture-timing-bad-input:
 # paths are timed on that run's own parasitics and effective constraints.
 PATHS_RUN  ?=
 PATHS_WORK ?= $(CHECKS_DIR)/worst_paths
-PATHS_ENV   = PATHS_NETLIST=$(LAYOUT_DIR)/final.v \
+PATHS_ENV   = PATHS_NETLIST=$(CHECKS_LAYOUT)/final.v \
               $(if $(PATHS_RUN),PATHS_SPEF=$(PATHS_RUN)/parasitics/slow_1p08V_125C.spef \
-              PATHS_SDC=$(PATHS_RUN)/timing/func/slow_1p08V_125C/effective.sdc,PATHS_SPEF=$(LAYOUT_DIR)/final.spef)
+              PATHS_SDC=$(PATHS_RUN)/timing/func/slow_1p08V_125C/effective.sdc,PATHS_SPEF=$(CHECKS_SPEF))
 
 .PHONY: worst-paths
 
