@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/layout.mk
 -include checks.mk
 include tb/bench.mk
+include eco1.mk
 
 # checks that run on every landing
 ci: signoff-ci bench-checks-bad-inputs place check-floorplan check-floorplan-bad signoff-early equiv-placed
@@ -133,4 +134,4 @@ handoff-check-bad-input:
 		|| { echo "the hand-off check did not name the moved arc"; exit 1; }
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/handoff
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/handoff $(ECO_DIR)

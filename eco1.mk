@@ -1,0 +1,54 @@
+# ECO 1, the dropped count in status bits 89:82, made on the routed database of release 1.0 for
+# release 1.1. Its RTL and test changes are patches in eco/, applied to a copy of the sources.
+
+ECO_DIR       := $(BUILD)/eco1
+ECO_SRC       := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/wewak_chip.v
+
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_FINAL_DEF  := $(ECO_LAYOUT_DIR)/final.def
+ECO_GDS        := $(ECO_LAYOUT_DIR)/final.gds
+ECO_CHAINS     := $(ECO_LAYOUT_DIR)/scan_chains.tsv
+
+.PHONY: eco1-src eco1-synth eco1-equiv
+
+# patched copy of the sources
+ECO_COPIED      := rtl tb model tests constraints views design.json
+ECO_PATCHES     ?= $(sort $(wildcard eco/*.patch))
+ECO_COPY_INPUTS := scripts/patched_copy.py $(ECO_PATCHES) \
+                   $(sort $(shell find $(ECO_COPIED) -type f ! -path '*/__pycache__/*' ! -name '*.pyc'))
+
+eco1-src: $(ECO_SRC)/design.json
+
+$(ECO_DIR)/src.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_COPY_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.inputs
+	python3 scripts/patched_copy.py --output $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES)) $(ECO_COPIED)
+
+# Synthesis of the copy, with the script and settings of release 1.0. Only a change of what it
+# reads starts it again, and not every new copy.
+eco1-synth: $(ECO_NETLIST)
+
+$(ECO_SYNTH_DIR)/synth.inputs: $(ECO_SRC)/design.json FORCE
+	@mkdir -p $(@D)
+	@sha256sum tools/synth.tcl $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/constraints/*.sdc $(ECO_SRC)/views/pll/wewak_pll_slow.lib > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.inputs
+	$(call synthesize,$(ECO_SRC),$(ECO_SYNTH_DIR),6)
+
+eco1-equiv: $(ECO_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_REFERENCE=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_SYNTH_DIR)/equiv
+
+# the ECO's layout stages
+ifeq ($(wildcard flow/eco1.mk),)
+.PHONY: eco1-layout
+eco1-layout $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_CHAINS):
+	@echo "the ECO's layout stages (flow/eco1.mk) are not in this checkout"; exit 1
+else
+include flow/eco1.mk
+endif
