@@ -16,8 +16,9 @@ include flow/layout.mk
 include tb/bench.mk
 include eco1.mk
 
-# checks that run on every landing
-ci: signoff-ci bench-checks-bad-inputs place check-floorplan check-floorplan-bad signoff-early equiv-placed
+# checks that run on every landing, and the patched copy of ECO 1 with its synthesis
+ci: signoff-ci bench-checks-bad-inputs place check-floorplan check-floorplan-bad signoff-early equiv-placed \
+	eco1-signoff-ci eco1-equiv
 
 signoff-ci:
 	signoff run signoff/wewak.toml --only lock,design,bench,coverage,mutants

@@ -11,7 +11,9 @@ ECO_FINAL_DEF  := $(ECO_LAYOUT_DIR)/final.def
 ECO_GDS        := $(ECO_LAYOUT_DIR)/final.gds
 ECO_CHAINS     := $(ECO_LAYOUT_DIR)/scan_chains.tsv
 
-.PHONY: eco1-src eco1-synth eco1-equiv
+ECO_CONFIG := signoff/wewak_eco1.toml
+
+.PHONY: eco1-src eco1-synth eco1-equiv eco1-signoff-ci
 
 # patched copy of the sources
 ECO_COPIED      := rtl tb model tests constraints views design.json
@@ -43,6 +45,10 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.inputs
 
 eco1-equiv: $(ECO_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_REFERENCE=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_SYNTH_DIR)/equiv
+
+# the sign-off of the patched RTL and testbench alone, for CI
+eco1-signoff-ci: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_ci
 
 # the ECO's layout stages
 ifeq ($(wildcard flow/eco1.mk),)
