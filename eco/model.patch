@@ -1,6 +1,6 @@
-diff -ruN -x __pycache__ -x .pytest_cache a/model/make_cases.py b/model/make_cases.py
+diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py	2026-12-21 23:31:02.771859040 +0000
-+++ b/model/make_cases.py	2026-12-21 23:33:59.968128556 +0000
++++ b/model/make_cases.py	2026-12-21 23:39:01.400272014 +0000
 @@ -33,10 +33,14 @@
  PLL_DIV_GAP = 16
  CAPTURE_RESET_SPAN = 17
@@ -40,16 +40,20 @@ diff -ruN -x __pycache__ -x .pytest_cache a/model/make_cases.py b/model/make_cas
  
  
  def fill(frames, base):
-@@ -239,6 +246,37 @@
+@@ -239,6 +246,51 @@
      return fill(frames, DEFAULTS)
  
  
 +def dropped():
-+    # Frame 6 starts one pixel cycle after frame 5 ends, so its first binned row is read out
-+    # while frame 5's clear and gradient passes hold the FIFO, and most of the row is refused.
-+    # Frame 9 is short and ends during frame 8's solve. A burst is arg short frames, 31 pixel
-+    # cycles apart, which moves each frame end by 7.24 ns against the ring's 400 ns status cycle.
++    # Frames 6 and 11 start one pixel cycle after the frame before, whose clear and gradient
++    # passes hold their ends. Frame 6 is then dropped, and frame 11 meets frame 10's solve and
++    # overruns. Frame 8 starts the same way, so its first binned row is read out during frame 7's
++    # passes and most of the row is refused. Frame 15 is short and ends during frame 14's solve.
++    # Frame 22 ends while its start entry still waits behind the readout of frame 21's binned
++    # row. A burst is arg short frames, 31 pixel cycles apart, which moves each frame end by
++    # 7.24 ns against the ring's 400 ns status cycle.
 +    narrow = dict(lines=288, width=8, hblank=2)
++    tail = dict(lines=6, width=8, hblank=6, gap=0)
 +    short = dict(lines=1, width=8, hblank=2, gap=16)
 +    frames = [
 +        frame(0, rows=3, iterations=8),
@@ -58,19 +62,29 @@ diff -ruN -x __pycache__ -x .pytest_cache a/model/make_cases.py b/model/make_cas
 +        frame(3),
 +        frame(4, check=1),
 +        frame(5, rows=36, **narrow),
-+        frame(6, gap=0, action=FIFO_LOSS, check=1, **narrow),
-+        frame(7, rows=3, iterations=256),
-+        frame(8),
-+        frame(9, lines=10, gap=100, check=1),
-+        frame(10),
-+        frame(11, iterations=8, check=1),
-+        frame(12, action=BURST, arg=270, check=1, **short),
-+        frame(13, gap=16, action=CAPTURE_RESET_LOAD, check=1),
-+        frame(14, action=BURST, arg=20, **short),
-+        frame(15, gap=16, action=CORE_RESET_LOAD, check=1),
-+        frame(16, action=BURST, arg=12, check=1, **short),
-+        frame(17),
-+        frame(18, check=1),
++        frame(6, **tail),
++        frame(7, **narrow),
++        frame(8, gap=0, action=FIFO_LOSS, check=1, **narrow),
++        frame(9, **narrow),
++        frame(10, **narrow),
++        frame(11, check=1, **tail),
++        frame(12),
++        frame(13, rows=3, iterations=256),
++        frame(14),
++        frame(15, lines=10, gap=100, check=1),
++        frame(16),
++        frame(17, iterations=8, check=1),
++        frame(18, action=BURST, arg=270, check=1, **short),
++        frame(19, gap=16, action=CAPTURE_RESET_LOAD, check=1),
++        frame(20, action=BURST, arg=20, check=1, **short),
++        frame(21, lines=8, width=8, hblank=2, gap=16),
++        frame(22, lines=2, width=8, hblank=2, gap=0, check=1),
++        frame(23, gap=16, action=CORE_RESET_LOAD, check=1),
++        frame(24, action=BURST, arg=12, check=1, **short),
++        frame(25, gap=16, action=LOCK_LOSS_MID, check=1),
++        frame(26, action=BURST, arg=5, check=1, **short),
++        frame(27),
++        frame(28, check=1),
 +    ]
 +    return fill(frames, DEFAULTS)
 +
@@ -78,7 +92,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/model/make_cases.py b/model/make_cas
  SCENARIOS = {
      "workload": workload,
      "sizes": sizes,
-@@ -251,6 +289,7 @@
+@@ -251,6 +303,7 @@
      "reset_lock": reset_lock,
      "reset_capture": reset_capture,
      "pll": pll,
@@ -86,7 +100,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/model/make_cases.py b/model/make_cas
  }
  
  
-@@ -262,7 +301,10 @@
+@@ -262,7 +315,10 @@
  
  
  def simulate(frames, maybe_lost):
@@ -98,7 +112,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/model/make_cases.py b/model/make_cas
      chip = model.Chip()
      results = []
      time_ns = 0.0
-@@ -274,9 +316,10 @@
+@@ -274,9 +330,10 @@
          if action == PLL_DIV_GAP:
              divider = item["arg"]
          core_ns = REF_NS / divider
@@ -111,7 +125,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/model/make_cases.py b/model/make_cas
              continue
          pixels = model.pattern_pixels(item["n"], item["sx"], item["sy"], item["pattern"], item["lines"],
                                        item["width"])
-@@ -302,7 +345,12 @@
+@@ -302,7 +359,12 @@
              if abs(time_ns - busy_until) < 20000.0:
                  raise ValueError(f"frame {index} ends within 20 us of the end of the work before it")
              overrun = time_ns < busy_until
@@ -125,7 +139,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/model/make_cases.py b/model/make_cas
          if result.kind == "solved":
              busy_until = time_ns + 2000.0 + settings.iterations * settings.rows * 8 * core_ns
              if settings.output_en:
-@@ -313,10 +361,17 @@
+@@ -313,10 +375,17 @@
          if action in CUT:
              chip.cut(settings.rows)
              busy_until = 0.0
@@ -144,7 +158,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/model/make_cases.py b/model/make_cas
  def build(name):
      frames = SCENARIOS[name]()
  
-@@ -332,37 +387,60 @@
+@@ -332,37 +401,60 @@
              follower = frames[index + 1]
              if follower["n"] != item["n"] or follower["settings"]["output_en"]:
                  raise ValueError(f"{name}: frame {index + 1} must repeat frame {index} with output_en 0")
@@ -211,7 +225,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/model/make_cases.py b/model/make_cas
      data = np.concatenate(stream) if stream else np.zeros(0, dtype=np.uint8)
      return header, table, data, kinds
  
-diff -ruN -x __pycache__ -x .pytest_cache a/model/test_wewak_model.py b/model/test_wewak_model.py
+diff -ruN a/model/test_wewak_model.py b/model/test_wewak_model.py
 --- a/model/test_wewak_model.py	2026-12-21 23:31:02.771944250 +0000
 +++ b/model/test_wewak_model.py	2026-12-21 23:31:07.434570531 +0000
 @@ -107,7 +107,7 @@
@@ -253,7 +267,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/model/test_wewak_model.py b/model/te
 +    assert chip.dropped == 1 and chip.overruns == 1
 +    chip.reset(core=True)
 +    assert (chip.frames_done, chip.overruns, chip.dropped, chip.solve_cycles) == (0, 0, 0, 0)
-diff -ruN -x __pycache__ -x .pytest_cache a/model/wewak_model.py b/model/wewak_model.py
+diff -ruN a/model/wewak_model.py b/model/wewak_model.py
 --- a/model/wewak_model.py	2026-12-21 23:31:02.771986850 +0000
 +++ b/model/wewak_model.py	2026-12-21 23:31:07.434400362 +0000
 @@ -210,6 +210,7 @@

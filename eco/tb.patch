@@ -77,7 +77,7 @@ diff -ruN a/tb/wewak_checks.sv b/tb/wewak_checks.sv
 +);
 diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
 --- a/tb/wewak_tb.sv	2026-12-21 23:31:02.776358317 +0000
-+++ b/tb/wewak_tb.sv	2026-12-21 23:33:52.465793967 +0000
++++ b/tb/wewak_tb.sv	2026-12-21 23:36:44.398469829 +0000
 @@ -184,14 +184,18 @@
  
    // ring host
@@ -172,7 +172,7 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
        default: ;
      endcase
      if (!skip_generic_commit(k)) generic_commit(k);
-@@ -748,9 +790,66 @@
+@@ -748,9 +790,81 @@
        end
        default: ;
      endcase
@@ -218,7 +218,14 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
 +    burst_loads++;
 +  endtask
 +
++  // both interrupt enables are set during a burst, and a drop sets no condition
 +  task automatic send_burst(int k);
++    config_t c;
++    status_t status;
++    c = shadow;
++    c.irq_done_en = 1'b1;
++    c.irq_overrun_en = 1'b1;
++    commit(c, status);
 +    burst_end_ns.delete();
 +    burst_loads = 0;
 +    burst_on = 1'b1;
@@ -232,14 +239,22 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
 +        burst_on = 1'b0;
 +      end
 +      while (burst_on) burst_load(k, tw(k - 1, F_DROPPED));
++      while (burst_on) begin
++        @(negedge ring_clk);
++        if (ring_irq !== 1'b0) fail("ring_irq high during a burst of dropped frames");
++      end
 +    join
 +    $display("bench: burst of %0d frames with %0d status loads beside it", tw(k, F_ARG), burst_loads);
++    c = shadow;
++    c.irq_done_en = 1'b0;
++    c.irq_overrun_en = 1'b0;
++    commit(c, status);
 +  endtask
 +
    function automatic bit first_cycle_action(int action);
      return action == A_RST_GAP_FIRST_CYCLE || action == A_CORE_RESET_FIRST_CYCLE ||
             action == A_CAPTURE_RESET_FIRST_CYCLE || action == A_LOCK_LOSS_FIRST_CYCLE;
-@@ -770,6 +869,9 @@
+@@ -770,6 +884,9 @@
        end
        if (first_cycle_action(tw(k, F_ACTION))) begin
          first_cycle_frame(k);
@@ -249,7 +264,7 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
        end else begin
          before_frame(k);
          fork
-@@ -812,6 +914,8 @@
+@@ -812,6 +929,8 @@
        fail($sformatf("overruns %0d, expected %0d", status.overruns, header(H_OVERRUNS)));
      if (status.solve_cycles != header(H_SOLVE_CYCLES))
        fail($sformatf("solve_cycles %0d, expected %0d", status.solve_cycles, header(H_SOLVE_CYCLES)));
@@ -258,7 +273,7 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
      if (test_name == "workload") workload_figures(status);
    endtask
  
-@@ -1126,7 +1230,8 @@
+@@ -1126,7 +1245,8 @@
      frame_count = header(H_FRAMES);
      watchdog_ns = 2.0e6;
      for (int k = 0; k < frame_count; k++)
