@@ -2,3 +2,5 @@
 PNR_CMD ?= laypnr -threads $(or $(THREADS),4) -exit
 # steps of the router's own that the layout scripts call where they exist
 export PNR_HOOKS ?= tools/pnr_hooks.tcl
+# with those that an ECO on a routed database adds
+PNR_ECO_HOOKS ?= tools/pnr_eco_hooks.tcl
