@@ -46,12 +46,14 @@ check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
 equiv-placed: $(LAYOUT_PLACED_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_PLACED_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equiv_placed "EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
 
-# The whole sign-off: the GDS, then the project's own checks beside every check of the sign-off
-# command, since the idle-power simulation alone takes most of an hour, and last the worst paths
-# on the sign-off's parasitics.
+# The whole sign-off of release 1.0 and of ECO 1. Once the GDS of 1.0 stands, the ECO's layout is
+# built beside the sign-off of 1.0, and each database gets the project's own checks beside every
+# check of the sign-off command, since the idle-power simulation alone takes most of an hour. Last
+# come the worst paths on each run's parasitics.
 signoff: $(LAYOUT_GDS)
-	$(MAKE) -j 4 own-checks signoff-run
+	$(MAKE) -j 10 own-checks signoff-run eco1-own-checks eco1-signoff-run
 	$(MAKE) worst-paths PATHS_RUN=$(BUILD)/signoff/wewak
+	$(MAKE) eco1-worst-paths
 
 .PHONY: own-checks signoff-run
 

@@ -11,9 +11,12 @@ ECO_FINAL_DEF  := $(ECO_LAYOUT_DIR)/final.def
 ECO_GDS        := $(ECO_LAYOUT_DIR)/final.gds
 ECO_CHAINS     := $(ECO_LAYOUT_DIR)/scan_chains.tsv
 
-ECO_CONFIG := signoff/wewak_eco1.toml
+ECO_CONFIG      := signoff/wewak_eco1.toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/wewak-eco1
+ECO_CHECKS_DIR  := $(ECO_DIR)/checks
 
-.PHONY: eco1-src eco1-synth eco1-equiv eco1-signoff-ci
+.PHONY: eco1-src eco1-synth eco1-equiv eco1-signoff-ci eco1-signoff-run
+.PHONY: eco1-own-checks eco1-check-routed eco1-worst-paths
 
 # patched copy of the sources
 ECO_COPIED      := rtl tb model tests constraints views design.json
@@ -50,10 +53,30 @@ eco1-equiv: $(ECO_NETLIST)
 eco1-signoff-ci: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_ci
 
+eco1-signoff-run: $(ECO_NETLIST) $(ECO_GDS) pll-libs
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT)
+
+# The project's own checks on the ECO's database, with the patched RTL and testbench. Each variable
+# that names a layout file is given, so that no stage of release 1.0 can start from here.
+ECO_CHECKS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_LAYOUT=$(ECO_LAYOUT_DIR) CHECKS_NETLIST=$(ECO_LAYOUT_DIR)/final.v \
+             CHECKS_SPEF=$(ECO_LAYOUT_DIR)/final.spef CHECKS_CHAINS=$(ECO_CHAINS) CHECKS_SOURCES=$(ECO_SRC) \
+             XCHECK_NETLIST=$(ECO_LAYOUT_DIR)/final.v CAPTURE_SDC=$(ECO_SRC)/constraints/wewak_capture.sdc
+
+eco1-own-checks: $(ECO_FINAL_DEF) $(ECO_SRC)/design.json
+	$(MAKE) -j 4 checks capture-timing eco1-check-routed $(ECO_CHECKS)
+
+# the floorplan rules on the routed ECO layout, ahead of the fillers that the utilization would count
+eco1-check-routed: $(ECO_LAYOUT_DIR)/12_eco.def $(ECO_CHAINS)
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --chains $(ECO_CHAINS) \
+		--pad-list doc/integration.rst
+
+eco1-worst-paths:
+	$(MAKE) worst-paths $(ECO_CHECKS) PATHS_RUN=$(ECO_SIGNOFF_OUT)
+
 # the ECO's layout stages
 ifeq ($(wildcard flow/eco1.mk),)
 .PHONY: eco1-layout
-eco1-layout $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_CHAINS):
+eco1-layout $(ECO_LAYOUT_DIR)/12_eco.def $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_CHAINS):
 	@echo "the ECO's layout stages (flow/eco1.mk) are not in this checkout"; exit 1
 else
 include flow/eco1.mk
