@@ -72,12 +72,39 @@ pll-libs:
 	mkdir -p $(PLL_BUILT_DIR)
 	python3 views/pll/make_pll_lib.py $(PLL_BUILT_DIR)
 
-# hand-off views of the routed die, and the reports of the sign-off run in SIGNOFF_OUT
-HANDOFF_DIR    ?= $(BUILD)/handoff
+# Hand-off views of a release's routed die, and the reports of its sign-off run in SIGNOFF_OUT:
+# release 1.1, which is ECO 1, or with RELEASE=1.0 the die of release 1.0.
+RELEASE ?= 1.1
+
+ifeq ($(RELEASE),1.0)
+HANDOFF_LAYOUT     := $(LAYOUT_DIR)
+HANDOFF_GDS        := $(LAYOUT_GDS)
+HANDOFF_DEF        := $(LAYOUT_FINAL_DEF)
+HANDOFF_CHAINS     := $(LAYOUT_CHAINS)
+HANDOFF_CONFIG     := signoff/wewak.toml
+HANDOFF_SDC_FUNC   := $(LAYOUT_SDC_FUNC)
+HANDOFF_SDC_SHIFT  := $(LAYOUT_SDC_SHIFT)
+HANDOFF_SDC_CAPTURE := constraints/wewak_capture.sdc
+SIGNOFF_OUT        ?= $(BUILD)/signoff/wewak
+IDLE_POWER_OUT     ?= $(BUILD)/checks/idle_power
+else ifeq ($(RELEASE),1.1)
+HANDOFF_LAYOUT     := $(ECO_LAYOUT_DIR)
+HANDOFF_GDS        := $(ECO_GDS)
+HANDOFF_DEF        := $(ECO_FINAL_DEF)
+HANDOFF_CHAINS     := $(ECO_CHAINS)
+HANDOFF_CONFIG     := $(ECO_CONFIG)
+HANDOFF_SDC_FUNC   := $(ECO_SRC)/constraints/wewak_func.sdc
+HANDOFF_SDC_SHIFT  := $(ECO_SRC)/constraints/wewak_shift.sdc
+HANDOFF_SDC_CAPTURE := $(ECO_SRC)/constraints/wewak_capture.sdc
+SIGNOFF_OUT        ?= $(ECO_SIGNOFF_OUT)
+IDLE_POWER_OUT     ?= $(ECO_CHECKS_DIR)/idle_power
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
+HANDOFF_DIR    ?= $(BUILD)/handoff/$(RELEASE)
 HANDOFF_WORK    = $(HANDOFF_DIR).work
-SIGNOFF_OUT    ?= $(BUILD)/signoff/wewak
-IDLE_POWER_OUT ?= $(BUILD)/checks/idle_power
-HANDOFF_SDC     = $(LAYOUT_SDC_FUNC) $(LAYOUT_SDC_SHIFT) $(dir $(LAYOUT_SDC_FUNC))wewak_common.sdc constraints/wewak_capture.sdc
+HANDOFF_SDC     = $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT) $(dir $(HANDOFF_SDC_FUNC))wewak_common.sdc $(HANDOFF_SDC_CAPTURE)
 HANDOFF_PLL     = views/pll/wewak_pll.lef views/pll/wewak_pll_slow.lib views/pll/wewak_pll_typ.lib \
                   views/pll/wewak_pll_fast.lib views/pll/wewak_pll.cdl views/pll/wewak_pll_stub.v views/pll/wewak_pll_model.sv
 
@@ -89,38 +116,38 @@ HANDOFF_MODEL_SDC = sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' \
 
 .PHONY: handoff-views handoff-reports handoff-check handoff-check-bad-input
 
-handoff: $(LAYOUT_GDS)
+handoff: $(HANDOFF_GDS)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) handoff-views handoff-reports
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 handoff-views:
 	mkdir -p $(HANDOFF_DIR)/pll $(HANDOFF_WORK)/sdc
-	$(HANDOFF_MODEL_SDC) $(LAYOUT_SDC_FUNC) > $(HANDOFF_WORK)/sdc/wewak_func.sdc
-	$(HANDOFF_MODEL_SDC) $(dir $(LAYOUT_SDC_FUNC))wewak_common.sdc > $(HANDOFF_WORK)/sdc/wewak_common.sdc
+	$(HANDOFF_MODEL_SDC) $(HANDOFF_SDC_FUNC) > $(HANDOFF_WORK)/sdc/wewak_func.sdc
+	$(HANDOFF_MODEL_SDC) $(dir $(HANDOFF_SDC_FUNC))wewak_common.sdc > $(HANDOFF_WORK)/sdc/wewak_common.sdc
 	grep -q '^create_generated_clock -name clk_core ' $(HANDOFF_WORK)/sdc/wewak_func.sdc \
 		|| { echo "the model constraints define no generated clk_core"; exit 1; }
 	for corner in slow typ fast; do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_WORK)/sdc/wewak_func.sdc \
-			$(PNR_CMD) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
+		LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+			HANDOFF_SDC=$(HANDOFF_WORK)/sdc/wewak_func.sdc $(PNR_CMD) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
 	done
-	cp $(LAYOUT_GDS) $(HANDOFF_DIR)/wewak_chip.gds
-	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/wewak_chip.v
-	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/wewak_chip.spef
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/wewak_chip.gds
+	cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/wewak_chip.v
+	cp $(HANDOFF_LAYOUT)/final.spef $(HANDOFF_DIR)/wewak_chip.spef
 	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/
 	cp $(HANDOFF_PLL) $(HANDOFF_DIR)/pll/
-	python3 scripts/handoff_scan_chains.py --chains $(LAYOUT_CHAINS) --settings flow/settings.tcl \
-		--netlist $(LAYOUT_DIR)/final.v --output $(HANDOFF_DIR)/wewak_scan_chains.txt
+	python3 scripts/handoff_scan_chains.py --chains $(HANDOFF_CHAINS) --settings flow/settings.tcl \
+		--netlist $(HANDOFF_LAYOUT)/final.v --output $(HANDOFF_DIR)/wewak_scan_chains.txt
 
 handoff-reports:
-	python3 scripts/handoff_reports.py --signoff $(SIGNOFF_OUT) --config signoff/wewak.toml \
-		--layout-def $(LAYOUT_FINAL_DEF) --netlist $(LAYOUT_DIR)/final.v --idle-power $(IDLE_POWER_OUT) \
+	python3 scripts/handoff_reports.py --signoff $(SIGNOFF_OUT) --config $(HANDOFF_CONFIG) \
+		--layout-def $(HANDOFF_DEF) --netlist $(HANDOFF_LAYOUT)/final.v --idle-power $(IDLE_POWER_OUT) \
 		--output $(HANDOFF_DIR)/reports
 
 # Each view read back by another tool than the one that wrote it. The check reads the views as
 # they stand and rebuilds nothing.
-HANDOFF_CHECK = python3 scripts/handoff_check.py --views $(HANDOFF_DIR) --layout $(LAYOUT_DIR)
+HANDOFF_CHECK = python3 scripts/handoff_check.py --views $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT)
 
 handoff-check:
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check
