@@ -72,19 +72,24 @@ check-routed: $(LAYOUT_DIR)/12_eco.def
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
 
-$(LAYOUT_GDS): $(LAYOUT_FINAL_DEF) $(LAYOUT_DIR)/final.views flow/gds.py flow/gds_fill.py
-	klayout -zz -r flow/gds.py -rd views=$(LAYOUT_DIR)/final.views -rd layout_def=$(LAYOUT_FINAL_DEF) \
-		-rd output=$(LAYOUT_DIR)/final_merged.gds > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+# the steps to the GDS of the layout in folder $(1)
+define gds_steps
+	klayout -zz -r flow/gds.py -rd views=$(1)/final.views -rd layout_def=$(1)/final.def \
+		-rd output=$(1)/final_merged.gds > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-		$$(awk '$$1 == "die" {print "-rd width=" $$2, "-rd height=" $$3}' $(LAYOUT_DIR)/final.views) \
-		-rd input=$(LAYOUT_DIR)/final_merged.gds -rd output=$(LAYOUT_DIR)/final_sealed.gds >> $(LAYOUT_DIR)/gds.log 2>&1 \
-		|| { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+		$$(awk '$$1 == "die" {print "-rd width=" $$2, "-rd height=" $$3}' $(1)/final.views) \
+		-rd input=$(1)/final_merged.gds -rd output=$(1)/final_sealed.gds >> $(1)/gds.log 2>&1 \
+		|| { tail -20 $(1)/gds.log; exit 1; }
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
-		-rd output_file=$(LAYOUT_DIR)/final_metal_fill.gds $(LAYOUT_DIR)/final_sealed.gds >> $(LAYOUT_DIR)/gds.log 2>&1 \
-		|| { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
-	klayout -zz -r flow/gds_fill.py -rd views=$(LAYOUT_DIR)/final.views -rd input=$(LAYOUT_DIR)/final_metal_fill.gds \
-		-rd output=$(LAYOUT_DIR)/final_filled.gds >> $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
-	mv $(LAYOUT_DIR)/final_filled.gds $@
+		-rd output_file=$(1)/final_metal_fill.gds $(1)/final_sealed.gds >> $(1)/gds.log 2>&1 \
+		|| { tail -20 $(1)/gds.log; exit 1; }
+	klayout -zz -r flow/gds_fill.py -rd views=$(1)/final.views -rd input=$(1)/final_metal_fill.gds \
+		-rd output=$(1)/final_filled.gds >> $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	mv $(1)/final_filled.gds $(1)/final.gds
+endef
+
+$(LAYOUT_GDS): $(LAYOUT_FINAL_DEF) $(LAYOUT_DIR)/final.views flow/gds.py flow/gds_fill.py
+	$(call gds_steps,$(LAYOUT_DIR))
 
 # a small picture of the placed die
 $(LAYOUT_PICTURE): $(LAYOUT_PLACED_DEF) flow/picture.tcl
