@@ -201,7 +201,21 @@ is out of reset, it holds a settings copy requested after its last reset, the
 copy's capture_en is 1, and the FIFO is not held. Nothing of any other frame
 reaches the core, so such a frame is neither dropped nor counted. A frame
 that is already open when clk_pix leaves reset, or when a FIFO hold ends, is
-not taken.
+not taken, and neither is a frame that the capture gives up.
+
+The start entry of a frame waits in the capture while the last binned row of
+the frame taken before it is sent (48 pix_clk cycles), and until the end
+entry of that frame has followed the row. A frame that ends while its start
+entry still waits is given up by the capture. Its binned rows are not sent,
+it counts nowhere, and the next frame taken is a first frame, as after any
+incomplete frame. While the FIFO has room, a frame is given up exactly when
+the edge that sees its pix_fval fall comes at most 49 edges after the edge at
+which the line that completed that binned row ended. A frame can therefore
+be given up only when the edge that sees its pix_fval rise comes at most 48
+edges after the edge that sees the previous frame's pix_fval fall. At DIV 6
+the FIFO fills only while a clear or gradient pass keeps the core from taking
+points and frame ends, and a start entry behind them then waits until the
+FIFO has room again.
 
 Frame outcomes
 --------------
@@ -209,7 +223,8 @@ Frame outcomes
 The capture's frame end reaches the sequencer within 200 clk_core cycles after
 the edge that sees pix_fval fall. It waits longer only while the previous
 frame's clear pass or gradient pass runs, and is taken when that pass ends.
-Each frame that the capture takes then has one of these outcomes:
+Each frame that the capture takes then has one of these outcomes, unless a
+reset cuts it short (see `Resets of one domain`_):
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +251,9 @@ Each frame that the capture takes then has one of these outcomes:
 
 A frame counts in at most one of frames_done, overruns and dropped. An
 incomplete frame whose end reaches the sequencer while a solve or framer runs
-counts once, as an overrun. A frame that is not taken, and a first frame,
-count nowhere. In release 1.0 a frame dropped without an overrun counts
-nowhere.
+counts once, as an overrun. A frame that is not taken (one given up by the
+capture among them), a frame that a reset cuts short, and a first frame count
+nowhere. In release 1.0 a frame dropped without an overrun counts nowhere.
 
 A frame is a first frame when any of these holds:
 
@@ -721,6 +736,10 @@ outcomes are allowed and the testbench must accept either.
      - they wait in the FIFO, and if it fills the frame becomes incomplete
    * - incomplete frame ends while a solve or framer runs
      - dropped with an overrun, and not counted in dropped
+   * - frame ends while its start entry waits behind the last binned row or
+       the end entry of the frame taken before it
+     - given up by the capture, counted nowhere, and the next frame taken is
+       a first frame (see `Sensor input`_)
    * - read of solve_cycles during a solve
      - the count of the last solve that ended
 
