@@ -114,8 +114,9 @@ top = "wewak_tb"
 files = ["build/eco1/src/tb/wewak_tb_pkg.sv", "build/eco1/src/tb/wewak_tb.sv", "build/eco1/src/tb/wewak_checks.sv"]
 plusargs = ["+test=ring +cases=build/eco1/src/tests/cases", "+test=pll +cases=build/eco1/src/tests/cases"]
 
+# the runs carry the copy's cases folder in their names
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 # 4 mA at 1.2 V on the PLL's own supply
 macro_mw.wewak_pll = 4.8
 
