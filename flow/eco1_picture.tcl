@@ -30,7 +30,7 @@ set scale [expr {double($width) / [$die dx]}]
 set height [expr {round([$die dy] * $scale)}]
 set places [open $layout_dir/eco1_picture_places.txt w]
 foreach name $names {
-    set inst [$block findInst $name]
+    set inst [$block findInst [string map [list \[ \\\[ \] \\\]] $name]]
     if {$inst eq "NULL"} {
         puts "FLOW-ERROR: no added cell $name"
         exit 1

@@ -24,6 +24,16 @@ foreach inst [$block getInsts] {
     dict set patched [$inst getName] 1
 }
 
+# The ties keep their loads: repair would split the ties of the SRAMs' unused pins, which the
+# patch does not touch, once their routed wires count.
+set ties {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend ties $inst
+    }
+}
+
 # slew, load and fanout on extracted wires, then the changed nets routed
 read_extracted_parasitics $layout_dir/eco1_repair.spef
 global_route -start_incremental
@@ -56,6 +66,10 @@ for {set round 0} {$antennas > 0 && $round < $antenna_rounds} {incr round} {
     set antennas [check_antennas]
 }
 set antennas [check_antennas -report_file $layout_dir/12_eco_antennas.rpt]
+
+foreach inst $ties {
+    $inst setDoNotTouch 0
+}
 
 # every locked cell where it was, then placed again as the release had it
 set moved {}
