@@ -190,3 +190,93 @@ derives. The review also recomputed and found to hold the solve and latency figu
 memory maps and port use for three or more rows, the eight-stage loop, the
 SRAM read path, the neighbour links over the SRAMs, the flow output window,
 the pad count, the idle power and the static IR drop.
+
+ECO 1
+-----
+
+ECO 1, the dropped count of release 1.1, was reviewed on the patched RTL,
+model and testbench and on the ECO's layout. The review graded its findings
+high, medium and low, and found the cases E1 to E4 and the latent risk E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A frame that the capture takes at its start, but that ends before its
+       start entry is written, counts nowhere. This happens when it starts
+       within about 48 pix_clk cycles of the end of the frame before, while
+       that frame's last binned row and end entry are still queued. Neither
+       its start nor its end reaches the core, while the model and the
+       testbench counted it as dropped: in ``+test=dropped`` frame 22 expected
+       dropped 40, and the RTL gave 39.
+     - high
+     - The specification. Counting the frame would need a new kind of FIFO
+       entry from the capture, which changes the write data of every FIFO
+       word and far exceeds the ECO's cell bound. Such a frame is given up by
+       the capture: it is not taken, counts in none of frames_done, overruns
+       and dropped, and the next frame taken is a first frame, as the RTL of
+       release 1.0 already does. The model gives such a frame up by the limit
+       that the specification states.
+     - ``+test=dropped``: frame 22 now expects the count of the RTL, and
+       frames 29 to 31 give up a frame after a solved one and check that the
+       next frame is a first frame. The model's test checks the limit on both
+       sides.
+   * - E2
+     - The ECO put all 24 new flip-flops into scan chain 2, so the four chains
+       are no longer balanced within one flip-flop. The floorplan rule check
+       counts 1,721, 1,721, 1,744 and 1,720 flip-flops in chains 0 to 3.
+     - medium
+     - The layout script spreads the new flip-flops over the four chains, so
+       that their lengths stay within one flip-flop of each other.
+     - the floorplan rule check on the ECO's layout, ``make
+       eco1-check-routed``
+   * - E3
+     - The check that a drop count and a status snapshot fall on the same
+       clk_core edge runs only in the extra testbench, whose runs were
+       ``+test=ring`` and ``+test=pll``. Neither drops a frame, so the sign-off
+       never ran the check.
+     - low
+     - The ECO's sign-off configuration adds ``+test=dropped`` to the runs of
+       its extra testbench, so that the snapshot probe runs in the sign-off.
+     - the extra testbench's run ``+test=dropped``, which the sign-off runs
+       in its coverage and mutant checks (``signoff run
+       signoff/wewak_eco1.toml --only coverage,mutants``), and not in its
+       bench check
+   * - E4
+     - The specification contradicts itself. Every frame that the capture
+       takes has one of the four outcomes, but a frame cut by a capture reset
+       counts nothing. It also says nothing of a frame whose end never
+       reaches the core.
+     - low
+     - The outcomes hold for every taken frame unless a reset cuts it short,
+       and such a frame counts nowhere. The frame whose end never reaches the
+       core is the frame given up by the capture (E1), which is not taken.
+     - ``+test=reset_capture``, and frames 19 and 23 of ``+test=dropped``,
+       which load the status right after a capture and a core reset in
+       mid-frame
+   * - E5
+     - The reset nets of the new flip-flops could be taken from before the
+       test-mode reset bypass, so that rst_n would not reset them directly
+       in test mode.
+     - latent
+     - The ECO's patch script holds only scan_en when it matches nets, so
+       test_mode keeps the two reset nets apart.
+     - ``make scan-shift`` and the crossings check, each on the ECO's
+       database (``make eco1-own-checks`` and ``signoff run
+       signoff/wewak_eco1.toml``)
+
+The review also worked through these cases and found them to hold: a drop
+and a snapshot at the same clk_core edge, whose fields agree, the three
+counts, which never step at the same edge, a drop at the edge where a core
+reset asserts, after which the next load reads 0, the release edge, at which
+no drop can come, the wrap from 255, an incomplete overrun, which counts once
+as an overrun, and a capture reset in mid-frame. The 41-bit hold is stable
+across the crossing and its reset agrees with that of the counter, a drop
+raises no interrupt, and the scan domains and chain ends of the new
+flip-flops and the mapping of status bits 89:82 are as specified.
