@@ -112,7 +112,7 @@ built = "build/pll/wewak_pll_*.lib"
 [[extra_bench]]
 top = "wewak_tb"
 files = ["build/eco1/src/tb/wewak_tb_pkg.sv", "build/eco1/src/tb/wewak_tb.sv", "build/eco1/src/tb/wewak_checks.sv"]
-plusargs = ["+test=ring +cases=build/eco1/src/tests/cases", "+test=pll +cases=build/eco1/src/tests/cases"]
+plusargs = ["+test=ring +cases=build/eco1/src/tests/cases", "+test=pll +cases=build/eco1/src/tests/cases", "+test=dropped +cases=build/eco1/src/tests/cases"]
 
 # the runs carry the copy's cases folder in their names
 [power]
@@ -124,10 +124,22 @@ macro_mw.wewak_pll = 4.8
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The flip-flops that the ECO adds and the cells that it removes belong here, by the names that the
-# frozen check prints, once the ECO's layout script has made them.
-except = []
-reason = "the flip-flops of the dropped count are new sinks of the clock tree, and the cells that the change replaces leave the placement"
+except = [
+    "u_core.u_solver.sequencer.dropped[0]$_DFFE_PN0P_", "u_core.u_solver.sequencer.dropped[1]$_DFFE_PN0P_",
+    "u_core.u_solver.sequencer.dropped[2]$_DFFE_PN0P_", "u_core.u_solver.sequencer.dropped[3]$_DFFE_PN0P_",
+    "u_core.u_solver.sequencer.dropped[4]$_DFFE_PN0P_", "u_core.u_solver.sequencer.dropped[5]$_DFFE_PN0P_",
+    "u_core.u_solver.sequencer.dropped[6]$_DFFE_PN0P_", "u_core.u_solver.sequencer.dropped[7]$_DFFE_PN0P_",
+    "u_core.u_status.hold[33]$_DFFE_PN0P_", "u_core.u_status.hold[34]$_DFFE_PN0P_",
+    "u_core.u_status.hold[35]$_DFFE_PN0P_", "u_core.u_status.hold[36]$_DFFE_PN0P_",
+    "u_core.u_status.hold[37]$_DFFE_PN0P_", "u_core.u_status.hold[38]$_DFFE_PN0P_",
+    "u_core.u_status.hold[39]$_DFFE_PN0P_", "u_core.u_status.hold[40]$_DFFE_PN0P_",
+    "u_core.u_ring.status[33]$_DFFE_PN0P_", "u_core.u_ring.status[34]$_DFFE_PN0P_",
+    "u_core.u_ring.status[35]$_DFFE_PN0P_", "u_core.u_ring.status[36]$_DFFE_PN0P_",
+    "u_core.u_ring.status[37]$_DFFE_PN0P_", "u_core.u_ring.status[38]$_DFFE_PN0P_",
+    "u_core.u_ring.status[39]$_DFFE_PN0P_", "u_core.u_ring.status[40]$_DFFE_PN0P_",
+    "_28339_", "_28340_", "_28341_", "_28343_", "_28344_", "_28345_", "_28346_", "_28347_",
+]
+reason = "the 24 flip-flops of the dropped count, the status snapshot's bits 40:33 and the ring's copy of them are new sinks of the clock tree; the eight AND gates _28339_ to _28347_ held the ring shifter's bits 82 to 89 at 0 on a load and no longer drive a pin once those bits load the new status, so the ECO removes them"
 
 [[goal]]
 figure = "cells_added"
