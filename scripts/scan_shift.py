@@ -15,6 +15,9 @@ CHAIN_COUNT = 4
 PLL_MASTER = "wewak_pll"
 # shortest overlap of pattern and output that counts as a found chain length
 MIN_OVERLAP = 32
+# Every flop is read on this many shift cycles in a row, so that two flops swapped in a chain
+# show even where their bits happen to agree on one cycle.
+PEEKS = 8
 
 
 def read_chains(path):
@@ -108,13 +111,13 @@ def write_testbench(path, chains, patterns, total, checked, pll_path):
         "        end",
         "    end",
         "",
-        "    task automatic show_flops();",
+        "    task automatic show_flops(int peek);",
     ]
     for index, entries in enumerate(chains):
         flop = 0
         for instance, _cell, latch in entries:
             if not latch:
-                lines.append(f"        $display(\"SCAN FLOP {index} {flop} %b\", {reference(instance)}.Q);")
+                lines.append(f"        $display(\"SCAN FLOP {index} {flop} %0d %b\", peek, {reference(instance)}.Q);")
                 flop += 1
     lines += [
         "    endtask",
@@ -127,8 +130,8 @@ def write_testbench(path, chains, patterns, total, checked, pll_path):
         "        shifting = 1'b1;",
         "        for (int cycle = 0; cycle < TOTAL; cycle++) begin",
         f"            $display(\"SCAN OUT %0d %b\", cycle, {SCAN_OUTPUTS}[{lanes - 1}:0]);",
-        f"            if (cycle == {checked}) begin",
-        "                show_flops();",
+        f"            if (cycle >= {checked} && cycle < {checked + PEEKS}) begin",
+        f"                show_flops(cycle - {checked});",
         "            end",
     ]
     for index in range(lanes):
@@ -220,8 +223,8 @@ def main():
         words = line.split()
         if words[:2] == ["SCAN", "OUT"] and len(words) == 4:
             outputs[int(words[2])] = words[3]
-        elif words[:2] == ["SCAN", "FLOP"] and len(words) == 5:
-            peeks[(int(words[2]), int(words[3]))] = words[4]
+        elif words[:2] == ["SCAN", "FLOP"] and len(words) == 6:
+            peeks[(int(words[2]), int(words[3]), int(words[4]))] = words[5]
         elif words[:3] in (["SCAN", "PLL", "START"], ["SCAN", "PLL", "END"]) and len(words) == 5:
             pll_ends[words[2]] = (words[3], words[4])
         elif words[:2] == ["SCAN", "PLL"] and len(words) == 5:
@@ -238,8 +241,9 @@ def main():
         stream = [outputs[cycle][-1 - index] for cycle in range(total)]
         latches = len(entries) - flops[index]
         delay, wrong = found_length(patterns[index], stream, flops[index], checked)
-        bad_flops = [(position, peeks.get((index, position))) for position in range(flops[index])
-                     if peeks.get((index, position)) != str(patterns[index][checked - 1 - position])]
+        bad_flops = [(position, peek, peeks.get((index, position, peek)))
+                     for position in range(flops[index]) for peek in range(PEEKS)
+                     if peeks.get((index, position, peek)) != str(patterns[index][checked + peek - 1 - position])]
         names = [name for name, _cell, latch in entries if not latch]
         summary = f"chain {index}: {flops[index]} flip-flops, {latches} lockup latches"
         if delay == flops[index] and not bad_flops:
@@ -254,10 +258,12 @@ def main():
         else:
             print(f"{summary}, pattern out after {delay} cycles: PASS")
         if bad_flops:
-            print(f"chain {index}: {len(bad_flops)} flops do not hold their bit after {checked} shifts: FAIL")
-            for position, value in bad_flops[:4]:
-                expected = patterns[index][checked - 1 - position]
-                print(f"    position {position} {names[position]}: {value}, expected {expected}")
+            print(f"chain {index}: {len({position for position, _peek, _value in bad_flops})} flops do not hold "
+                  f"their bit on shifts {checked} to {checked + PEEKS - 1}: FAIL")
+            for position, peek, value in bad_flops[:4]:
+                expected = patterns[index][checked + peek - 1 - position]
+                print(f"    position {position} {names[position]} after {checked + peek} shifts: {value}, "
+                      f"expected {expected}")
 
     enable, divider = pll_ends["START"]
     if enable != "0":
