@@ -9,9 +9,14 @@ one sign-off level ``wewak``. The behaviour at the pins is given in the
 Wewak-OFP interface document, and the derivations in the Wewak-OFP
 specification.
 
-Figures that follow from the layout, such as scan chain lengths, slack and
-IR drop, are those of the signed-off die of run r13 (commit 04a0f12). Each
-names the run record that holds it.
+These notes describe release 1.1, which is release 1.0 (commit 04a0f12)
+with ECO 1, the count of dropped frames in status bits 89:82 (commit
+30f2ae5). The ECO keeps every pad, pin, macro and cell of release 1.0 in
+its place, so the two differ at the pins only in those status bits, which
+release 1.0 reads as 0. Figures that follow from the layout, such as scan
+chain lengths, slack and IR drop, are those of the signed-off die of
+release 1.1 in run r15, with those of release 1.0 (run r13) where they
+differ. Each names the run record that holds it.
 
 Pads
 ----
@@ -267,8 +272,9 @@ and VSSA reach the PLL's pins from the ``pad`` pin of their analog pads,
 never from ``padres``, which passes through the pad's series protection
 resistor. They pass under the core ring on Metal2 or Metal3 and join no
 other net, although the pads' own clamps and diodes tie them to IOVDD and
-IOVSS. On the signed-off die the static drop is 0.98% on VDDA, 0.83% on
-VSSA, 0.10% on VDD and 0.13% on VSS (run r13).
+IOVSS. On the signed-off die of release 1.1 the static drop is 0.98% on
+VDDA, 0.83% on VSSA, 0.10% on VDD and 0.13% on VSS (run r15), as in
+release 1.0 (run r13).
 
 Power-up
 ~~~~~~~~
@@ -423,7 +429,7 @@ scan_en high shifts four chains, chain i from pix_data[i] to flow_data[i].
 Each chain visits clk_pix, then clk_ring, then clk_core flip-flops, with a
 lockup latch (sg13g2_dllrq_1) at each change of domain, which adds no shift
 cycle. The PLL's EN and DIV register stays out of the chains and keeps DIV
-through a shift. On the signed-off die (run r13) the chains are:
+through a shift. On the die of release 1.1 (run r15) the chains are:
 
 .. list-table::
    :header-rows: 1
@@ -440,43 +446,52 @@ through a shift. On the signed-off die (run r13) the chains are:
    * - 0
      - pix_data[0]
      - flow_data[0]
-     - 1,721
+     - 1,727
      - 321
-     - 56
-     - 1,344
+     - 61
+     - 1,345
      - 2
    * - 1
      - pix_data[1]
      - flow_data[1]
-     - 1,721
+     - 1,727
      - 321
      - 56
-     - 1,344
+     - 1,350
      - 2
    * - 2
      - pix_data[2]
      - flow_data[2]
-     - 1,720
+     - 1,726
      - 321
      - 55
-     - 1,344
+     - 1,350
      - 2
    * - 3
      - pix_data[3]
      - flow_data[3]
-     - 1,720
+     - 1,726
      - 320
-     - 55
-     - 1,345
+     - 58
+     - 1,348
      - 2
 
-A full load takes 1,721 shift cycles, 89.6 us at 19.2 MHz. Shift runs from
-clk_scan at 52.08 ns, and each scan input and output has 40% of that period
-(20.832 ns) for its delay from the clk_scan edge at the ref_clk pin. The
-scan shift check simulated every chain of the signed-off netlist with the
-pattern out after exactly its number of flip-flops (run r13). The sign-off
-times the shift mode at the slow and fast corners, with a setup slack of
-+16.96 ns at slow and a hold slack of +0.089 ns at fast in r13. The
+ECO 1 adds 24 flip-flops to the chains, six to each, at links of their
+own clock domain, so the order of the release 1.0 cells is kept. In release
+1.0 (run r13) the chains hold 1,721, 1,721, 1,720 and 1,720 flip-flops,
+of which 56, 56, 55 and 55 are on clk_ring and 1,344, 1,344, 1,344 and
+1,345 on clk_core. The scan chain list of the hand-off set gives each
+release's order.
+
+A full load takes 1,727 shift cycles, 89.9 us at 19.2 MHz (1,721 cycles in
+release 1.0). Shift runs from clk_scan at 52.08 ns, and each scan input and
+output has 40% of that period (20.832 ns) for its delay from the clk_scan
+edge at the ref_clk pin. The scan shift check simulated every chain of the
+routed netlist of release 1.1 with the pattern out after exactly its number
+of flip-flops, and read every flip-flop on eight shift cycles (run r15). The
+sign-off times the shift mode at the slow and fast corners, with a setup
+slack of +16.94 ns at slow and a hold slack of +0.089 ns at fast in r15
+(+16.96 and +0.089 ns in release 1.0, r13). The
 other outputs show their flip-flops in test mode.
 
 In a capture cycle (test_mode high, scan_en low) one ref_clk edge clocks
@@ -484,12 +499,15 @@ all three domains, whose clock trees are not balanced with each other.
 constraints/wewak_capture.sdc times these cycles as paths of the one clock
 clk_scan, with the tester budgets of the shift mode, and
 ``make capture-timing`` runs it at the slow and fast corners, since the
-sign-off times only the func and shift modes. On the signed-off die (run
-r13) the 301 capture pins reached from another domain have a hold slack of
-+0.335 ns at slow and +0.121 ns at fast, and a setup slack of +45.517 and
-+48.461 ns. The check reads the flow's one SPEF, at nominal RC,
-at both corners. With the sign-off's parasitics of each corner the hold
-slack is +0.409 ns at slow and +0.094 ns at fast (run r13).
+sign-off times only the func and shift modes. On the die of release 1.1
+(run r15) the 317 capture pins reached from another domain have a hold
+slack of +0.335 ns at slow and +0.122 ns at fast, and a setup slack of
++45.413 and +48.419 ns. In release 1.0 (run r13) the 301 such pins have
++0.335 and +0.121 ns of hold and +45.517 and +48.461 ns of setup. The check
+reads the flow's one SPEF, at nominal RC, at both corners. With the
+sign-off's parasitics of each corner the hold slack of release 1.0 was
++0.409 ns at slow and +0.094 ns at fast (run r13); release 1.1 was not
+timed so.
 
 PLL
 ---
@@ -544,10 +562,13 @@ Against these views the analog team must deliver:
 Hand-off views
 --------------
 
-``make handoff`` writes the views into build/handoff (``HANDOFF_DIR``) from
-the routed die in the layout folder, and copies the reports of the sign-off
-run in ``SIGNOFF_OUT`` (build/signoff/wewak by default) beside them. Nothing
-in the folder is edited by hand. SHA256SUMS lists a checksum of every file.
+``make handoff`` writes the views of release 1.1 into build/handoff/1.1
+(``HANDOFF_DIR``) from the ECO's routed die in build/eco1/layout, and
+copies the reports of the ECO's sign-off run in ``SIGNOFF_OUT``
+(build/signoff/wewak-eco1 by default) beside them. ``make handoff
+RELEASE=1.0`` writes those of release 1.0 into build/handoff/1.0 from
+build/layout and build/signoff/wewak. Nothing in the folder is edited by
+hand. SHA256SUMS lists a checksum of every file.
 
 .. list-table::
    :header-rows: 1

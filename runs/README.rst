@@ -24,6 +24,7 @@ r11  4a0e590   idle power and scan   n/a         n/a       n/a       n/a       n
 r12  b225ec4   hand-off views        +1.18       0         +0.086    3 [2]     0         51.8%  0.797 mm2      `r12_handoff_views.rst`_
 r13  04a0f12   whole sign-off, PASS  +1.19       0         +0.089    0         0         51.8%  0.797 mm2      `r13_closure.rst`_
 r14  04a0f12   release 1.0, PASS     +1.19       0         +0.089    0         0         51.8%  0.797 mm2      `r14_release_1_0.rst`_
+r15  30f2ae5   ECO 1, both PASS      +1.19       0         +0.089    0         0         51.8%  0.799 mm2      `r15_eco1.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
@@ -50,3 +51,4 @@ markers; the kit DRC results are in the records.
 .. _r12_handoff_views.rst: r12_handoff_views.rst
 .. _r13_closure.rst: r13_closure.rst
 .. _r14_release_1_0.rst: r14_release_1_0.rst
+.. _r15_eco1.rst: r15_eco1.rst

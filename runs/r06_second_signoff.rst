@@ -41,4 +41,5 @@ when this record was written.
 Figures of this run: clk_core setup +1.18 ns (func, slow), hold +0.086 ns
 (fast, both modes), shift setup +16.9 ns, clock skew 0.69 ns, port skew
 0.25 ns, clock slew 86 ps, power 39.8 mW with the PLL's 4.8 mW, static IR
-drop 0.98% (11.7 mV), utilization 51.8%, 32,319 logic cells.
+drop 0.98% (11.7 mV), utilization 51.8%, 32,319 logic cells (the sign-off's
+logic_cells, the synthesized netlist without buffers and ties).

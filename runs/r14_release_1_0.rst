@@ -23,8 +23,9 @@ Verdicts
 
 The release run applied the release bars with nothing pending. Its figures
 equal those of r13 (setup +1.1861 ns, hold +0.0890 ns, power 39.8 mW, wire
-length 2.7229 m, 32,319 logic cells), and its record check passed on the
-22 figures of runs/signoff.csv. Two items differ from r13 by the rules of a
+length 2.7229 m, logic_cells = 32,319, which leaves the synthesized
+netlist's buffers and ties out, and synth_cells = 33,571, which counts
+them), and its record check passed on the 22 figures of runs/signoff.csv. Two items differ from r13 by the rules of a
 release:
 
 - The mutant check counts the main bench alone, not the extra bench with
