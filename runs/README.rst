@@ -25,6 +25,7 @@ r12  b225ec4   hand-off views        +1.18       0         +0.086    3 [2]     0
 r13  04a0f12   whole sign-off, PASS  +1.19       0         +0.089    0         0         51.8%  0.797 mm2      `r13_closure.rst`_
 r14  04a0f12   release 1.0, PASS     +1.19       0         +0.089    0         0         51.8%  0.797 mm2      `r14_release_1_0.rst`_
 r15  30f2ae5   ECO 1, both PASS      +1.19       0         +0.089    0         0         51.8%  0.799 mm2      `r15_eco1.rst`_
+r16  30f2ae5   release 1.1, PASS     +1.19       0         +0.089    0         0         51.8%  0.799 mm2      `r16_release_1_1.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
@@ -52,3 +53,4 @@ markers; the kit DRC results are in the records.
 .. _r13_closure.rst: r13_closure.rst
 .. _r14_release_1_0.rst: r14_release_1_0.rst
 .. _r15_eco1.rst: r15_eco1.rst
+.. _r16_release_1_1.rst: r16_release_1_1.rst

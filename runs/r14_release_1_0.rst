@@ -40,23 +40,23 @@ Hand-off set
 
 ``make handoff`` wrote build/handoff, 194 MB, with a SHA256SUMS file:
 
-===========================================  ============  ===================================
-view                                         bytes         content
-===========================================  ============  ===================================
-wewak_chip.gds                               128,277,844   die with seal ring and fill
-wewak_chip.lef                               756,632       abstract of the die
-wewak_chip_slow.lib                          77,476        timing model, slow_1p08V_125C
-wewak_chip_typ.lib                           76,829        timing model, typ_1p20V_25C
-wewak_chip_fast.lib                          76,919        timing model, fast_1p32V_m40C
-wewak_chip.v                                 6,567,150     routed netlist with its scan chains
-wewak_chip.spef                              65,228,628    parasitics of the routed die
-wewak_func.sdc, wewak_shift.sdc,             6,393, 1,853, constraints of each mode and of
-wewak_common.sdc, wewak_capture.sdc          867, 2,080    capture cycles
-wewak_scan_chains.txt                        600,743       four chains, their pads and order
-pll/ (LEF, three Liberty files, CDL, stub,   18,533        the PLL's views
+===========================================  ==============  ===================================
+view                                         bytes           content
+===========================================  ==============  ===================================
+wewak_chip.gds                               128,277,844     die with seal ring and fill
+wewak_chip.lef                               756,632         abstract of the die
+wewak_chip_slow.lib                          77,476          timing model, slow_1p08V_125C
+wewak_chip_typ.lib                           76,829          timing model, typ_1p20V_25C
+wewak_chip_fast.lib                          76,919          timing model, fast_1p32V_m40C
+wewak_chip.v                                 6,567,150       routed netlist with its scan chains
+wewak_chip.spef                              65,228,628      parasitics of the routed die
+wewak_func.sdc, wewak_shift.sdc,             6,393, 1,853,   constraints of each mode and of
+wewak_common.sdc, wewak_capture.sdc          867, 2,080      capture cycles
+wewak_scan_chains.txt                        600,743         four chains, their pads and order
+pll/ (LEF, three Liberty files, CDL, stub,   18,533          the PLL's views
 model)
-reports/ (47 files)                          about 1.3 MB  the sign-off run's reports
-===========================================  ============  ===================================
+reports/ (47 files)                          about 1.3 MB    the sign-off run's reports
+===========================================  ==============  ===================================
 
 Each Liberty file was written in a session with only its corner loaded.
 ``make handoff-check`` read them back against flat timing of the routed
@@ -73,15 +73,15 @@ Worst slack in ns by mode, corner and group (reports/timing.txt):
 
 ::
 
-    mode   corner           group              setup      hold
-    func   slow_1p08V_125C  clk_core           1.186     0.248
-    func   slow_1p08V_125C  clk_flow           9.251     7.323
-    func   slow_1p08V_125C  clk_pix            9.250     0.365
-    func   slow_1p08V_125C  clk_ring          40.121     0.369
-    func   fast_1p32V_m40C  clk_core           5.540     0.089
-    func   fast_1p32V_m40C  clk_pix           11.602     0.106
-    shift  slow_1p08V_125C  clk_scan          16.955     0.248
-    shift  fast_1p32V_m40C  clk_scan          23.731     0.089
+    mode   corner           group              setup        hold
+    func   slow_1p08V_125C  clk_core           1.186       0.248
+    func   slow_1p08V_125C  clk_flow           9.251       7.323
+    func   slow_1p08V_125C  clk_pix            9.250       0.365
+    func   slow_1p08V_125C  clk_ring          40.121       0.369
+    func   fast_1p32V_m40C  clk_core           5.540       0.089
+    func   fast_1p32V_m40C  clk_pix           11.602       0.106
+    shift  slow_1p08V_125C  clk_scan          16.955       0.248
+    shift  fast_1p32V_m40C  clk_scan          23.731       0.089
 
 Worst port slack in ns at each interface, func mode, slow corner
 (reports/interfaces.txt):

@@ -69,10 +69,14 @@ them in free sites, the farthest 123 um from its aim: the eight snapshot
 bits aim at one point among the existing snapshot register, whose
 neighbourhood is full. The 24 new flip-flops were shared out six to a
 chain, each at the nearest link of its own clock domain in its chain, and
-the chains hold 1,727, 1,727, 1,726 and 1,726 flip-flops. Chains 1 and 2
-pass near the sequencer and the status logic; the six flip-flops of each of
-chains 0 and 3 found their nearest clk_core link 0.5 to 1.1 mm away, which
-shift at 52.08 ns absorbs. 177 nets were routed again, with no marker.
+the chains hold 1,727, 1,727, 1,726 and 1,726 flip-flops. Chains 1 and 2,
+which pass near the sequencer and the status logic, took the dropped count
+and four snapshot bits, at links whose two ends lie 25 to 138 um from the
+new flip-flop together. The ring's new bits went to chains 0 and 3 beside
+the ring (27 to 353 um). The other four snapshot bits took the last places
+in chains 0 and 3, whose nearest clk_core links lie 0.16, 0.50, 0.67 and
+1.08 mm away, which shift at 52.08 ns absorbs. 177 nets were routed again, with no
+marker.
 
 The repair stage (``flow/eco1_repair.tcl``, 47 s) extracted the wires,
 added two buffers where the new loads took two nets over the fanout limit
