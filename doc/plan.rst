@@ -282,7 +282,10 @@ ended (else the first frame is dropped), so the clear pass never meets them.
 A frame end that arrives while a solve or framer is still running drops the
 frame, counts an overrun, and makes the next frame a first frame, whether
 the frame was complete or not. An incomplete frame that ends while the
-sequencer is idle is dropped the same way, without counting an overrun. A
+sequencer is idle is dropped the same way, without counting an overrun; in
+release 1.1 it counts in ``dropped`` instead. A frame that ends before its
+start entry has left the capture is given up there, is not taken and counts
+nowhere (Wewak-OFP interface document, Frame outcomes). A
 frame end that arrives during a clear or gradient pass waits in the FIFO
 until the pass ends, and the rules above then apply to it.
 
@@ -324,10 +327,14 @@ bits     field            reset  range       meaning
 56:49    frames_done      -                  frames done, modulo 256
 64:57    overruns         -                  overruns, modulo 256
 81:65    solve_cycles     -                  cycles of the last solve
-95:82    reserved         -                  reads 0
+89:82    dropped          -                  dropped frames, modulo 256 (1.1)
+95:90    reserved         -                  reads 0
 =======  ===============  =====  ==========  =======================================
 
 A field outside its range is clamped to the nearer end of it when committed.
+Release 1.0 has no ``dropped`` field and reads bits 89:82 as 0. ECO 1 adds it
+in release 1.1, with the core's count and the widened snapshot and ring copy
+below.
 A frame that is neither a first frame nor dropped is done when its last
 step ends: the framer, or the solve when output_en is 0, or the gradient
 pass when solve_en is 0. ``ring_irq`` is a register in clk_ring, high while
@@ -346,7 +353,7 @@ sequencer keeps the settings of the frame being captured and of the frame
 being solved and sent, so a commit never changes a frame in progress.
 
 Status. The ring asks for the core status (frames_done, overruns,
-solve_cycles) in the same way, with a request and an answer toggle and a
+solve_cycles and, in release 1.1, dropped) in the same way, with a request and an answer toggle and a
 hold register in clk_core. While the core domain is in reset, the ring keeps
 its request and answer state cleared and asks nothing; it resumes when it
 sees the core's reset end through a synchronizer. The settings handshake
