@@ -87,6 +87,40 @@ unused SRAM pins. No cell of 1.0 moved, which the stage checks, and no
 antenna was left. The release's fill and final stages and the GDS steps
 finished the die.
 
+Tests of the change
+-------------------
+
+Every bench run of the patched testbench compares the four core status
+fields with the reference model at its end, and the run ``+test=dropped``
+checks ``dropped`` after each of its frames and around its bursts:
+
+- short frames and a frame whose first binned row the full FIFO refuses
+  (frames 6 and 8), mixed with solved and sent frames;
+- a short frame that ends during a solve (frame 15), which counts once, as
+  an overrun;
+- bursts of 270 short frames, 31 pixel cycles apart, which take the count
+  past 255 and move each frame end across the ring's status cycle, with
+  loads beside them;
+- a capture reset and a core reset, each alone, in mid-frame, each with a
+  status load at the first ring edge after the commit that ends it
+  (frames 19 and 23);
+- frames that the capture gives up (frames 22 and 30), which count
+  nowhere, and the first frame after one;
+- a probe, bound in the extra bench, that fails the run unless a status
+  snapshot falls on a clk_core edge that counts a drop; it saw six.
+
+In this run the bench check passed all 12 runs on the patched RTL, the
+gate-level check passed the bench on the ECO's synthesized and final
+netlists, and coverage reached 100% of lines and branches, the new lines
+and branches among them. The mutant check caught 29 of 30 mutants of the
+draw over all modules and 18 of 20 of the control draw (27 and 16 with the
+main bench alone, r16); the survivors are the three of release 1.0 (r10).
+The one drawn mutant in the new logic, the end-entry condition of the
+count inverted, was caught. Outside ``make signoff``, on a build of the same
+patched copy, three more mutants written by hand were
+caught by ``+test=dropped``: snapshot bit 40 and bit 39 held at 0, and an
+incomplete overrun counted as dropped too.
+
 The frozen check
 ----------------
 
