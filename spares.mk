@@ -1,0 +1,46 @@
+# Checks of the spare cells that release 1.2 adds to the routed
+# database of release 1.1. Each target reads SPARES_LAYOUT_DIR, which can also name a folder
+# written by tests/cases/spare_clusters.py.
+
+SPARES_LAYOUT_DIR     ?= $(BUILD)/spares/layout
+SPARES_CHECKS_DIR     ?= $(BUILD)/spares_checks
+SPARES_MAX_CLUSTER_UM ?= 200
+SPARES_MAX_FLOP_UM    ?= 300
+
+SPARES_LIMITS = --max-cluster-um $(SPARES_MAX_CLUSTER_UM) --max-flop-um $(SPARES_MAX_FLOP_UM)
+CHECK_SPARES  = python3 scripts/check_spares.py --settings flow/settings.tcl $(SPARES_LIMITS)
+
+.PHONY: check-spares check-spares-bad
+
+# the routed spare layout, ahead of the fillers
+SPARES_CHECK_DEF    ?= $(SPARES_LAYOUT_DIR)/12_eco.def
+SPARES_CHECK_CHAINS ?= $(SPARES_LAYOUT_DIR)/scan_chains.tsv
+
+check-spares: $(SPARES_CHECK_DEF) $(SPARES_CHECK_CHAINS)
+	mkdir -p $(SPARES_CHECKS_DIR)
+	$(CHECK_SPARES) --def $(SPARES_CHECK_DEF) --chains $(SPARES_CHECK_CHAINS) \
+		--report $(SPARES_CHECKS_DIR)/register_distances.tsv
+
+# Clusters written into the routed DEF of release 1.1, once without a fault, which the check must
+# pass, and once with each fault, which it must fail (exit 1) and name. The DEF is read as it
+# stands, so that this target never starts the ECO's layout stages.
+SPARES_BASE_LAYOUT ?= $(BUILD)/eco1/layout
+SPARES_FAULTS      := far floating tie9 loaded clock9 unchained reset nokind nodomain
+
+check-spares-bad:
+	for fault in none $(SPARES_FAULTS); do \
+		folder=$(SPARES_CHECKS_DIR)/bad_$$fault; \
+		python3 tests/cases/spare_clusters.py --def $(SPARES_BASE_LAYOUT)/12_eco.def \
+			--chains $(SPARES_BASE_LAYOUT)/scan_chains.tsv --fault $$fault $(SPARES_LIMITS) --output $$folder || exit 1; \
+		$(CHECK_SPARES) --def $$folder/12_eco.def --chains $$folder/scan_chains.tsv > $$folder/check.log; \
+		code=$$?; \
+		if [ $$fault = none ]; then \
+			test $$code -eq 0 || { cat $$folder/check.log; echo "the spare check rejected clusters without a fault"; exit 1; }; \
+			continue; \
+		fi; \
+		grep '^FAIL' $$folder/check.log; \
+		test $$code -eq 1 || { cat $$folder/check.log; echo "the spare check gave $$code on the $$fault fault"; exit 1; }; \
+		grep -qF -- "$$(cat $$folder/named.txt)" $$folder/check.log \
+			|| { echo "the spare check did not name $$(cat $$folder/named.txt) on the $$fault fault"; exit 1; }; \
+		rm $$folder/12_eco.def; \
+	done
