@@ -1,5 +1,5 @@
-# Checks of the spare cells that release 1.2 adds to the routed
-# database of release 1.1. Each target reads SPARES_LAYOUT_DIR, which can also name a folder
+# Checks and hand-off list of the spare cells that release 1.2 adds to the routed database of
+# release 1.1. Each target reads SPARES_LAYOUT_DIR, which can also name a folder
 # written by tests/cases/spare_clusters.py.
 
 SPARES_LAYOUT_DIR     ?= $(BUILD)/spares/layout
@@ -11,6 +11,7 @@ SPARES_LIMITS = --max-cluster-um $(SPARES_MAX_CLUSTER_UM) --max-flop-um $(SPARES
 CHECK_SPARES  = python3 scripts/check_spares.py --settings flow/settings.tcl $(SPARES_LIMITS)
 
 .PHONY: check-spares check-spares-bad
+.PHONY: spares-handoff-list spares-handoff-check spares-handoff-check-bad
 
 # the routed spare layout, ahead of the fillers
 SPARES_CHECK_DEF    ?= $(SPARES_LAYOUT_DIR)/12_eco.def
@@ -44,3 +45,27 @@ check-spares-bad:
 			|| { echo "the spare check did not name $$(cat $$folder/named.txt) on the $$fault fault"; exit 1; }; \
 		rm $$folder/12_eco.def; \
 	done
+
+# The hand-off list of the spare cells, and its read-back against the final DEF
+SPARES_HANDOFF_DEF    ?= $(SPARES_LAYOUT_DIR)/final.def
+SPARES_HANDOFF_CHAINS ?= $(SPARES_LAYOUT_DIR)/scan_chains.tsv
+SPARES_HANDOFF_LIST   ?= $(SPARES_LAYOUT_DIR)/wewak_spares.tsv
+HANDOFF_SPARES         = python3 scripts/handoff_spares.py --settings flow/settings.tcl \
+                         --def $(SPARES_HANDOFF_DEF) --chains $(SPARES_HANDOFF_CHAINS)
+
+spares-handoff-list: $(SPARES_HANDOFF_DEF) $(SPARES_HANDOFF_CHAINS)
+	$(HANDOFF_SPARES) --output $(SPARES_HANDOFF_LIST)
+
+spares-handoff-check:
+	$(HANDOFF_SPARES) --check $(SPARES_HANDOFF_LIST)
+
+# the read-back must fail on the list with one cell moved, and name that cell
+spares-handoff-check-bad:
+	mkdir -p $(SPARES_CHECKS_DIR)
+	moved=$$(python3 tests/cases/spare_list_moved.py $(SPARES_HANDOFF_LIST) $(SPARES_CHECKS_DIR)/spares_moved.tsv) \
+		|| exit 1; \
+	$(HANDOFF_SPARES) --check $(SPARES_CHECKS_DIR)/spares_moved.tsv > $(SPARES_CHECKS_DIR)/spares_moved.log; \
+	code=$$?; cat $(SPARES_CHECKS_DIR)/spares_moved.log; \
+	test $$code -eq 1 || { echo "the spare list read-back gave $$code on a moved cell"; exit 1; }; \
+	grep -qF "FAIL: $$moved is listed at" $(SPARES_CHECKS_DIR)/spares_moved.log \
+		|| { echo "the spare list read-back did not name $$moved"; exit 1; }
