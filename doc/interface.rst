@@ -10,9 +10,12 @@ specification (sections Number formats, Gradient pass and Solve), which the
 reference model implements. Figures are for six lanes, where a lane row
 ``COLS`` is 8 points, unless four lanes (``COLS`` = 12) are named.
 
-This document describes release 1.1, which is release 1.0 with ECO 1. ECO 1
-adds the ``dropped`` count to the status (see `Status`_) and changes nothing
-else: no port, configuration bit, interrupt or timing.
+This document describes release 1.3. Release 1.1 is release 1.0 with ECO 1,
+which adds the ``dropped`` count to the status. Release 1.2 adds spare cells
+to release 1.1 and changes no function, and release 1.3 is release 1.2 with
+ECO 2, which adds the ``lock_lost`` flag to the status (see `Status`_).
+Neither ECO changes anything else: no port, configuration bit, interrupt or
+timing.
 
 Ports
 -----
@@ -494,23 +497,79 @@ Status
      - dropped
      - frames with the outcome dropped without an overrun since the last core
        reset, modulo 256 (see `Frame outcomes`_)
-   * - 95:90
+   * - 90
+     - lock_lost
+     - 1 if pll_lock was 0 at any ring_clk edge after the previous load edge
+       up to and including this one, or if this is the first load after
+       rst_n (see `Lock loss`_)
+   * - 95:91
      - reserved
      - 0
 
 Release 1.0 has no dropped field and reads bits 89:82 as 0 (reserved).
+Releases 1.0 to 1.2 have no lock_lost flag and read bit 90 as 0 (reserved).
 
-All status fields read 0 after rst_n. The core fields (frames_done, overruns,
-dropped and solve_cycles) come from a snapshot that the core takes at one
-clk_core edge on the ring's request, so they always agree with each other. The
-ring asks for a new snapshot as soon as the previous one has arrived. A solve
-that runs during a load is therefore not seen in solve_cycles until it has
-ended.
+All status fields but lock_lost read 0 after rst_n. The core fields
+(frames_done, overruns, dropped and solve_cycles) come from a snapshot that
+the core takes at one clk_core edge on the ring's request, so they always
+agree with each other. The ring asks for a new snapshot as soon as the
+previous one has arrived. A solve that runs during a load is therefore not
+seen in solve_cycles until it has ended.
 
 While clk_core is in reset the ring asks for no snapshot, and the core
 fields read either the last snapshot from before the reset or 0. The ring
 resumes when it sees the end of the core's reset through a synchronizer,
 and the first snapshot after that shows the cleared counts.
+
+Lock loss
+~~~~~~~~~
+
+``lock_lost`` is a sticky flag in clk_ring that a load clears. It reports
+every ring_clk edge at which the synchronized lock, the value that the edge
+would load into bit 48, was 0. With L the edge of a load and L0 the edge of
+the load before it, the load reads lock_lost as 1 exactly when the
+synchronized lock was 0 at one or more edges e with L0 < e <= L. Each load
+therefore covers the edges after the previous load edge up to and including
+its own edge, and an edge with the lock low shows as 1 in the first load at
+or after it and in no other load. The edges between transfers count as well
+as those of a transfer, because the flag is clocked by clk_ring whether
+ring_en is high or not. A load whose bit 48 reads 0 always reads lock_lost
+as 1.
+
+The synchronized lock at edge e is the PLL's LOCK as sampled at edge e-2. A
+LOCK low that spans no ring_clk edge is not seen, and a change of LOCK close
+to an edge may be taken at that edge or the next. A fall of LOCK is reported
+by the first load that comes 3 ring_clk periods or more after it, unless an
+earlier load has reported it.
+
+The first load after rst_n reads lock_lost as 1 whatever the lock, since it
+has no previous load. The synchronizer also starts from 0, and rst_n lowers
+the PLL's EN, so the lock is low at the first edges anyway.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - lock_lost
+   * - pll_en committed 0 at edge c
+     - EN falls at c+1 and LOCK with it, so the synchronized lock is 0 from
+       edge c+4 on. A load at c+2 or c+3 does not yet see the loss, and
+       every load from c+4 on reads 1 while pll_en is 0.
+   * - pll_en committed 1, or the lock returns after another loss
+     - pll_lock reads 1 from the third edge after LOCK rises. The first load
+       after that reads 1 if its window holds an edge with the lock low,
+       which it does whenever the load before it came during the loss. The
+       next load reads 0 if the lock stayed high.
+   * - core reset or capture reset, by the ring or by a loss of lock
+     - none, because neither resets clk_ring. A loss before or during such
+       a reset is kept until a load.
+   * - rst_n
+     - the first load after it reads 1 whatever the lock
+   * - test mode
+     - EN is held low, so the lock is lost, and the flag's flip-flop is part
+       of the scan chains. After test mode the chip starts with rst_n as
+       from power-up, and the first load reads 1.
 
 Interrupt
 ~~~~~~~~~
@@ -599,6 +658,8 @@ These bounds hold with all clocks at their specified frequencies.
      - 8 pix_clk periods and 8 clk_core periods
    * - PLL LOCK to pll_lock in the status
      - 3 ring_clk periods
+   * - fall of PLL LOCK to lock_lost in a load
+     - 3 ring_clk periods
 
 Resets of one domain
 --------------------
@@ -635,7 +696,7 @@ rst_n, which resets the configuration.
      - rst_n only
      - the configuration goes to its reset values, a transfer is abandoned
        without a commit, the PLL's EN falls, pending interrupt conditions
-       and the status are cleared
+       and the status are cleared, and the first load reads lock_lost as 1
      - ring_out and ring_irq 0
 
 The FIFO hold works in both directions. While either side is in reset,
@@ -706,6 +767,14 @@ outcomes are allowed and the testbench must accept either.
        transfer starts with a load
    * - ring_en high at the first edge after the ring's reset
      - that edge is a load edge
+   * - synchronized lock 0 at a load edge
+     - the load reads pll_lock 0 and lock_lost 1, and the edge is not in the
+       window of the next load
+   * - LOCK low for one ring_clk period between loads
+     - the next load reads lock_lost 1 and the one after it 0, if the lock
+       stayed high
+   * - core reset or capture reset during a loss of lock
+     - lock_lost is kept, since clk_ring is not reset
    * - load at the edge at which a new status snapshot arrives
      - the load takes the older snapshot, and a done or overrun that the new
        one brings stays pending

@@ -328,13 +328,16 @@ bits     field            reset  range       meaning
 64:57    overruns         -                  overruns, modulo 256
 81:65    solve_cycles     -                  cycles of the last solve
 89:82    dropped          -                  dropped frames, modulo 256 (1.1)
-95:90    reserved         -                  reads 0
+90       lock_lost        -                  lock lost since the last load (1.3)
+95:91    reserved         -                  reads 0
 =======  ===============  =====  ==========  =======================================
 
 A field outside its range is clamped to the nearer end of it when committed.
 Release 1.0 has no ``dropped`` field and reads bits 89:82 as 0. ECO 1 adds it
 in release 1.1, with the core's count and the widened snapshot and ring copy
-below.
+below. Releases 1.0 to 1.2 have no ``lock_lost`` flag and read bit 90 as 0.
+ECO 2 adds it in release 1.3, with one flip-flop in clk_ring beside the lock
+synchronizer (Wewak-OFP interface document, Lock loss).
 A frame that is neither a first frame nor dropped is done when its last
 step ends: the framer, or the solve when output_en is 0, or the gradient
 pass when solve_en is 0. ``ring_irq`` is a register in clk_ring, high while
@@ -358,7 +361,13 @@ hold register in clk_core. While the core domain is in reset, the ring keeps
 its request and answer state cleared and asks nothing; it resumes when it
 sees the core's reset end through a synchronizer. The settings handshake
 follows the same rule while the pixel domain is in reset. pll_lock is sampled
-through a two-flop synchronizer in clk_ring.
+through a two-flop synchronizer in clk_ring. In release 1.3 a flip-flop
+beside it, on the ungated clk_ring and reset by the ring's reset, holds
+whether the synchronized lock has been 1 at every edge since the last load:
+a load edge sets it, and any other edge with the synchronized lock at 0
+clears it. lock_lost is 0 only while the flip-flop and the synchronized lock
+are both 1, so a load reads the edges after the load before it up to its own
+edge, and the flip-flop's reset value makes the first load after rst_n read 1.
 
 PLL control. EN and DIV of the PLL come from a register in clk_ring. After a
 ring reset its EN is 0 and its DIV holds no defined value. While the
