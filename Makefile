@@ -15,10 +15,11 @@ include flow/layout.mk
 -include checks.mk
 include tb/bench.mk
 include eco1.mk
+include eco2.mk
 
-# checks that run on every landing, and the patched copy of ECO 1 with its synthesis
+# checks that run on every landing, and the patched copies of ECO 1 and ECO 2 with their synthesis
 ci: signoff-ci bench-checks-bad-inputs place check-floorplan check-floorplan-bad signoff-early equiv-placed \
-	eco1-signoff-ci eco1-equiv
+	eco1-signoff-ci eco1-equiv eco2-signoff-ci eco2-equiv
 
 signoff-ci:
 	signoff run signoff/wewak.toml --only lock,design,bench,coverage,mutants
