@@ -1,5 +1,5 @@
-# Checks and hand-off list of the spare cells that release 1.2 adds to the routed database of
-# release 1.1. Each target reads SPARES_LAYOUT_DIR, which can also name a folder
+# Checks, hand-off list and pictures of the spare cells that release 1.2 adds to the routed
+# database of release 1.1. Each target reads SPARES_LAYOUT_DIR, which can also name a folder
 # written by tests/cases/spare_clusters.py.
 
 SPARES_LAYOUT_DIR     ?= $(BUILD)/spares/layout
@@ -10,7 +10,7 @@ SPARES_MAX_FLOP_UM    ?= 300
 SPARES_LIMITS = --max-cluster-um $(SPARES_MAX_CLUSTER_UM) --max-flop-um $(SPARES_MAX_FLOP_UM)
 CHECK_SPARES  = python3 scripts/check_spares.py --settings flow/settings.tcl $(SPARES_LIMITS)
 
-.PHONY: check-spares check-spares-bad
+.PHONY: check-spares check-spares-bad spares-picture
 .PHONY: spares-handoff-list spares-handoff-check spares-handoff-check-bad
 
 # the routed spare layout, ahead of the fillers
@@ -69,3 +69,20 @@ spares-handoff-check-bad:
 	test $$code -eq 1 || { echo "the spare list read-back gave $$code on a moved cell"; exit 1; }; \
 	grep -qF "FAIL: $$moved is listed at" $(SPARES_CHECKS_DIR)/spares_moved.log \
 		|| { echo "the spare list read-back did not name $$moved"; exit 1; }
+
+# The die with its clusters ringed by flop domain, and a zoom on three clusters with the leaf nets
+# and buffers of their flops. The highlights need the GUI, so OpenROAD runs it offscreen.
+SPARES_PICTURE_DEF ?= $(SPARES_LAYOUT_DIR)/12_eco.def
+SPARES_LIST        ?= $(SPARES_LAYOUT_DIR)/spares.tsv
+SPARES_PICTURES    := $(SPARES_LAYOUT_DIR)/spares_die.png $(SPARES_LAYOUT_DIR)/spares_zoom.png
+
+spares-picture: $(SPARES_PICTURES)
+
+$(SPARES_PICTURES) &: $(SPARES_PICTURE_DEF) $(SPARES_LIST) flow/spares_picture.tcl
+	LAYOUT_DIR=$(SPARES_LAYOUT_DIR) SPARES_DEF=$(SPARES_PICTURE_DEF) SPARES_LIST=$(SPARES_LIST) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash -exit flow/spares_picture.tcl > $(SPARES_LAYOUT_DIR)/spares_picture.log 2>&1 \
+		|| { tail -30 $(SPARES_LAYOUT_DIR)/spares_picture.log; exit 1; }
+	for view in die zoom; do \
+		magick $(SPARES_LAYOUT_DIR)/spares_$${view}_full.png -draw "$$(cat $(SPARES_LAYOUT_DIR)/spares_$${view}_marks.mvg)" \
+			-resize 700x700 -colors 64 $(SPARES_LAYOUT_DIR)/spares_$$view.png || exit 1; \
+	done
