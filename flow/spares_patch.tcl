@@ -272,10 +272,10 @@ foreach cluster $spare_clusters {
             continue
         }
         if {$kind eq "tie"} {
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_lo]
             [$inst findITerm L_LO] connect $net
             lappend ties $net
-            dict set touched $name $net
+            dict set touched ${name}_lo $net
             continue
         }
         foreach iterm [$inst getITerms] {

@@ -4,3 +4,5 @@ PNR_CMD ?= laypnr -threads $(or $(THREADS),4) -exit
 export PNR_HOOKS ?= tools/pnr_hooks.tcl
 # with those that an ECO on a routed database adds
 PNR_ECO_HOOKS ?= tools/pnr_eco_hooks.tcl
+# with those of the route of an ECO's nets that holds every other wire
+PNR_HOLD_ROUTE_HOOKS ?= tools/pnr_hold_route_hooks.tcl
