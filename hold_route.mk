@@ -1,0 +1,57 @@
+# Routing of a metal-only ECO's nets with every other wire held, tried on the final layout of
+# release 1.1: ten short nets lose their wires and are routed again, the result is checked net by
+# net and read back by the router.
+HOLD_DIR      ?= $(BUILD)/hold_route
+HOLD_RELEASE  ?= $(BUILD)/eco1/layout
+HOLD_TECH_LEF ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/ihp-sg13g2)/lef/sg13g2_tech.lef
+HOLD_ROUTE    := python3 scripts/hold_route.py
+HOLD_BASE     := $(HOLD_DIR)/base
+
+.PHONY: hold-route-trial hold-route-trial-bad
+
+hold-route-trial: $(HOLD_DIR)/compare.txt $(HOLD_DIR)/hold_route_check.log hold-route-trial-bad
+
+# The release's files are copied once, so that the trial never sets off its stages.
+$(HOLD_BASE)/final.def:
+	mkdir -p $(@D)
+	cp $(HOLD_RELEASE)/final.def $(HOLD_RELEASE)/final.views $(HOLD_RELEASE)/final.gds $(@D)
+
+$(HOLD_DIR)/hold_route_patched.def $(HOLD_DIR)/nets.txt &: $(HOLD_BASE)/final.def tests/cases/hold_route_unroute.tcl
+	HOLD_ROUTE_BASE=$< HOLD_ROUTE_NETS=$(HOLD_DIR)/nets.txt HOLD_ROUTE_PATCHED=$(HOLD_DIR)/hold_route_patched.def \
+		$(PNR_CMD) tests/cases/hold_route_unroute.tcl > $(HOLD_DIR)/unroute.log 2>&1 \
+		|| { tail -20 $(HOLD_DIR)/unroute.log; exit 1; }
+
+$(HOLD_DIR)/hold_route_scratch.def: $(HOLD_DIR)/hold_route_patched.def $(HOLD_DIR)/nets.txt scripts/hold_route.py
+	$(HOLD_ROUTE) scratch --def $< --nets $(HOLD_DIR)/nets.txt --tech-lef $(HOLD_TECH_LEF) --output $@
+
+$(HOLD_DIR)/hold_route_routed.def: $(HOLD_DIR)/hold_route_scratch.def flow/hold_route.tcl $(LAYOUT_SCRIPTS) \
+	$(PNR_HOLD_ROUTE_HOOKS)
+	LAYOUT_DIR=$(HOLD_DIR) PNR_HOOKS=$(PNR_HOLD_ROUTE_HOOKS) $(PNR_CMD) flow/hold_route.tcl > $(HOLD_DIR)/hold_route.log 2>&1 \
+		|| { tail -20 $(HOLD_DIR)/hold_route.log; exit 1; }
+
+$(HOLD_DIR)/hold_route_spliced.def: $(HOLD_DIR)/hold_route_routed.def scripts/hold_route.py
+	$(HOLD_ROUTE) splice --def $(HOLD_DIR)/hold_route_patched.def --routed $< --nets $(HOLD_DIR)/nets.txt \
+		--tech-lef $(HOLD_TECH_LEF) --output $@
+
+# every net off the list as in the release, and the layers that the listed nets use
+$(HOLD_DIR)/compare.txt $(HOLD_DIR)/layers.txt &: $(HOLD_DIR)/hold_route_spliced.def
+	$(HOLD_ROUTE) compare --before $(HOLD_BASE)/final.def --after $< --nets $(HOLD_DIR)/nets.txt \
+		--tech-lef $(HOLD_TECH_LEF) --layers $(HOLD_DIR)/layers.txt > $(HOLD_DIR)/compare.txt \
+		|| { cat $(HOLD_DIR)/compare.txt; exit 1; }
+	cat $(HOLD_DIR)/compare.txt
+
+$(HOLD_DIR)/hold_route_check.log: $(HOLD_DIR)/hold_route_spliced.def flow/hold_route_check.tcl $(PNR_HOLD_ROUTE_HOOKS)
+	LAYOUT_DIR=$(HOLD_DIR) PNR_HOOKS=$(PNR_HOLD_ROUTE_HOOKS) $(PNR_CMD) flow/hold_route_check.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+# a wire of a net off the list moved by one track: the comparison and the read-back must both fail
+hold-route-trial-bad: $(HOLD_DIR)/hold_route_spliced.def
+	mkdir -p $(HOLD_DIR)/bad
+	python3 tests/cases/hold_route_bad_wire.py --def $< --nets $(HOLD_DIR)/nets.txt \
+		--output $(HOLD_DIR)/bad/hold_route_spliced.def
+	$(HOLD_ROUTE) compare --before $(HOLD_BASE)/final.def --after $(HOLD_DIR)/bad/hold_route_spliced.def \
+		--nets $(HOLD_DIR)/nets.txt --tech-lef $(HOLD_TECH_LEF) > $(HOLD_DIR)/bad/compare.txt; \
+		test $$? -eq 1 || { echo "the comparison let a moved wire pass"; exit 1; }
+	LAYOUT_DIR=$(HOLD_DIR)/bad PNR_HOOKS=$(PNR_HOLD_ROUTE_HOOKS) $(PNR_CMD) flow/hold_route_check.tcl > $(HOLD_DIR)/bad/hold_route_check.log 2>&1; \
+		test $$? -eq 1 || { echo "the read-back let a moved wire pass"; exit 1; }
+	grep -h "DIFFERS\|FLOW-ERROR" $(HOLD_DIR)/bad/compare.txt $(HOLD_DIR)/bad/hold_route_check.log
