@@ -388,9 +388,13 @@ foreach cluster $spare_clusters {
         dict set touched [$clock getName] $clock
 
         # Reset as the nearest register of the domain has it: where the registers around have
-        # none, as in the lanes' datapath, the spare is held out of reset as they are.
+        # none, as in the lanes' datapath, the spare is held out of reset as they are. The stages
+        # of synchronizers, whose resets are raw, are passed over.
         set nearest NULL
         foreach register [dict get $domain_registers $domain] {
+            if {[string match *.u_first [plain_name $register]] || [string match *.u_second [plain_name $register]]} {
+                continue
+            }
             set register_gap [distance $center [inst_center $register]]
             if {$nearest eq "NULL" || $register_gap < $nearest_gap} {
                 set nearest $register

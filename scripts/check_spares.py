@@ -20,6 +20,11 @@ KINDS = {
     "buf": "sg13g2_buf_8",
     "tie": "sg13g2_tielo",
 }
+# buffers that a cluster adds where no reset or scan enable net near it has room for its flops
+SUPPORT = {
+    "reset": "sg13g2_buf_1",
+    "enable": "sg13g2_buf_1",
+}
 SPARE_NAME = re.compile(r"spare_(c\d+)_([a-z0-9]+)_(\d+)")
 TIE_LOADS = 8
 CLOCK_SINKS = 8
@@ -316,12 +321,13 @@ def find_spares(design, faults):
         if not name.startswith("spare_"):
             continue
         match = SPARE_NAME.fullmatch(name)
-        if not match or match.group(2) not in KINDS:
+        if not match or match.group(2) not in {**KINDS, **SUPPORT}:
             misnamed.append(name)
             continue
         cluster, kind, _ = match.groups()
-        if component["master"] != KINDS[kind]:
-            faults.append(f"{name} is a {component['master']}, not a {KINDS[kind]}")
+        master = {**KINDS, **SUPPORT}[kind]
+        if component["master"] != master:
+            faults.append(f"{name} is a {component['master']}, not a {master}")
         if component["x"] is None:
             faults.append(f"{name} is not placed")
             continue
@@ -378,7 +384,7 @@ def check_connections(netlist, clusters, chains, lockup_master, registers, fault
                 faults.append(f"{tie} drives {strangers[0][0]} {strangers[0][1]}, which is no spare of cluster {cluster}")
 
         for kind, instances in sorted(kinds.items()):
-            if kind in ("tie", "flop"):
+            if kind in ("tie", "flop") or kind in SUPPORT:
                 continue
             for instance in instances:
                 pins = netlist.macros[components[instance]["master"]]["pins"]
