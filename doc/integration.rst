@@ -559,6 +559,137 @@ Against these views the analog team must deliver:
   confirmed or corrected at each corner.
 * A current of at most 4 mA from VDDA while running.
 
+Spare cells
+-----------
+
+Release 1.2 adds clusters of spare cells to the routed die of release 1.1,
+so that a later fix costs metal and via masks only. No cell of release 1.1
+moves or changes, and the function is that of release 1.1. The spare stage
+(flow/spares_patch.tcl and flow/spares_repair.tcl, ``make spares-layout``)
+writes the clusters' cells with their places, clocks and resets into
+spares.tsv beside the layout, and the hand-off set of release 1.2 lists
+them.
+
+Each cluster holds the cells below, all from the library that the flow
+maps to. Small fixes are mostly a changed condition, an extra term or a
+flag. A flip-flop, an inverter and a few two-input gates cover most of
+these, and the AND-OR-invert, OR-AND-invert and multiplexer each take one
+cell for a gate pair that is common in synthesized logic. The strong
+buffer mends a slow net that a fix lengthens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 10 42
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - flop
+     - sg13g2_sdfrbpq_1
+     - 2
+     - a new register, in a scan chain already
+   * - inv
+     - sg13g2_inv_1
+     - 2
+     - a changed polarity
+   * - nand2, nor2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - a new term or condition
+   * - mux2
+     - sg13g2_mux2_1
+     - 1
+     - a new source for a register or an output
+   * - xnor2
+     - sg13g2_xnor2_1
+     - 1
+     - a compare or a parity
+   * - a21oi, o21ai
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - an AND-OR or OR-AND pair in one cell
+   * - buf
+     - sg13g2_buf_8
+     - 1
+     - a repair of a longer net
+   * - tie
+     - sg13g2_tielo
+     - 3
+     - holds the inputs low, eight to a tie
+
+A cluster therefore holds 16 cells in about 30 um square. Its centre is
+chosen by scripts/spare_plan.py from the places of the registers in the
+chain list of release 1.1. The script takes centres from those places
+greedily until every register lies within 180 um of one, and then moves
+each centre to the middle of the registers nearest to it where that keeps
+the cover. The 20 um left to the aim of 200 um allows for the spread of a
+cluster's cells around its centre. That cover needs 46 clusters, which is
+736 cells, or 1.7% of the 44,142 placed cells of release 1.1. A cluster's
+first flip-flop takes the clock domain of most registers within 180 um of
+it, and its second the domain with the most registers there that no spare
+flip-flop of their own domain reaches within 300 um. With the cells placed,
+every register lies within 186 um of a cluster's centre and within 261 um
+of a spare flip-flop of its own domain (``make check-spares``, which fails
+beyond 200 and 300 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - domain
+     - registers
+     - spare flip-flops
+     - where
+   * - clk_core
+     - 5,393
+     - 76
+     - in 39 clusters over the six lanes and the logic band
+   * - clk_pix
+     - 1,283
+     - 9
+     - in 5 clusters by the capture
+   * - clk_ring
+     - 230
+     - 7
+     - in 4 clusters by the ring and the PLL control
+
+Every input of a spare gate and the D input of a spare flip-flop are tied
+low by a tie of the cluster, with at most eight loads on a tie. Outputs are
+left open. The stages after the spare stage set dont_touch on every cell
+and net whose name starts with ``spare_``, so that no repair uses, sizes or
+removes them. Cells are named ``spare_<cluster>_<kind>_<n>`` (for example
+spare_c21_nand2_1), so that an ECO finds them by query.
+
+A spare flip-flop has these connections:
+
+* Its clock is a leaf net of its domain's clock tree that holds fewer than
+  eight sinks, so that no leaf exceeds the cells' fanout limit of 8. A
+  free-running leaf is taken where one lies within 180 um, and otherwise
+  the nearest leaf behind a clock gate, which a fix in that gated logic
+  would want anyway. spares.tsv names each flip-flop's leaf and whether it
+  is gated. The flip-flops of the four clk_ring clusters are on
+  free-running leaves.
+* Its reset is that of the nearest register of its domain that is no
+  synchronizer stage. In the lanes' datapath, whose registers have no
+  reset, the spare is held out of reset as those registers are, by their
+  tie-high net. A fix that needs a reset there takes a flip-flop of a
+  cluster in the logic band.
+* Its scan enable and its reset are copies that lie within 60 um and have
+  room for another load. Where none has, a buffer of the cluster
+  (``spare_<cluster>_reset_<n>`` or ``_enable_<n>``) takes over the pin of
+  the nearest register and feeds the spare flip-flops too, so that no net
+  gains a load over the limit.
+* It joins the scan chain at the link of its own domain where it adds the
+  least wire, and the cluster's second flip-flop follows the first where
+  both share a domain. No link starts at a synchronizer's first stage. The
+  longest addition is 39 um. The chains then differ by up to 14
+  flip-flops, against one in release 1.1.
+
+A fix on the spares disconnects their pins from the ties and joins them to
+its nets, and so changes wires and vias only. A gate that the fix leaves
+without a load stays in place, with its inputs moved to a tie.
+
 Hand-off views
 --------------
 
