@@ -15,9 +15,9 @@ include flow/layout.mk
 -include checks.mk
 include tb/bench.mk
 include eco1.mk
-include eco2.mk
 include flow/spares.mk
 include spares.mk
+include eco2.mk
 
 # checks that run on every landing, and the patched copies of ECO 1 and ECO 2 with their synthesis
 ci: signoff-ci bench-checks-bad-inputs place check-floorplan check-floorplan-bad signoff-early equiv-placed \

@@ -10,6 +10,7 @@ a candidate: the equivalence check of the patched netlist is the proof.
 """
 
 import argparse
+import fnmatch
 import random
 import re
 import sys
@@ -242,6 +243,7 @@ def main():
     parser.add_argument('--chains', required=True, help='scan chain list of the routed database')
     parser.add_argument('--hold', action='append', default=[], help='PORT=VALUE held in both netlists')
     parser.add_argument('--prefix', default='eco1')
+    parser.add_argument('--spares', default=None, help='name pattern of spare cells, which the new netlist lacks')
     parser.add_argument('--output', required=True, help='patch as Tcl data')
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -289,7 +291,8 @@ def main():
                 changed.append((name, pin))
     removed_registers = sorted(name for name in routed.instances
                                if routed.is_register(name) and name not in new.instances
-                               and name in domains and not name.startswith('scan_lockup_'))
+                               and name in domains and not name.startswith('scan_lockup_')
+                               and not (args.spares and fnmatch.fnmatchcase(name, args.spares)))
     if removed_registers:
         raise SystemExit(f'registers removed by the change are not handled: {removed_registers[:5]}')
 

@@ -121,5 +121,25 @@ workload = "test=workload,cases=cases"
 # 4 mA at 1.2 V on the PLL's own supply
 macro_mw.wewak_pll = 4.8
 
-# [frozen] and [[goal]], for the routed die of release 1.2, come with the ECO's
-# layout stages
+# The routed die of release 1.2, which the ECO changes by wires and vias alone: the same cells in
+# the same places, fillers included, and every wire, via and fill above Metal5 as it was.
+[frozen]
+start = "build/spares/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
