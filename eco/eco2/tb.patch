@@ -1,13 +1,14 @@
 diff -ruN a/tb/wewak_lock_drop.sv b/tb/wewak_lock_drop.sv
 --- a/tb/wewak_lock_drop.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/wewak_lock_drop.sv	2026-12-22 03:13:36.402249007 +0000
-@@ -0,0 +1,20 @@
++++ b/tb/wewak_lock_drop.sv	2026-12-22 03:34:08.552345455 +0000
+@@ -0,0 +1,21 @@
 +`timescale 1ns/1ps
 +
 +// LOCK of the PLL model low for as long as the testbench sets lock_drop. The model cannot drop its
-+// lock for one ring_clk period, and the main bench may not reach inside the design, so the force
-+// is bound into the PLL from the extra bench. The PLL stays an instance in the sign-off's flat
-+// mutant netlists, so the same force works there.
++// lock for one ring_clk period, and it is a hand-off view, so it gets no test input for that. The
++// main bench may not reach inside the design, so the force is bound into the PLL from the extra
++// bench. The PLL stays an instance in the sign-off's flat mutant netlists, so the same force works
++// there too.
 +module wewak_lock_drop;
 +  import wewak_tb_pkg::*;
 +
