@@ -49,16 +49,25 @@ check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
 equiv-placed: $(LAYOUT_PLACED_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_PLACED_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equiv_placed "EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
 
-# The whole sign-off of release 1.0 and of ECO 1. Once the GDS of 1.0 stands, the ECO's layout is
-# built beside the sign-off of 1.0, and each database gets the project's own checks beside every
-# check of the sign-off command, since the idle-power simulation alone takes most of an hour. Last
-# come the worst paths on each run's parasitics.
-signoff: $(LAYOUT_GDS)
-	$(MAKE) -j 10 own-checks signoff-run eco1-own-checks eco1-signoff-run
-	$(MAKE) worst-paths PATHS_RUN=$(BUILD)/signoff/wewak
-	$(MAKE) eco1-worst-paths
+# The whole sign-off of release 1.2, the spare cells, and of release 1.3, ECO 2 on them. Both
+# layouts are built first, which builds those of releases 1.0 and 1.1 on the way. Then each database
+# gets the project's own checks beside every check of the sign-off command, since the idle-power
+# simulation alone takes most of an hour. Last come the worst paths on each run's parasitics.
+# signoff-1.0 and signoff-1.1 sign off the two earlier releases the same way.
+.PHONY: signoff-1.0 signoff-1.1 own-checks signoff-run
 
-.PHONY: own-checks signoff-run
+signoff: $(SPARES_GDS) $(ECO2_GDS) $(ECO2_MASKS)
+	$(MAKE) -j 10 spares-own-checks spares-signoff-run eco2-own-checks eco2-signoff-run
+	$(MAKE) spares-worst-paths
+	$(MAKE) eco2-worst-paths
+
+signoff-1.0: $(LAYOUT_GDS)
+	$(MAKE) -j 10 own-checks signoff-run
+	$(MAKE) worst-paths PATHS_RUN=$(BUILD)/signoff/wewak
+
+signoff-1.1: $(ECO_GDS)
+	$(MAKE) -j 10 eco1-own-checks eco1-signoff-run
+	$(MAKE) eco1-worst-paths
 
 own-checks: checks capture-timing check-routed
 
@@ -76,8 +85,9 @@ pll-libs:
 	python3 views/pll/make_pll_lib.py $(PLL_BUILT_DIR)
 
 # Hand-off views of a release's routed die, and the reports of its sign-off run in SIGNOFF_OUT:
-# release 1.1, which is ECO 1, or with RELEASE=1.0 the die of release 1.0.
-RELEASE ?= 1.1
+# release 1.3, which is ECO 2 on the spare cells, or with RELEASE=1.2, 1.1 or 1.0 an earlier die.
+# Release 1.2 adds the list of spare cells, and release 1.3 that list and the changed masks.
+RELEASE ?= 1.3
 
 ifeq ($(RELEASE),1.0)
 HANDOFF_LAYOUT     := $(LAYOUT_DIR)
@@ -90,6 +100,30 @@ HANDOFF_SDC_SHIFT  := $(LAYOUT_SDC_SHIFT)
 HANDOFF_SDC_CAPTURE := constraints/wewak_capture.sdc
 SIGNOFF_OUT        ?= $(BUILD)/signoff/wewak
 IDLE_POWER_OUT     ?= $(BUILD)/checks/idle_power
+else ifeq ($(RELEASE),1.2)
+HANDOFF_LAYOUT     := $(SPARES_LAYOUT_DIR)
+HANDOFF_GDS        := $(SPARES_GDS)
+HANDOFF_DEF        := $(SPARES_FINAL_DEF)
+HANDOFF_CHAINS     := $(SPARES_CHAINS)
+HANDOFF_CONFIG     := $(SPARES_CONFIG)
+HANDOFF_SDC_FUNC   := $(ECO_SRC)/constraints/wewak_func.sdc
+HANDOFF_SDC_SHIFT  := $(ECO_SRC)/constraints/wewak_shift.sdc
+HANDOFF_SDC_CAPTURE := $(ECO_SRC)/constraints/wewak_capture.sdc
+SIGNOFF_OUT        ?= $(SPARES_SIGNOFF_OUT)
+IDLE_POWER_OUT     ?= $(SPARES_OWN_CHECKS_DIR)/idle_power
+HANDOFF_EXTRA      := spares
+else ifeq ($(RELEASE),1.3)
+HANDOFF_LAYOUT     := $(ECO2_LAYOUT_DIR)
+HANDOFF_GDS        := $(ECO2_GDS)
+HANDOFF_DEF        := $(ECO2_FINAL_DEF)
+HANDOFF_CHAINS     := $(ECO2_CHAINS)
+HANDOFF_CONFIG     := $(ECO2_CONFIG)
+HANDOFF_SDC_FUNC   := $(ECO2_SRC)/constraints/wewak_func.sdc
+HANDOFF_SDC_SHIFT  := $(ECO2_SRC)/constraints/wewak_shift.sdc
+HANDOFF_SDC_CAPTURE := $(ECO2_SRC)/constraints/wewak_capture.sdc
+SIGNOFF_OUT        ?= $(ECO2_SIGNOFF_OUT)
+IDLE_POWER_OUT     ?= $(ECO2_CHECKS_DIR)/idle_power
+HANDOFF_EXTRA      := spares masks
 else ifeq ($(RELEASE),1.1)
 HANDOFF_LAYOUT     := $(ECO_LAYOUT_DIR)
 HANDOFF_GDS        := $(ECO_GDS)
@@ -102,7 +136,7 @@ HANDOFF_SDC_CAPTURE := $(ECO_SRC)/constraints/wewak_capture.sdc
 SIGNOFF_OUT        ?= $(ECO_SIGNOFF_OUT)
 IDLE_POWER_OUT     ?= $(ECO_CHECKS_DIR)/idle_power
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 
 HANDOFF_DIR    ?= $(BUILD)/handoff/$(RELEASE)
@@ -142,6 +176,13 @@ handoff-views:
 	cp $(HANDOFF_PLL) $(HANDOFF_DIR)/pll/
 	python3 scripts/handoff_scan_chains.py --chains $(HANDOFF_CHAINS) --settings flow/settings.tcl \
 		--netlist $(HANDOFF_LAYOUT)/final.v --output $(HANDOFF_DIR)/wewak_scan_chains.txt
+ifneq ($(filter spares,$(HANDOFF_EXTRA)),)
+	python3 scripts/handoff_spares.py --settings flow/settings.tcl --def $(HANDOFF_DEF) --chains $(HANDOFF_CHAINS) \
+		--output $(HANDOFF_DIR)/wewak_spares.tsv
+endif
+ifneq ($(filter masks,$(HANDOFF_EXTRA)),)
+	cp $(ECO2_MASKS) $(HANDOFF_DIR)/wewak_changed_masks.tsv
+endif
 
 handoff-reports:
 	python3 scripts/handoff_reports.py --signoff $(SIGNOFF_OUT) --config $(HANDOFF_CONFIG) \
@@ -154,6 +195,15 @@ HANDOFF_CHECK = python3 scripts/handoff_check.py --views $(HANDOFF_DIR) --layout
 
 handoff-check:
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check
+ifneq ($(filter spares,$(HANDOFF_EXTRA)),)
+	python3 scripts/handoff_spares.py --settings flow/settings.tcl --def $(HANDOFF_DEF) --chains $(HANDOFF_CHAINS) \
+		--check $(HANDOFF_DIR)/wewak_spares.tsv
+endif
+ifneq ($(filter masks,$(HANDOFF_EXTRA)),)
+	python3 scripts/gds_layers.py $(SPARES_GDS) $(HANDOFF_DIR)/wewak_chip.gds --threads $(THREADS) \
+		--output $(HANDOFF_WORK)/check/changed_masks.tsv --allow $$(grep -v '^#' $(ECO2_LAYERS))
+	cmp $(HANDOFF_WORK)/check/changed_masks.tsv $(HANDOFF_DIR)/wewak_changed_masks.tsv
+endif
 
 # the check must fail on a slow view with one arc moved, with a miss (exit 1) that names the arc
 handoff-check-bad-input:
@@ -167,4 +217,4 @@ handoff-check-bad-input:
 		|| { echo "the hand-off check did not name the moved arc"; exit 1; }
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/handoff $(ECO_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff $(BUILD)/handoff $(ECO_DIR) $(SPARES_DIR) $(ECO2_DIR)

@@ -85,3 +85,32 @@ eco2-layout $(ECO2_FINAL_DEF) $(ECO2_GDS) $(ECO2_CHAINS):
 else
 include flow/eco2.mk
 endif
+
+# Sign-off of release 1.3 and the project's own checks on its database, with the patched sources
+# of ECO 2. The spare check takes the spares that the ECO used, which no longer hold ties.
+ECO2_SIGNOFF_OUT := $(BUILD)/signoff/wewak-eco2
+ECO2_CHECKS_DIR  := $(ECO2_DIR)/checks
+
+ECO2_CHECKS = CHECKS_DIR=$(ECO2_CHECKS_DIR) CHECKS_LAYOUT=$(ECO2_LAYOUT_DIR) CHECKS_NETLIST=$(ECO2_LAYOUT_DIR)/final.v \
+              CHECKS_SPEF=$(ECO2_LAYOUT_DIR)/final.spef CHECKS_CHAINS=$(ECO2_CHAINS) CHECKS_SOURCES=$(ECO2_SRC) \
+              XCHECK_NETLIST=$(ECO2_LAYOUT_DIR)/final.v CAPTURE_SDC=$(ECO2_SRC)/constraints/wewak_capture.sdc
+
+.PHONY: eco2-signoff-run eco2-own-checks eco2-check-routed eco2-check-spares eco2-worst-paths
+
+eco2-signoff-run: $(ECO2_NETLIST) $(ECO2_GDS) pll-libs
+	signoff run $(ECO2_CONFIG) --out $(ECO2_SIGNOFF_OUT)
+
+eco2-own-checks: $(ECO2_FINAL_DEF) $(ECO2_SRC)/design.json
+	$(MAKE) -j 4 checks capture-timing eco2-check-routed eco2-check-spares $(ECO2_CHECKS)
+
+eco2-check-routed: $(ECO2_FINAL_DEF) $(ECO2_CHAINS)
+	python3 scripts/check_floorplan.py --def $(ECO2_FINAL_DEF) --settings flow/settings.tcl \
+		--chains $(ECO2_CHAINS) --pad-list doc/integration.rst --chain-spread $(SPARE_CHAIN_SPREAD)
+
+eco2-check-spares: $(ECO2_FINAL_DEF) $(ECO2_CHAINS)
+	mkdir -p $(ECO2_CHECKS_DIR)
+	$(CHECK_SPARES) --def $(ECO2_FINAL_DEF) --chains $(ECO2_CHAINS) --used $(ECO2_LAYOUT_DIR)/eco2_changes.tsv \
+		--report $(ECO2_CHECKS_DIR)/register_distances.tsv
+
+eco2-worst-paths:
+	$(MAKE) worst-paths $(ECO2_CHECKS) PATHS_RUN=$(ECO2_SIGNOFF_OUT)

@@ -86,3 +86,30 @@ $(SPARES_PICTURES) &: $(SPARES_PICTURE_DEF) $(SPARES_LIST) flow/spares_picture.t
 		magick $(SPARES_LAYOUT_DIR)/spares_$${view}_full.png -draw "$$(cat $(SPARES_LAYOUT_DIR)/spares_$${view}_marks.mvg)" \
 			-resize 700x700 -colors 64 $(SPARES_LAYOUT_DIR)/spares_$$view.png || exit 1; \
 	done
+
+# Sign-off of release 1.2 and the project's own checks on its database, with ECO 1's patched
+# sources, which release 1.2 keeps. Each variable that names a layout file is given, so that no
+# stage of an earlier release can start from here.
+SPARES_CONFIG          := signoff/wewak_spares.toml
+SPARES_SIGNOFF_OUT     := $(BUILD)/signoff/wewak-spares
+SPARES_OWN_CHECKS_DIR  := $(SPARES_DIR)/checks
+
+SPARES_CHECKS = CHECKS_DIR=$(SPARES_OWN_CHECKS_DIR) CHECKS_LAYOUT=$(SPARES_LAYOUT_DIR) \
+                CHECKS_NETLIST=$(SPARES_LAYOUT_DIR)/final.v CHECKS_SPEF=$(SPARES_LAYOUT_DIR)/final.spef \
+                CHECKS_CHAINS=$(SPARES_CHAINS) CHECKS_SOURCES=$(ECO_SRC) XCHECK_NETLIST=$(SPARES_LAYOUT_DIR)/final.v \
+                CAPTURE_SDC=$(ECO_SRC)/constraints/wewak_capture.sdc
+
+.PHONY: spares-signoff-run spares-own-checks spares-check-routed spares-worst-paths
+
+spares-signoff-run: $(ECO_NETLIST) $(SPARES_GDS) pll-libs
+	signoff run $(SPARES_CONFIG) --out $(SPARES_SIGNOFF_OUT)
+
+spares-own-checks: $(SPARES_FINAL_DEF) $(ECO_SRC)/design.json
+	$(MAKE) -j 4 checks capture-timing spares-check-routed check-spares check-spares-bad $(SPARES_CHECKS)
+
+spares-check-routed: $(SPARES_LAYOUT_DIR)/12_eco.def $(SPARES_CHAINS)
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --chains $(SPARES_CHAINS) \
+		--pad-list doc/integration.rst --chain-spread $(SPARE_CHAIN_SPREAD)
+
+spares-worst-paths:
+	$(MAKE) worst-paths $(SPARES_CHECKS) PATHS_RUN=$(SPARES_SIGNOFF_OUT)

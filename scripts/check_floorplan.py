@@ -347,7 +347,7 @@ def check_pad_list(design, settings, pad_list, box_of):
     return faults
 
 
-def check(design, settings, macros, chains_path):
+def check(design, settings, macros, chains_path, chain_spread=1):
     faults = []
     units = design["units"]
 
@@ -385,7 +385,7 @@ def check(design, settings, macros, chains_path):
         if macro is None:
             raise CheckError(f"no LEF for {component['master']} of {name}")
         area = macro["size"][0] * macro["size"][1]
-        if macro["class"].startswith("CORE"):
+        if macro["class"].startswith("CORE") and macro["class"] != "CORE SPACER":
             cell_area += area
         elif macro["class"].startswith("BLOCK"):
             macro_area += area
@@ -551,8 +551,8 @@ def check(design, settings, macros, chains_path):
             else:
                 faults.append(f"chain {chain}: {instance} is a {cell}, no scan flop")
         lengths[chain] = flops
-    if lengths and max(lengths.values()) - min(lengths.values()) > 1:
-        faults.append(f"chains are not balanced within one flop: {lengths}")
+    if lengths and max(lengths.values()) - min(lengths.values()) > chain_spread:
+        faults.append(f"chains are not balanced within {chain_spread} flops: {lengths}")
     twice = [name for name, count in seen.items() if count > 1]
     if twice:
         faults.append(f"{len(twice)} cells in more than one place of the chains, such as {twice[0]}")
@@ -580,12 +580,14 @@ def main():
     parser.add_argument("--settings", required=True, help="the layout flow's settings (Tcl)")
     parser.add_argument("--chains", required=True, help="scan chain order written by the flow")
     parser.add_argument("--pad-list", help="integration notes whose pad tables must match the DEF")
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="largest difference in flip-flops between two chains")
     args = parser.parse_args()
     try:
         settings = read_settings(args.settings)
         macros, sites = read_lef([settings["tech_lef"], *settings["cell_lefs"], settings["pll_lef"]])
         design = read_def(args.def_path, sites)
-        faults = check(design, settings, macros, args.chains)
+        faults = check(design, settings, macros, args.chains, args.chain_spread)
         if args.pad_list:
             pad_list = read_pad_list(args.pad_list)
             print(f"pad list: {sum(len(listed) for listed in pad_list.values())} pads in {args.pad_list}")

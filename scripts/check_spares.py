@@ -350,7 +350,8 @@ def check_tied(netlist, instance, pin, cluster, faults):
         faults.append(f"{instance} {pin} is on net {net}, driven by {source}, not by a tie of cluster {cluster}")
 
 
-def check_connections(netlist, clusters, chains, lockup_master, registers, faults):
+def check_connections(netlist, clusters, chains, lockup_master, registers, faults, used=frozenset(),
+                      unloaded=frozenset()):
     """The tie, gate and flop rules; returns the spare flops' domains."""
     components = netlist.design["components"]
     place = {}
@@ -379,7 +380,8 @@ def check_connections(netlist, clusters, chains, lockup_master, registers, fault
             if len(loads) > TIE_LOADS:
                 faults.append(f"{tie} drives {len(loads)} loads, more than {TIE_LOADS}")
             strangers = [load for load in loads if not (SPARE_NAME.fullmatch(load[0])
-                                                        and SPARE_NAME.fullmatch(load[0]).group(1) == cluster)]
+                                                        and SPARE_NAME.fullmatch(load[0]).group(1) == cluster)
+                         and load[0] not in unloaded]
             if strangers:
                 faults.append(f"{tie} drives {strangers[0][0]} {strangers[0][1]}, which is no spare of cluster {cluster}")
 
@@ -387,6 +389,8 @@ def check_connections(netlist, clusters, chains, lockup_master, registers, fault
             if kind in ("tie", "flop") or kind in SUPPORT:
                 continue
             for instance in instances:
+                if instance in used:
+                    continue
                 pins = netlist.macros[components[instance]["master"]]["pins"]
                 for pin, (direction, use) in sorted(pins.items()):
                     if use != "SIGNAL":
@@ -400,7 +404,8 @@ def check_connections(netlist, clusters, chains, lockup_master, registers, fault
                             faults.append(f"{instance} {pin} drives {loads[0][0]} {loads[0][1]} on net {net}")
 
         for flop in kinds.get("flop", []):
-            check_tied(netlist, flop, "D", cluster, faults)
+            if flop not in used:
+                check_tied(netlist, flop, "D", cluster, faults)
             if flop not in place:
                 faults.append(f"{flop} is in no scan chain")
                 continue
@@ -432,6 +437,8 @@ def check_connections(netlist, clusters, chains, lockup_master, registers, fault
 
             net = netlist.net_of.get((flop, "Q"))
             loads = netlist.loads(net) if net else []
+            if flop in used and len(loads) > 1:
+                loads = [load for load in loads if load[1] == "SCD"]
             if len(loads) != 1:
                 faults.append(f"{flop} Q drives {len(loads)} loads, not exactly the next scan element")
             elif index + 1 < len(entries):
@@ -467,6 +474,8 @@ def main():
     parser.add_argument("--max-cluster-um", type=float, default=200.0)
     parser.add_argument("--max-flop-um", type=float, default=300.0)
     parser.add_argument("--report", help="TSV of every register's distances")
+    parser.add_argument("--used", help="changes of an ECO, whose rows 'used INSTANCE ...' name spares that it joined "
+                                       "to its logic, and rows 'unloaded INSTANCE ...' the gates that it tied")
     args = parser.parse_args()
 
     faults = []
@@ -501,7 +510,18 @@ def main():
             lacking = [kind for kind in KINDS if not kinds.get(kind)]
             if lacking:
                 faults.append(f"cluster {cluster} has no {', '.join(lacking)}")
-        flop_domains = check_connections(netlist, clusters, chains, lockup_master, registers, faults)
+        used = set()
+        unloaded = set()
+        if args.used:
+            with open(args.used) as handle:
+                for line in handle:
+                    fields = line.rstrip("\n").split("\t")
+                    if fields[0] in ("used", "unloaded"):
+                        if len(fields) < 2 or fields[1] not in design["components"]:
+                            raise CheckError(f"{args.used}: no cell {fields[1:2]}")
+                        (used if fields[0] == "used" else unloaded).add(fields[1])
+            print(f"spares used by the ECO: {len(used)}")
+        flop_domains = check_connections(netlist, clusters, chains, lockup_master, registers, faults, used, unloaded)
     except CheckError as error:
         print(f"check_spares: cannot check: {error}")
         return 2
