@@ -101,3 +101,17 @@ $(ECO2_GDS): $(ECO2_FINAL_DEF) $(ECO2_LAYOUT_DIR)/final.views $(ECO2_LAYERS) $(S
 $(ECO2_MASKS): $(ECO2_GDS) $(SPARES_GDS) scripts/gds_layers.py
 	python3 scripts/gds_layers.py $(SPARES_GDS) $(ECO2_GDS) --threads $(THREADS) --output $@ \
 		--allow $$(grep -v '^#' $(ECO2_LAYERS))
+
+# the used spares, the gate left without a load and the ECO's nets, on a zoom of the die
+ECO2_PICTURE := $(ECO2_LAYOUT_DIR)/eco2_die.png
+
+.PHONY: eco2-picture
+
+eco2-picture: $(ECO2_PICTURE)
+
+$(ECO2_PICTURE): $(ECO2_FINAL_DEF) $(ECO2_NETS) $(ECO2_LAYOUT_DIR)/eco2_changes.tsv flow/eco2_picture.tcl
+	LAYOUT_DIR=$(ECO2_LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/eco2_picture.tcl \
+		> $(ECO2_LAYOUT_DIR)/eco2_picture.log 2>&1 || { tail -30 $(ECO2_LAYOUT_DIR)/eco2_picture.log; exit 1; }
+	grep -q '^used spares:' $(ECO2_LAYOUT_DIR)/eco2_picture.log || { tail -30 $(ECO2_LAYOUT_DIR)/eco2_picture.log; exit 1; }
+	magick $(ECO2_LAYOUT_DIR)/eco2_die_full.png -draw "$$(cat $(ECO2_LAYOUT_DIR)/eco2_die_marks.mvg)" \
+		-resize 700x700 -colors 64 $@
