@@ -19,9 +19,10 @@ include flow/spares.mk
 include spares.mk
 include eco2.mk
 
-# checks that run on every landing, and the patched copies of ECO 1 and ECO 2 with their synthesis
+# checks that run on every landing, the patched copies of ECO 1 and ECO 2 with their synthesis, and
+# ECO 2's extra bench in the simulator
 ci: signoff-ci bench-checks-bad-inputs place check-floorplan check-floorplan-bad signoff-early equiv-placed \
-	eco1-signoff-ci eco1-equiv eco2-signoff-ci eco2-equiv
+	eco1-signoff-ci eco1-equiv eco2-signoff-ci eco2-equiv eco2-bench-sim
 
 signoff-ci:
 	signoff run signoff/wewak.toml --only lock,design,bench,coverage,mutants
