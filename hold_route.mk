@@ -1,20 +1,26 @@
 # Routing of a metal-only ECO's nets with every other wire held, tried on the final layout of
 # release 1.1: ten short nets lose their wires and are routed again, the result is checked net by
-# net and read back by the router.
+# net and read back by the router. The layer comparison of GDS files is tried on releases 1.0
+# and 1.1.
 HOLD_DIR      ?= $(BUILD)/hold_route
 HOLD_RELEASE  ?= $(BUILD)/eco1/layout
+HOLD_FIRST    ?= $(BUILD)/layout
 HOLD_TECH_LEF ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/ihp-sg13g2)/lef/sg13g2_tech.lef
 HOLD_ROUTE    := python3 scripts/hold_route.py
 HOLD_BASE     := $(HOLD_DIR)/base
 
-.PHONY: hold-route-trial hold-route-trial-bad
+.PHONY: hold-route-trial hold-route-trial-bad gds-layers-trial
 
 hold-route-trial: $(HOLD_DIR)/compare.txt $(HOLD_DIR)/hold_route_check.log hold-route-trial-bad
 
-# The release's files are copied once, so that the trial never sets off its stages.
+# The releases' files are copied once, so that the trials never set off their stages.
 $(HOLD_BASE)/final.def:
 	mkdir -p $(@D)
 	cp $(HOLD_RELEASE)/final.def $(HOLD_RELEASE)/final.views $(HOLD_RELEASE)/final.gds $(@D)
+
+$(HOLD_DIR)/release_1.0/final.gds:
+	mkdir -p $(@D)
+	cp $(HOLD_FIRST)/final.gds $@
 
 $(HOLD_DIR)/hold_route_patched.def $(HOLD_DIR)/nets.txt &: $(HOLD_BASE)/final.def tests/cases/hold_route_unroute.tcl
 	HOLD_ROUTE_BASE=$< HOLD_ROUTE_NETS=$(HOLD_DIR)/nets.txt HOLD_ROUTE_PATCHED=$(HOLD_DIR)/hold_route_patched.def \
@@ -55,3 +61,17 @@ hold-route-trial-bad: $(HOLD_DIR)/hold_route_spliced.def
 	LAYOUT_DIR=$(HOLD_DIR)/bad PNR_HOOKS=$(PNR_HOLD_ROUTE_HOOKS) $(PNR_CMD) flow/hold_route_check.tcl > $(HOLD_DIR)/bad/hold_route_check.log 2>&1; \
 		test $$? -eq 1 || { echo "the read-back let a moved wire pass"; exit 1; }
 	grep -h "DIFFERS\|FLOW-ERROR" $(HOLD_DIR)/bad/compare.txt $(HOLD_DIR)/bad/hold_route_check.log
+
+# The layer comparison on releases 1.0 and 1.1, where ECO 1 added cells and so changed base layers
+# too, and on release 1.1 against a copy written again, whose dates and order of records differ.
+gds-layers-trial: $(HOLD_DIR)/release_1.0/final.gds $(HOLD_BASE)/final.def
+	python3 scripts/gds_layers.py $< $(HOLD_BASE)/final.gds --threads $(THREADS) \
+		--output $(HOLD_DIR)/layers_1.0_1.1.tsv > $(HOLD_DIR)/layers_1.0_1.1.txt; \
+		test $$? -eq 1 || { echo "no layer differs between releases 1.0 and 1.1"; exit 1; }
+	cat $(HOLD_DIR)/layers_1.0_1.1.txt
+	grep -q "Activ.drawing" $(HOLD_DIR)/layers_1.0_1.1.txt
+	python3 -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); layout.write(sys.argv[2])" \
+		$(HOLD_BASE)/final.gds $(HOLD_DIR)/release_1.1_copy.gds
+	! python3 scripts/gds_compare.py $(HOLD_BASE)/final.gds $(HOLD_DIR)/release_1.1_copy.gds
+	python3 scripts/gds_layers.py $(HOLD_BASE)/final.gds $(HOLD_DIR)/release_1.1_copy.gds --threads $(THREADS) \
+		--output $(HOLD_DIR)/layers_1.1_copy.tsv
