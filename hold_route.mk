@@ -1,15 +1,16 @@
 # Routing of a metal-only ECO's nets with every other wire held, tried on the final layout of
 # release 1.1: ten short nets lose their wires and are routed again, the result is checked net by
-# net and read back by the router. The layer comparison of GDS files is tried on releases 1.0
-# and 1.1.
+# net and read back by the router, and its GDS gets new fill on the changed layers alone. The
+# layer comparison of GDS files is tried on releases 1.0 and 1.1 as well.
 HOLD_DIR      ?= $(BUILD)/hold_route
 HOLD_RELEASE  ?= $(BUILD)/eco1/layout
 HOLD_FIRST    ?= $(BUILD)/layout
 HOLD_TECH_LEF ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/ihp-sg13g2)/lef/sg13g2_tech.lef
 HOLD_ROUTE    := python3 scripts/hold_route.py
 HOLD_BASE     := $(HOLD_DIR)/base
+HOLD_GDS_DIR  := $(HOLD_DIR)/gds
 
-.PHONY: hold-route-trial hold-route-trial-bad gds-layers-trial
+.PHONY: hold-route-trial hold-route-trial-bad hold-route-gds gds-layers-trial
 
 hold-route-trial: $(HOLD_DIR)/compare.txt $(HOLD_DIR)/hold_route_check.log hold-route-trial-bad
 
@@ -61,6 +62,35 @@ hold-route-trial-bad: $(HOLD_DIR)/hold_route_spliced.def
 	LAYOUT_DIR=$(HOLD_DIR)/bad PNR_HOOKS=$(PNR_HOLD_ROUTE_HOOKS) $(PNR_CMD) flow/hold_route_check.tcl > $(HOLD_DIR)/bad/hold_route_check.log 2>&1; \
 		test $$? -eq 1 || { echo "the read-back let a moved wire pass"; exit 1; }
 	grep -h "DIFFERS\|FLOW-ERROR" $(HOLD_DIR)/bad/compare.txt $(HOLD_DIR)/bad/hold_route_check.log
+
+# The spliced layout through the release's GDS steps, and then the release's fill on every layer
+# that the ECO leaves as it was. Only the changed layers and their fill may differ from the release.
+$(HOLD_GDS_DIR)/final_all_fill.gds: $(HOLD_DIR)/hold_route_spliced.def flow/gds.py flow/gds_fill.py
+	mkdir -p $(@D)
+	cp $< $(@D)/final.def
+	cp $(HOLD_BASE)/final.views $(@D)/final.views
+	$(call gds_steps,$(@D))
+	mv $(@D)/final.gds $@
+
+$(HOLD_GDS_DIR)/final.gds: $(HOLD_GDS_DIR)/final_all_fill.gds $(HOLD_DIR)/layers.txt flow/gds_eco_fill.py
+	klayout -zz -r flow/gds_eco_fill.py -rd views=$(@D)/final.views -rd base=$(HOLD_BASE)/final.gds -rd input=$< \
+		-rd layers=$(HOLD_DIR)/layers.txt -rd output=$@ -rd threads=$(THREADS) > $(@D)/gds_eco_fill.log 2>&1 \
+		|| { tail -20 $(@D)/gds_eco_fill.log; exit 1; }
+
+# A list of changed layers that leaves out Metal3 and Metal4 must stop the fill exchange, and a
+# comparison that allows one changed layer too few must fail.
+hold-route-gds: $(HOLD_GDS_DIR)/final.gds
+	python3 scripts/gds_layers.py $(HOLD_BASE)/final.gds $< --threads $(THREADS) --output $(HOLD_GDS_DIR)/layers.tsv \
+		--allow $$(grep -v '^#' $(HOLD_DIR)/layers.txt)
+	klayout -zz -r flow/gds_eco_fill.py -rd views=$(HOLD_GDS_DIR)/final.views -rd base=$(HOLD_BASE)/final.gds \
+		-rd input=$(HOLD_GDS_DIR)/final_all_fill.gds -rd layers=tests/cases/hold_route_layers_short.txt \
+		-rd output=$(HOLD_GDS_DIR)/bad.gds -rd threads=$(THREADS) > $(HOLD_GDS_DIR)/gds_eco_fill_bad.log 2>&1; \
+		test $$? -eq 1 || { echo "the fill exchange kept the base's fill on a changed layer"; exit 1; }
+	grep "drawn anew" $(HOLD_GDS_DIR)/gds_eco_fill_bad.log
+	python3 scripts/gds_layers.py $(HOLD_BASE)/final.gds $< --threads $(THREADS) \
+		--allow $$(grep -v '^#' $(HOLD_DIR)/layers.txt | sed '$$d') > $(HOLD_GDS_DIR)/layers_bad.txt; \
+		test $$? -eq 1 || { echo "the layer comparison let a changed layer pass that was not allowed"; exit 1; }
+	grep "not allowed" $(HOLD_GDS_DIR)/layers_bad.txt
 
 # The layer comparison on releases 1.0 and 1.1, where ECO 1 added cells and so changed base layers
 # too, and on release 1.1 against a copy written again, whose dates and order of records differ.
