@@ -3,6 +3,7 @@
 
 import argparse
 import difflib
+import os
 import re
 import sys
 import time
@@ -16,6 +17,11 @@ TOKEN = re.compile(r'\S+')
 
 class DefError(Exception):
     pass
+
+
+def platform_tech_lef():
+    platform = os.environ.get('PLATFORM_DIR') or os.path.join(os.environ.get('FLOW_HOME', ''), 'platforms', 'ihp-sg13g2')
+    return os.path.join(platform, 'lef', 'sg13g2_tech.lef')
 
 
 def fail(message):
@@ -511,11 +517,20 @@ def scratch(args):
                 open_nets.append(name)
             nets.append(chunk)
             continue
-        held.append(special_statement(net, converter))
+        held.append((name, special_statement(net, converter)))
     if open_nets:
         raise DefError(f'{len(open_nets)} unlisted nets have pins but no wiring, so the router would '
                        f'route them and the splice would drop their wires: {", ".join(open_nets[:10])}')
-    specials = [chunk for _, chunk in definition.statements['SPECIALNETS']] + held
+    # A net that is special and has regular wires as well keeps one statement, with both wirings.
+    specials = [chunk for _, chunk in definition.statements['SPECIALNETS']]
+    index_of = {name: index for index, (name, _) in enumerate(definition.statements['SPECIALNETS'])}
+    for name, statement in held:
+        if name in index_of:
+            wiring = statement.split('\n', 1)[1] if '\n' in statement else ' ;\n'
+            existing = specials[index_of[name]].rstrip()
+            specials[index_of[name]] = existing[:-1].rstrip() + '\n' + wiring
+        else:
+            specials.append(statement)
     with open(args.output, 'w') as handle:
         handle.write(replace_sections(definition, {'SPECIALNETS': specials, 'NETS': nets}))
     print(f'scratch: {len(held)} nets held as special nets, {len(listed)} left to route, '
@@ -703,40 +718,36 @@ def compare(args):
     for side, definition in enumerate((before, after)):
         for section in ('SPECIALNETS', 'NETS'):
             for name, chunk in definition.statements[section]:
-                sides.setdefault(name, [None, None])[side] = (section, chunk)
+                sides.setdefault((section, name), [None, None])[side] = chunk
     checked = 0
     listed_layers = [set(), set()]
-    for name, (first, second) in sides.items():
+    for (section, name), chunks in sides.items():
+        special = section == 'SPECIALNETS'
         if name in listed:
-            for side, entry in enumerate((first, second)):
-                if entry:
-                    net = Net(entry[1], entry[0] == 'SPECIALNETS')
-                    listed_layers[side] |= wiring_layers(net, layer_names, via_layers)
+            for side, chunk in enumerate(chunks):
+                if chunk:
+                    listed_layers[side] |= wiring_layers(Net(chunk, special), layer_names, via_layers)
             continue
-        if first is None or second is None:
-            faults.append(f'net {name} is only in the {"before" if second is None else "after"} DEF')
+        if None in chunks:
+            faults.append(f'{section} {name} is only in the {"before" if chunks[1] is None else "after"} DEF')
             continue
         checked += 1
-        if first[1] == second[1]:
+        if chunks[0] == chunks[1]:
             continue
-        if first[0] != second[0]:
-            faults.append(f'net {name} moved from {first[0]} to {second[0]}')
-            continue
-        special = first[0] == 'SPECIALNETS'
-        first, second = Net(first[1], special), Net(second[1], special)
+        first, second = Net(chunks[0], special), Net(chunks[1], special)
         if first.pins() != second.pins():
-            faults.append(f'net {name} joins other pins')
+            faults.append(f'{section} {name} joins other pins')
         if sorted(map(tuple, first.properties)) != sorted(map(tuple, second.properties)):
-            faults.append(f'net {name} has other properties')
+            faults.append(f'{section} {name} has other properties')
         shapes = canonical(first, other_layer), canonical(second, other_layer)
         if shapes[0] != shapes[1]:
             lost = sum((shapes[0] - shapes[1]).values())
             gained = sum((shapes[1] - shapes[0]).values())
-            faults.append(f'net {name}: wiring differs, {lost} wires or vias gone and {gained} new')
+            faults.append(f'{section} {name}: wiring differs, {lost} wires or vias gone and {gained} new')
 
     order = {layer: index for index, layer in enumerate(technology.layer_order)}
     changed = sorted(listed_layers[0] | listed_layers[1], key=order.get)
-    print(f'compare: {checked} unlisted nets checked, {len(listed)} listed')
+    print(f'compare: {checked} net statements off the list checked, {len(listed)} nets listed')
     print(f'listed nets before: {" ".join(sorted(listed_layers[0], key=order.get)) or "no wiring"}')
     print(f'listed nets after: {" ".join(sorted(listed_layers[1], key=order.get)) or "no wiring"}')
     print(f'layers changed: {" ".join(changed) or "none"}')
@@ -761,19 +772,19 @@ def main():
     command = commands.add_parser('scratch', help='DEF for the router with every unlisted net held as a special net')
     command.add_argument('--def', dest='def_file', required=True)
     command.add_argument('--nets', required=True)
-    command.add_argument('--tech-lef', required=True)
+    command.add_argument('--tech-lef', default=platform_tech_lef())
     command.add_argument('--output', required=True)
     command = commands.add_parser('splice', help='the routed nets of the scratch DEF into the patched DEF')
     command.add_argument('--def', dest='def_file', required=True)
     command.add_argument('--routed', required=True)
     command.add_argument('--nets', required=True)
-    command.add_argument('--tech-lef', required=True)
+    command.add_argument('--tech-lef', default=platform_tech_lef())
     command.add_argument('--output', required=True)
     command = commands.add_parser('compare', help='fail where a net off the list has other wiring')
     command.add_argument('--before', required=True)
     command.add_argument('--after', required=True)
     command.add_argument('--nets', required=True)
-    command.add_argument('--tech-lef', required=True)
+    command.add_argument('--tech-lef', default=platform_tech_lef())
     command.add_argument('--layers', help='file for the layers that the listed nets use before or after')
     args = parser.parse_args()
     try:
