@@ -36,7 +36,8 @@ $(ECO2_PATCH_DATA): $(ECO2_LAYOUT_DIR)/eco2_patch_data.inputs
 $(ECO2_LAYOUT_DIR)/eco2_patch.inputs: flow/eco2_patch.tcl $(LAYOUT_SCRIPTS) $(SPARES_LAYOUT_DIR)/final.odb \
 	$(SPARES_CHAINS) $(ECO2_PATCH_DATA) $(ECO_TIMING)
 
-$(ECO2_LAYOUT_DIR)/eco2_patch.def $(ECO2_NETS) $(ECO2_LAYOUT_DIR)/eco2_changes.tsv &: $(ECO2_LAYOUT_DIR)/eco2_patch.inputs
+$(ECO2_LAYOUT_DIR)/eco2_patch.def $(ECO2_LAYOUT_DIR)/eco2_patch.v $(ECO2_NETS) $(ECO2_LAYOUT_DIR)/eco2_changes.tsv &: \
+	$(ECO2_LAYOUT_DIR)/eco2_patch.inputs
 	$(ECO2_STAGE_ENV) $(PNR_CMD) flow/eco2_patch.tcl > $(ECO2_LAYOUT_DIR)/eco2_patch.log 2>&1 \
 		|| { tail -30 $(ECO2_LAYOUT_DIR)/eco2_patch.log; exit 1; }
 
@@ -45,9 +46,31 @@ $(ECO2_CHAINS): $(SPARES_CHAINS)
 	mkdir -p $(@D)
 	cp $< $@
 
+# The patched netlist is proved equal to ECO 2's synthesis before anything is routed, in
+# functional mode. The proof must also fail on a copy with one input of a used spare on a tie.
+ECO2_PATCH_EQUIV = $(MAKE) equiv EQUIV_REFERENCE=$(ECO2_SYNTH_DIR) "EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
+
+.PHONY: eco2-patch-equiv eco2-patch-equiv-bad
+
+eco2-patch-equiv: $(ECO2_LAYOUT_DIR)/eco2_patch.equiv
+
+$(ECO2_LAYOUT_DIR)/eco2_patch.equiv: $(ECO2_LAYOUT_DIR)/eco2_patch.v $(ECO2_NETLIST)
+	$(ECO2_PATCH_EQUIV) EQUIV_NETLIST=$< EQUIV_DIR=$(ECO2_SYNTH_DIR)/equiv_patch
+	grep 'Verdict' $(ECO2_SYNTH_DIR)/equiv_patch/equiv.log > $@
+
+eco2-patch-equiv-bad: $(ECO2_LAYOUT_DIR)/eco2_patch.v $(ECO2_NETLIST)
+	mkdir -p $(ECO2_LAYOUT_DIR)/bad
+	python3 tests/cases/eco2_tied_input.py --netlist $< --changes $(ECO2_LAYOUT_DIR)/eco2_changes.tsv \
+		--output $(ECO2_LAYOUT_DIR)/bad/eco2_patch.v
+	$(ECO2_PATCH_EQUIV) EQUIV_NETLIST=$(ECO2_LAYOUT_DIR)/bad/eco2_patch.v EQUIV_DIR=$(ECO2_SYNTH_DIR)/equiv_patch_bad \
+		> $(ECO2_LAYOUT_DIR)/bad/equiv.log 2>&1; \
+		test $$? -ne 0 || { echo "the proof let an input on a tie pass"; exit 1; }
+	grep -h 'Verdict' $(ECO2_SYNTH_DIR)/equiv_patch_bad/equiv.log
+
 # the held route: every other net as special wiring, the ECO's nets routed, and their wires
 # spliced back into the patched layout
-$(ECO2_LAYOUT_DIR)/hold_route_scratch.def: $(ECO2_LAYOUT_DIR)/eco2_patch.def $(ECO2_NETS) scripts/hold_route.py
+$(ECO2_LAYOUT_DIR)/hold_route_scratch.def: $(ECO2_LAYOUT_DIR)/eco2_patch.def $(ECO2_NETS) scripts/hold_route.py \
+	$(ECO2_LAYOUT_DIR)/eco2_patch.equiv
 	$(ECO2_HOLD_ROUTE) scratch --def $< --nets $(ECO2_NETS) --tech-lef $(ECO2_TECH_LEF) --output $@
 
 $(ECO2_LAYOUT_DIR)/hold_route_routed.def: $(ECO2_LAYOUT_DIR)/hold_route_scratch.def flow/hold_route.tcl \

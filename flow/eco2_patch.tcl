@@ -382,6 +382,28 @@ dict for {master_name insts} $spares {
     }
 }
 
+# No input of a used spare may be left on a tie, or on a net whose driver the patch left without
+# a load and tied: a net that a dead gate drove carries a constant.
+set dead_outputs {}
+foreach gate $dead {
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend dead_outputs [$iterm getNet]
+        }
+    }
+}
+dict for {name spare} $mapped {
+    foreach iterm [$spare getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        if {[regexp {^spare_c[0-9]+_tie_[0-9]+_lo$} [$net getName]] || [lsearch -exact $dead_outputs $net] >= 0} {
+            stop_flow "[$spare getName]/[[$iterm getMTerm] getName] is left on the constant net [$net getName]"
+        }
+    }
+}
+
 foreach net $held_nets {
     $net setDoNotTouch 1
 }
@@ -412,3 +434,4 @@ foreach gate $dead {
 close $file
 
 write_def $layout_dir/eco2_patch.def
+write_verilog -remove_cells [list $corner_master $bond_pad_master {*}$pad_fillers {*}$filler_masters] $layout_dir/eco2_patch.v
