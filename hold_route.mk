@@ -10,7 +10,7 @@ HOLD_ROUTE    := python3 scripts/hold_route.py
 HOLD_BASE     := $(HOLD_DIR)/base
 HOLD_GDS_DIR  := $(HOLD_DIR)/gds
 
-.PHONY: hold-route-trial hold-route-trial-bad hold-route-gds gds-layers-trial
+.PHONY: hold-route-trial hold-route-trial-bad hold-route-scratch-check hold-route-gds gds-layers-trial
 
 hold-route-trial: $(HOLD_DIR)/compare.txt $(HOLD_DIR)/hold_route_check.log hold-route-trial-bad
 
@@ -62,6 +62,18 @@ hold-route-trial-bad: $(HOLD_DIR)/hold_route_spliced.def
 	LAYOUT_DIR=$(HOLD_DIR)/bad PNR_HOOKS=$(PNR_HOLD_ROUTE_HOOKS) $(PNR_CMD) flow/hold_route_check.tcl > $(HOLD_DIR)/bad/hold_route_check.log 2>&1; \
 		test $$? -eq 1 || { echo "the read-back let a moved wire pass"; exit 1; }
 	grep -h "DIFFERS\|FLOW-ERROR" $(HOLD_DIR)/bad/compare.txt $(HOLD_DIR)/bad/hold_route_check.log
+
+# The held nets' special wiring in the scratch against their regular wiring in the patched DEF,
+# both streamed as the release's GDS step reads them: no layer may differ.
+hold-route-scratch-check: $(HOLD_DIR)/hold_route_scratch.def
+	mkdir -p $(HOLD_DIR)/geometry
+	for name in patched scratch; do \
+		klayout -zz -r flow/gds.py -rd views=$(HOLD_BASE)/final.views -rd layout_def=$(HOLD_DIR)/hold_route_$$name.def \
+			-rd output=$(HOLD_DIR)/geometry/$$name.gds > $(HOLD_DIR)/geometry/$$name.log 2>&1 \
+			|| { tail -20 $(HOLD_DIR)/geometry/$$name.log; exit 1; }; \
+	done
+	python3 scripts/gds_layers.py $(HOLD_DIR)/geometry/patched.gds $(HOLD_DIR)/geometry/scratch.gds --threads $(THREADS) \
+		--output $(HOLD_DIR)/geometry/layers.tsv
 
 # The spliced layout through the release's GDS steps, and then the release's fill on every layer
 # that the ECO leaves as it was. Only the changed layers and their fill may differ from the release.
