@@ -429,7 +429,7 @@ scan_en high shifts four chains, chain i from pix_data[i] to flow_data[i].
 Each chain visits clk_pix, then clk_ring, then clk_core flip-flops, with a
 lockup latch (sg13g2_dllrq_1) at each change of domain, which adds no shift
 cycle. The PLL's EN and DIV register stays out of the chains and keeps DIV
-through a shift. On the die of release 1.1 (run r15) the chains are:
+through a shift. On the dies of releases 1.2 and 1.3 the chains are:
 
 .. list-table::
    :header-rows: 1
@@ -446,45 +446,49 @@ through a shift. On the die of release 1.1 (run r15) the chains are:
    * - 0
      - pix_data[0]
      - flow_data[0]
-     - 1,727
-     - 321
-     - 61
-     - 1,345
+     - 1,754
+     - 324
+     - 63
+     - 1,367
      - 2
    * - 1
      - pix_data[1]
      - flow_data[1]
-     - 1,727
+     - 1,754
      - 321
      - 56
-     - 1,350
+     - 1,377
      - 2
    * - 2
      - pix_data[2]
      - flow_data[2]
-     - 1,726
-     - 321
-     - 55
-     - 1,350
+     - 1,740
+     - 325
+     - 59
+     - 1,356
      - 2
    * - 3
      - pix_data[3]
      - flow_data[3]
-     - 1,726
-     - 320
-     - 58
-     - 1,348
+     - 1,750
+     - 322
+     - 59
+     - 1,369
      - 2
 
-ECO 1 adds 24 flip-flops to the chains, six to each, at links of their
-own clock domain, so the order of the release 1.0 cells is kept. In release
-1.0 (run r13) the chains hold 1,721, 1,721, 1,720 and 1,720 flip-flops,
-of which 56, 56, 55 and 55 are on clk_ring and 1,344, 1,344, 1,344 and
-1,345 on clk_core. The scan chain list of the hand-off set gives each
-release's order.
+Release 1.2 adds its 92 spare flip-flops to the chains at links of their
+own clock domain beside their clusters (see `Spare cells`_), and release
+1.3 keeps those chains, with one spare flip-flop now holding lock_lost. In
+release 1.1 the chains hold 1,727, 1,727, 1,726 and 1,726 flip-flops, of
+which 61, 56, 55 and 58 are on clk_ring. ECO 1 adds 24 flip-flops to the
+chains, six to each, at links of their own clock domain, so the order of
+the release 1.0 cells is kept. In release 1.0 (run r13) the chains hold
+1,721, 1,721, 1,720 and 1,720 flip-flops, of which 56, 56, 55 and 55 are
+on clk_ring and 1,344, 1,344, 1,344 and 1,345 on clk_core. The scan chain
+list of the hand-off set gives each release's order.
 
-A full load takes 1,727 shift cycles, 89.9 us at 19.2 MHz (1,721 cycles in
-release 1.0). Shift runs from clk_scan at 52.08 ns, and each scan input and
+A full load takes 1,754 shift cycles in releases 1.2 and 1.3, 91.35 us at
+19.2 MHz (1,727 cycles in release 1.1 and 1,721 in release 1.0). Shift runs from clk_scan at 52.08 ns, and each scan input and
 output has 40% of that period (20.832 ns) for its delay from the clk_scan
 edge at the ref_clk pin. The scan shift check simulated every chain of the
 routed netlist of release 1.1 with the pattern out after exactly its number
@@ -625,7 +629,9 @@ greedily until every register lies within 180 um of one, and then moves
 each centre to the middle of the registers nearest to it where that keeps
 the cover. The 20 um left to the aim of 200 um allows for the spread of a
 cluster's cells around its centre. That cover needs 46 clusters, which is
-736 cells, or 1.7% of the 44,142 placed cells of release 1.1. A cluster's
+736 cells, or 1.7% of the 44,142 placed cells of release 1.1. Five of them
+stand by the east pads, where the ten output registers of the flow port
+lie apart from the logic. A cluster's
 first flip-flop takes the clock domain of most registers within 180 um of
 it, and its second the domain with the most registers there that no spare
 flip-flop of their own domain reaches within 300 um. With the cells placed,
@@ -689,6 +695,28 @@ A spare flip-flop has these connections:
 A fix on the spares disconnects their pins from the ties and joins them to
 its nets, and so changes wires and vias only. A gate that the fix leaves
 without a load stays in place, with its inputs moved to a tie.
+
+ECO 2 of release 1.3 is such a fix (flow/eco2_patch.tcl). Synthesis of the
+changed RTL gives one new register, lock_held, and one changed input, the
+data of bit 90 of the ring's shift register, whose cone holds four NAND2
+and one O21AI. scripts/eco_patch.py finds both by random simulation of the
+new netlist against the routed netlist of release 1.2, and matches the
+cone's other inputs (the load, its complement, the synchronized lock and
+bit 91) to nets of the same function. lock_held goes on the nearest spare
+flip-flop of clk_ring whose leaf is free-running and whose reset is one of
+the matched copies of the ring's reset, spare_c20_flop_2, 96 um from bit
+90. Each gate goes on the nearest unused spare of its cell, in clusters c20
+and c21. The AND gate that held bit 90 at 0 on a load is left without a
+load and keeps its place, with its inputs on a spare tie. Where the cone
+reads a net that this gate read, that net is taken first: bit 91 reaches
+the O21AI through the hold delay cell that fed the AND gate, which keeps
+the hold margin of the link from bit 91 to bit 90. The stage stops if an
+input of a used spare is left on a tie or on the output of a gate that it
+tied, and the patched netlist is proved equal to ECO 2's synthesis before
+anything is routed (``make eco2-patch-equiv``). The 14 changed nets are
+routed on Metal1 to Metal5 with every other wire held (flow/hold_route.tcl,
+scripts/hold_route.py), and release 1.2's fill is kept on every layer that
+the route leaves as it was.
 
 Hand-off views
 --------------
