@@ -721,13 +721,15 @@ the route leaves as it was.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 into build/handoff/1.1
-(``HANDOFF_DIR``) from the ECO's routed die in build/eco1/layout, and
-copies the reports of the ECO's sign-off run in ``SIGNOFF_OUT``
-(build/signoff/wewak-eco1 by default) beside them. ``make handoff
-RELEASE=1.0`` writes those of release 1.0 into build/handoff/1.0 from
-build/layout and build/signoff/wewak. Nothing in the folder is edited by
-hand. SHA256SUMS lists a checksum of every file.
+``make handoff`` writes the views of release 1.3 into build/handoff/1.3
+(``HANDOFF_DIR``) from ECO 2's routed die in build/eco2/layout, and copies
+the reports of its sign-off run in ``SIGNOFF_OUT`` (build/signoff/wewak-eco2
+by default) beside them. ``RELEASE=1.2`` writes those of release 1.2 from
+build/spares/layout and build/signoff/wewak-spares, ``RELEASE=1.1`` those
+of release 1.1 from build/eco1/layout and build/signoff/wewak-eco1, and
+``RELEASE=1.0`` those of release 1.0 from build/layout and
+build/signoff/wewak, each into build/handoff/RELEASE. Nothing in the
+folder is edited by hand. SHA256SUMS lists a checksum of every file.
 
 .. list-table::
    :header-rows: 1
@@ -761,6 +763,14 @@ hand. SHA256SUMS lists a checksum of every file.
    * - ``wewak_scan_chains.txt``
      - the four scan chains: for each its length, its scan-in and scan-out
        pads, and its cells in shift order with their clock domains
+   * - ``wewak_spares.tsv``
+     - releases 1.2 and 1.3: every spare cell with its cell, clock domain,
+       cluster and place, read back against the DEF by ``make
+       handoff-check``
+   * - ``wewak_changed_masks.tsv``
+     - release 1.3: each GDS layer with whether it differs from release
+       1.2, from a layer-by-layer comparison of the two GDS files, which
+       ``make handoff-check`` repeats
    * - ``pll/``
      - the PLL views listed under `PLL`_
    * - ``reports/``
