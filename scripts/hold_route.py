@@ -439,16 +439,18 @@ def read_nets(path):
     return names
 
 
-def resolve(names, definition):
-    """The listed names as they stand in the DEF, escaped or not."""
+def resolve(names, *definitions):
+    """The listed names as they stand in the DEF files, escaped or not."""
     known = {}
-    for section in ('NETS', 'SPECIALNETS'):
-        for name, _ in definition.statements[section]:
-            known.setdefault(name, name)
-            known.setdefault(unescaped(name), name)
+    for definition in definitions:
+        for section in ('NETS', 'SPECIALNETS'):
+            for name, _ in definition.statements[section]:
+                known.setdefault(name, name)
+                known.setdefault(unescaped(name), name)
     missing = [name for name in names if name not in known]
     if missing:
-        raise DefError(f'{definition.path} has no net {", ".join(missing[:10])}')
+        files = ' or '.join(definition.path for definition in definitions)
+        raise DefError(f'{files} has no net {", ".join(missing[:10])}')
     return {known[name] for name in names}
 
 
@@ -685,7 +687,7 @@ def compare(args):
     technology = Technology(args.tech_lef)
     before = DefFile(args.before)
     after = DefFile(args.after)
-    listed = resolve(read_nets(args.nets), after)
+    listed = resolve(read_nets(args.nets), before, after)
     via_layers = dict(technology.via_layers)
     via_layers.update(before.via_layers())
     via_layers.update(after.via_layers())
