@@ -499,9 +499,9 @@ Status
        reset, modulo 256 (see `Frame outcomes`_)
    * - 90
      - lock_lost
-     - 1 if pll_lock was 0 at any ring_clk edge after the previous load edge
-       up to and including this one, or if this is the first load after
-       rst_n (see `Lock loss`_)
+     - 1 if the synchronized lock (bit 48) was 0 at any ring_clk edge after
+       the previous load edge up to and including this one, or if this is
+       the first load after rst_n (see `Lock loss`_)
    * - 95:91
      - reserved
      - 0
@@ -536,11 +536,15 @@ as those of a transfer, because the flag is clocked by clk_ring whether
 ring_en is high or not. A load whose bit 48 reads 0 always reads lock_lost
 as 1.
 
-The synchronized lock at edge e is the PLL's LOCK as sampled at edge e-2. A
-LOCK low that spans no ring_clk edge is not seen, and a change of LOCK close
-to an edge may be taken at that edge or the next. A fall of LOCK is reported
-by the first load that comes 3 ring_clk periods or more after it, unless an
-earlier load has reported it.
+The synchronized lock at edge e is the PLL's LOCK as sampled at edge e-2 by
+the synchronizer's first flip-flop. An edge samples 0 when LOCK is low from
+the setup time before it to the hold time after it, and either value when
+LOCK changes within that time. A LOCK low that spans no ring_clk edge is
+therefore not seen, and one that lasts longer than one ring_clk period plus
+the setup and hold time is always seen. Such a LOCK low is reported by the
+first load that comes 3 ring_clk periods or more after LOCK falls, unless an
+earlier load has reported it. Any other LOCK low is reported only if an edge
+samples it as 0.
 
 The first load after rst_n reads lock_lost as 1 whatever the lock, since it
 has no previous load. The synchronizer also starts from 0, and rst_n lowers
@@ -658,7 +662,9 @@ These bounds hold with all clocks at their specified frequencies.
      - 8 pix_clk periods and 8 clk_core periods
    * - PLL LOCK to pll_lock in the status
      - 3 ring_clk periods
-   * - fall of PLL LOCK to lock_lost in a load
+   * - fall of PLL LOCK to lock_lost in a load, for a LOCK low that lasts
+       longer than one ring_clk period plus the synchronizer's setup and
+       hold time
      - 3 ring_clk periods
 
 Resets of one domain
@@ -770,7 +776,7 @@ outcomes are allowed and the testbench must accept either.
    * - synchronized lock 0 at a load edge
      - the load reads pll_lock 0 and lock_lost 1, and the edge is not in the
        window of the next load
-   * - LOCK low for one ring_clk period between loads
+   * - synchronized lock 0 at one edge between loads
      - the next load reads lock_lost 1 and the one after it 0, if the lock
        stayed high
    * - core reset or capture reset during a loss of lock
