@@ -1,6 +1,6 @@
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-22 03:09:28.858671706 +0000
-+++ b/model/make_cases.py	2026-12-22 03:19:43.917587483 +0000
+--- a/model/make_cases.py	2026-12-22 03:51:21.969922812 +0000
++++ b/model/make_cases.py	2026-12-22 03:52:42.410763966 +0000
 @@ -2,6 +2,7 @@
  """Write the testbench's frame tables and expected flow bytes into tests/cases/."""
  
@@ -21,7 +21,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  SCENARIOS = {
      "workload": workload,
      "sizes": sizes,
-@@ -310,9 +316,232 @@
+@@ -310,9 +316,282 @@
      "reset_capture": reset_capture,
      "pll": pll,
      "dropped": dropped,
@@ -39,9 +39,14 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +REF_STOP = 3     # ref_clk stops for 1 us, and the transfer waits for three edges with pll_lock low
 +FINAL = 4        # the two status reads that end every run
 +
-+RING_WORDS = 12
-+MAX_RING_STEPS = 64
++RING_WORDS = 14
++MAX_RING_STEPS = 80
 +SHIFTS = 96
++
++# A transfer of fewer shifts must leave the committed configuration as it was. Without shifts the
++# ring commits what it loaded. From 91 shifts on, bit 90 is read and only the reserved status
++# bits 95:91 stay below the shifted-in bits, so the host can write the configuration above them.
++READ_LOST_SHIFTS = 91
 +
 +# The PLL locks 64 ref_clk periods (3.33 us) after EN rises or its reference returns, so LOCK stays
 +# low for more than 30 ring_clk edges after either.
@@ -50,10 +55,12 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +
 +# A drop is LOCK low for one ring_clk period, placed so that the synchronized lock is low at the
 +# one edge that lies drop edges after the step's load (0 is the load edge). idle edges come before
-+# the transfer, and wait_lock first waits for pll_lock high and three edges after it.
-+def step(kind=TRANSFER, idle=0, wait_lock=0, drop=None, core_reset=0, capture_reset=0, pll_en=1):
++# the transfer, and wait_lock first waits for pll_lock high and three edges after it. With at_once
++# the load is the first edge after the commit of the step before, with no idle edge.
++def step(kind=TRANSFER, idle=0, wait_lock=0, drop=None, core_reset=0, capture_reset=0, pll_en=1,
++         shifts=SHIFTS, at_once=0):
 +    return dict(kind=kind, idle=idle, wait_lock=wait_lock, drop=drop, core_reset=core_reset,
-+                capture_reset=capture_reset, pll_en=pll_en)
++                capture_reset=capture_reset, pll_en=pll_en, shifts=shifts, at_once=at_once)
 +
 +
 +def lock_lost_steps():
@@ -77,6 +84,21 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        step(drop=50),
 +        step(idle=6, drop=-3),
 +        step(),
++        # short windows: transfers without shifts, loads at the first edge after a commit, and
++        # transfers of 91 shifts, with losses at the edges next to a load
++        step(idle=2, shifts=0, drop=0),
++        step(at_once=1),
++        step(shifts=0, drop=1),
++        step(at_once=1),
++        step(shifts=0, at_once=1, drop=2),
++        step(at_once=1),
++        step(at_once=1),
++        step(shifts=0, at_once=1),
++        step(at_once=1, shifts=91, drop=92),
++        step(at_once=1, shifts=91),
++        step(at_once=1),
++        step(idle=1, shifts=91, drop=0),
++        step(at_once=1, shifts=91),
 +        # core and capture resets committed after a loss, and a loss during a capture reset
 +        step(core_reset=1, drop=5),
 +        step(),
@@ -138,6 +160,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        self.drops = set()
 +        self.loss = None
 +        self.pll_en = 1
++        self.committed = (0, 0, 1)
++        self.after_commit = False
 +        self.last_load = None
 +        self.reset_edge = 0
 +
@@ -174,9 +198,13 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        return [lost, -1 if pll_lock is None else pll_lock, lows, -1 if open_ends else lows]
 +
 +    def transfer(self, item):
-+        self.idle(1)
++        if not item["at_once"]:
++            self.idle(1)
 +        result = self.load()
-+        self.idle(SHIFTS + 1)
++        self.idle(item["shifts"] + 1)
++        if item["shifts"]:
++            self.committed = (item["core_reset"], item["capture_reset"], item["pll_en"])
++        self.after_commit = True
 +
 +        # EN follows pll_en at the edge after the commit, and LOCK falls with EN
 +        commit = self.edge - 1
@@ -193,6 +221,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        self.last_load = None
 +        self.reset_edge = self.edge
 +        self.pll_en = 1
++        self.committed = (0, 0, 1)
 +        self.loss = (self.edge, self.edge + 1 + LOCK_EDGES)
 +
 +    def wait_lock(self):
@@ -211,13 +240,35 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        self.loss = (self.edge, self.edge + LOCK_EDGES)
 +        self.idle(3)
 +
++    def check_transfer(self, item):
++        shifts = item["shifts"]
++        if item["kind"] != TRANSFER and (shifts != SHIFTS or item["at_once"]):
++            raise ValueError(f"edge {self.edge}: only a transfer step can have fewer shifts or a load at once")
++        if shifts != 0 and not READ_LOST_SHIFTS <= shifts <= SHIFTS:
++            raise ValueError(f"edge {self.edge}: a transfer of {shifts} shifts commits status bits")
++        if shifts == 0 and (item["core_reset"], item["capture_reset"], item["pll_en"]) != self.committed:
++            raise ValueError(f"edge {self.edge}: a transfer without shifts commits the reset and PLL bits it loaded")
++        if item["at_once"] and (not self.after_commit or item["idle"] or item["wait_lock"]):
++            raise ValueError(f"edge {self.edge}: a load at once needs the commit of the step before at the edge before")
++
++        # LOCK can fall from the step's first edge, and the synchronized lock can be low up to the
++        # edge after the step's commit
++        lead = 0 if item["at_once"] else 1
++        if item["drop"] is not None and not 2 - item["idle"] - lead <= item["drop"] <= shifts + 2:
++            raise ValueError(f"edge {self.edge}: a drop {item['drop']} edges from a load that follows "
++                             f"{item['idle'] + lead} idle edges")
++
 +    def play(self, item):
 +        kind = item["kind"]
++        self.check_transfer(item)
 +        if kind == START or (kind == RST and not item["wait_lock"]):
 +            self.reset()
 +            result = self.load()
 +            self.idle(SHIFTS + 1)
++            # after START the testbench waits for the lock before the next step
++            self.after_commit = kind == RST
 +            return result
++        self.after_commit = False
 +        if kind == RST:
 +            self.reset()
 +        if kind == REF_STOP:
@@ -227,10 +278,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        if item["wait_lock"]:
 +            self.wait_lock()
 +        if item["drop"] is not None:
-+            if not 1 - item["idle"] <= item["drop"] <= SHIFTS + 1:
-+                raise ValueError(f"edge {self.edge}: a drop {item['drop']} edges from a load that follows "
-+                                 f"{item['idle']} idle edges")
-+            self.drops.add(self.edge + item["idle"] + 1 + item["drop"] - 2)
++            lead = 0 if item["at_once"] else 1
++            self.drops.add(self.edge + item["idle"] + lead + item["drop"] - 2)
 +        self.idle(item["idle"])
 +        return self.transfer(item)
 +
@@ -247,14 +296,15 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    for item in steps:
 +        drop = item["drop"] if item["drop"] is not None else 0
 +        rows.append([item["kind"], item["idle"], item["wait_lock"], int(item["drop"] is not None), drop,
-+                     item["core_reset"], item["capture_reset"], item["pll_en"], *script.play(item)])
++                     item["core_reset"], item["capture_reset"], item["pll_en"], item["shifts"], item["at_once"],
++                     *script.play(item)])
 +    return [[len(rows)] + [0] * (RING_WORDS - 1)] + rows
 +
 +
  # capture timing
  
  # The capture writes a frame's start entry into the FIFO once the last binned row of the frame taken before
-@@ -557,9 +786,21 @@
+@@ -557,9 +836,21 @@
          for start in range(0, max(data.size, 1), 32):
              chunk = data[start:start + 32]
              handle.write(" ".join(f"{b:02x}" for b in chunk) + ("\n" if chunk.size else "00\n"))
@@ -262,7 +312,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        rows = ring_script(name)
 +        with open(directory / f"{name}.ring.hex", "w") as handle:
 +            handle.write(tag)
-+            handle.write(f"// lock_lost {' '.join(str(row[8]) for row in rows[1:])}\n")
++            handle.write(f"// lock_lost {' '.join(str(row[-4]) for row in rows[1:])}\n")
 +            for row in rows:
 +                handle.write(" ".join(f"{value & 0xFFFFFFFF:08x}" for value in row) + "\n")
      return kinds, data.size
@@ -276,7 +326,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def main(argv=None):
      parser = argparse.ArgumentParser(description=__doc__)
      parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
-@@ -569,17 +810,19 @@
+@@ -569,17 +860,19 @@
      directory = pathlib.Path(args.out)
      if args.check:
          stale = []
@@ -301,9 +351,9 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      directory.mkdir(parents=True, exist_ok=True)
      for name in args.names:
 diff -ruN a/model/test_wewak_model.py b/model/test_wewak_model.py
---- a/model/test_wewak_model.py	2026-12-22 03:09:28.859486574 +0000
-+++ b/model/test_wewak_model.py	2026-12-22 03:19:43.918213928 +0000
-@@ -177,3 +177,65 @@
+--- a/model/test_wewak_model.py	2026-12-22 03:51:21.970437136 +0000
++++ b/model/test_wewak_model.py	2026-12-22 03:52:35.583133278 +0000
+@@ -177,3 +177,94 @@
                    make_cases.frame(1, lines=0, gap=gap)]
          with pytest.raises(ValueError):
              make_cases.simulate(make_cases.fill(frames, make_cases.DEFAULTS), False)
@@ -369,9 +419,38 @@ diff -ruN a/model/test_wewak_model.py b/model/test_wewak_model.py
 +    script.play(make_cases.step())
 +    with pytest.raises(ValueError):
 +        script.play(make_cases.step(wait_lock=1))
++
++
++def test_ring_script_short_windows():
++    script = make_cases.RingScript()
++    script.play(make_cases.step(make_cases.START))
++    script.play(make_cases.step(wait_lock=1))
++
++    # a load at once after a load without shifts covers the commit edge and its own edge alone
++    script.play(make_cases.step(idle=2, shifts=0, drop=0))
++    assert script.play(make_cases.step(at_once=1))[:2] == [0, 1]
++    script.play(make_cases.step(shifts=0, drop=1))
++    assert script.play(make_cases.step(at_once=1))[:2] == [1, 1]
++    script.play(make_cases.step(shifts=0, at_once=1, drop=2))
++    assert script.play(make_cases.step(at_once=1))[:2] == [1, 0]
++    assert script.play(make_cases.step(shifts=91, at_once=1, drop=92))[:2] == [0, 1]
++    assert script.play(make_cases.step(shifts=91, at_once=1))[:2] == [1, 1]
++
++    # shifts that would commit status bits, new bits without shifts, and drops outside the step
++    for item in (make_cases.step(shifts=50), make_cases.step(shifts=0, core_reset=1),
++                 make_cases.step(at_once=1, drop=1), make_cases.step(shifts=0, drop=3),
++                 make_cases.step(make_cases.REF_STOP, at_once=1)):
++        with pytest.raises(ValueError):
++            script.play(item)
++
++    # the testbench waits for the lock after START, so no load comes at once after it
++    script = make_cases.RingScript()
++    script.play(make_cases.step(make_cases.START))
++    with pytest.raises(ValueError):
++        script.play(make_cases.step(at_once=1))
 diff -ruN a/model/wewak_model.py b/model/wewak_model.py
---- a/model/wewak_model.py	2026-12-22 03:09:28.859763333 +0000
-+++ b/model/wewak_model.py	2026-12-22 03:12:14.443631151 +0000
+--- a/model/wewak_model.py	2026-12-22 03:51:21.970681084 +0000
++++ b/model/wewak_model.py	2026-12-22 03:51:29.634001042 +0000
 @@ -287,6 +287,44 @@
          return FrameResult("solved", settings, field, self.solve_cycles, grad)
  

@@ -1,6 +1,6 @@
 diff -ruN a/tb/wewak_lock_drop.sv b/tb/wewak_lock_drop.sv
 --- a/tb/wewak_lock_drop.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/wewak_lock_drop.sv	2026-12-22 03:34:08.552345455 +0000
++++ b/tb/wewak_lock_drop.sv	2026-12-22 03:51:29.636165671 +0000
 @@ -0,0 +1,21 @@
 +`timescale 1ns/1ps
 +
@@ -24,8 +24,8 @@ diff -ruN a/tb/wewak_lock_drop.sv b/tb/wewak_lock_drop.sv
 +
 +bind wewak_pll wewak_lock_drop u_lock_drop ();
 diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
---- a/tb/wewak_tb.sv	2026-12-22 03:09:28.865399602 +0000
-+++ b/tb/wewak_tb.sv	2026-12-22 03:18:16.426252942 +0000
+--- a/tb/wewak_tb.sv	2026-12-22 03:51:21.981287031 +0000
++++ b/tb/wewak_tb.sv	2026-12-22 03:52:25.496691754 +0000
 @@ -87,6 +87,14 @@
      return int'(table_words[column]);
    endfunction
@@ -66,13 +66,41 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
    // sensor
  
    int sensor_lines_done = 0;
-@@ -226,9 +252,37 @@
+@@ -212,23 +238,61 @@
+     #0.001;
+   endtask
+ 
+-  // full transfer, checking the configuration and status it reads
+-  task automatic commit(config_t next, output status_t status, input bit at_once = 1'b0);
++  // Transfer that commits next, checking the configuration and status it reads. With fewer than
++  // 96 shifts only the bits below the shift count are read. Such a transfer commits the loaded
++  // configuration without shifts, and with 91 shifts or more the reserved status bits below the
++  // bits shifted in, so next must leave those bits 0.
++  task automatic commit(config_t next, output status_t status, input bit at_once = 1'b0, input int shifts = 96);
+     logic [95:0] bits;
++    logic [95:0] image = {48'd0, next};
+     bit steady;
+     bit locked;
+-    ring_transfer(next, bits, 96, steady, locked, at_once);
++    if (shifts == 0 ? next !== shadow : (shifts < 91 || image << shifts !== '0)) begin
++      fail($sformatf("bench: a transfer of %0d shifts cannot commit %h", shifts, next));
++      return;
++    end
++    ring_transfer(image >> (96 - shifts), bits, shifts, steady, locked, at_once);
+     status = bits[95:48];
+-    if (verbose) $display("bench: %0.1f ns ring read %h, wrote %h", $realtime, bits, next);
++    if (verbose) $display("bench: %0.1f ns ring read %h, wrote %h, %0d shifts", $realtime, bits, next, shifts);
+     if ($isunknown(bits)) fail($sformatf("ring read has unknown bits: %h", bits));
+-    if (bits[47:0] !== shadow)
++    if (shifts >= 48 && bits[47:0] !== shadow)
+       fail($sformatf("ring read-back %h, expected committed configuration %h", bits[47:0], shadow));
      if (status.reserved !== '0) fail($sformatf("status reserved bits read %h", status.reserved));
-     if (steady && status.pll_lock !== locked)
+-    if (steady && status.pll_lock !== locked)
++    if (shifts > 48 && steady && status.pll_lock !== locked)
        fail($sformatf("status pll_lock %b while the pin has been %b", status.pll_lock, locked));
-+    if (status.pll_lock === 1'b0 && status.lock_lost !== 1'b1)
++    if (shifts > 90 && status.pll_lock === 1'b0 && status.lock_lost !== 1'b1)
 +      fail($sformatf("status lock_lost %b in a load that reads pll_lock 0", status.lock_lost));
-+    if (ring_steps > 0) check_lock_load(status);
++    if (ring_steps > 0) check_lock_load(status, shifts);
      shadow = clamp(next);
    endtask
  
@@ -80,7 +108,7 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
 +  // of the load's window are the testbench's own check that it made the losses the model was given.
 +  int window_start = 0;
 +
-+  task automatic check_lock_load(status_t status);
++  task automatic check_lock_load(status_t status, int shifts);
 +    int k = ring_step;
 +    int lows = lock_lows[last_load_edge - 2] - lock_lows[window_start];
 +    if (k >= ring_steps) begin
@@ -88,11 +116,13 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
 +      return;
 +    end
 +    if (verbose)
-+      $display("bench: step %0d, load at ring edge %0d: lock_lost %b pll_lock %b, pll_lock low at %0d edges", k,
-+               last_load_edge, status.lock_lost, status.pll_lock, lows);
-+    if (status.lock_lost !== rw(k, R_LOST))
++      $display("bench: step %0d, load at ring edge %0d, %0d shifts: lock_lost %b pll_lock %b, pll_lock low at %0d edges",
++               k, last_load_edge, shifts, status.lock_lost, status.pll_lock, lows);
++    if (shifts != rw(k, R_SHIFTS))
++      fail($sformatf("bench: step %0d loaded with %0d shifts, the script has %0d", k, shifts, rw(k, R_SHIFTS)));
++    if (shifts > 90 && status.lock_lost !== rw(k, R_LOST))
 +      fail($sformatf("step %0d: lock_lost %b, expected %0d", k, status.lock_lost, rw(k, R_LOST)));
-+    if (rw(k, R_LOCK) >= 0 && status.pll_lock !== rw(k, R_LOCK))
++    if (shifts > 48 && rw(k, R_LOCK) >= 0 && status.pll_lock !== rw(k, R_LOCK))
 +      fail($sformatf("step %0d: pll_lock %b, expected %0d", k, status.pll_lock, rw(k, R_LOCK)));
 +    if (lows < rw(k, R_LOWS_MIN) || (rw(k, R_LOWS_MAX) >= 0 && lows > rw(k, R_LOWS_MAX)))
 +      fail($sformatf("bench: step %0d has pll_lock low at %0d edges of its window, the model took %0d to %0d", k,
@@ -104,7 +134,7 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
    task automatic read_status(output status_t status);
      commit(shadow, status);
    endtask
-@@ -902,7 +956,7 @@
+@@ -902,7 +966,7 @@
    task automatic load_first_settings();
      config_t c = with_frame_settings(shadow, 0);
      status_t status;
@@ -113,7 +143,7 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
      c.capture_reset = 1'b1;
      commit(c, status);
      c.capture_reset = 1'b0;
-@@ -931,6 +985,8 @@
+@@ -931,6 +995,8 @@
        fail($sformatf("solve_cycles %0d, expected %0d", status.solve_cycles, header(H_SOLVE_CYCLES)));
      if (status.dropped != header(H_DROPPED))
        fail($sformatf("dropped %0d, expected %0d", status.dropped, header(H_DROPPED)));
@@ -122,7 +152,7 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
      if (test_name == "workload") workload_figures(status);
    endtask
  
-@@ -1213,11 +1269,71 @@
+@@ -1213,11 +1279,72 @@
      end
    endtask
  
@@ -143,7 +173,8 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
 +  endtask
 +
 +  // A step starts after the commit of the one before and ends with its own commit. A drop is
-+  // placed from the step's load edge, which lies two edges after the idle ones.
++  // placed from the step's load edge, which lies two edges after the idle ones, or one edge with a
++  // load at once.
 +  task automatic ring_script();
 +    config_t c;
 +    status_t status;
@@ -170,7 +201,7 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
 +      if (rw(k, R_WAIT_LOCK)) wait_lock_edges();
 +      if (rw(k, R_DROP_ON)) begin
 +        if (!lock_drop_bound) fail("bench: the run needs the LOCK drop of the extra bench");
-+        target = ring_edge + rw(k, R_IDLE) + 2 + rw(k, R_DROP);
++        target = ring_edge + rw(k, R_IDLE) + (rw(k, R_AT_ONCE) ? 1 : 2) + rw(k, R_DROP);
 +        fork
 +          drop_lock(target);
 +        join_none
@@ -180,7 +211,7 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
 +      c.core_reset = rw(k, R_CORE_RESET);
 +      c.capture_reset = rw(k, R_CAPTURE_RESET);
 +      c.pll_en = rw(k, R_PLL_EN);
-+      commit(c, status);
++      commit(c, status, rw(k, R_AT_ONCE), rw(k, R_SHIFTS));
 +    end
 +    resume_flow();
 +  endtask
@@ -194,7 +225,7 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
      if (test_name == "overrun") begin
        c = shadow;
        c.irq_overrun_en = 1'b1;
-@@ -1251,6 +1367,16 @@
+@@ -1251,6 +1378,16 @@
        allow_cut[k] = 1'b0;
        cut_done[k] = 1'b0;
      end
@@ -212,15 +243,15 @@ diff -ruN a/tb/wewak_tb.sv b/tb/wewak_tb.sv
  
      shadow = reset_config();
 diff -ruN a/tb/wewak_tb_pkg.sv b/tb/wewak_tb_pkg.sv
---- a/tb/wewak_tb_pkg.sv	2026-12-22 03:09:28.865888859 +0000
-+++ b/tb/wewak_tb_pkg.sv	2026-12-22 03:13:36.388355494 +0000
-@@ -70,6 +70,33 @@
+--- a/tb/wewak_tb_pkg.sv	2026-12-22 03:51:21.981759587 +0000
++++ b/tb/wewak_tb_pkg.sv	2026-12-22 03:52:25.490498531 +0000
+@@ -70,6 +70,35 @@
    localparam int A_FIFO_LOSS = 21;
    localparam int A_BURST = 22;
  
 +  // ring script columns and steps, as written by model/make_cases.py
-+  localparam int RING_WORDS = 12;
-+  localparam int MAX_RING_STEPS = 64;
++  localparam int RING_WORDS = 14;
++  localparam int MAX_RING_STEPS = 80;
 +
 +  localparam int R_STEP = 0;
 +  localparam int R_IDLE = 1;
@@ -230,10 +261,12 @@ diff -ruN a/tb/wewak_tb_pkg.sv b/tb/wewak_tb_pkg.sv
 +  localparam int R_CORE_RESET = 5;
 +  localparam int R_CAPTURE_RESET = 6;
 +  localparam int R_PLL_EN = 7;
-+  localparam int R_LOST = 8;
-+  localparam int R_LOCK = 9;
-+  localparam int R_LOWS_MIN = 10;
-+  localparam int R_LOWS_MAX = 11;
++  localparam int R_SHIFTS = 8;
++  localparam int R_AT_ONCE = 9;
++  localparam int R_LOST = 10;
++  localparam int R_LOCK = 11;
++  localparam int R_LOWS_MIN = 12;
++  localparam int R_LOWS_MAX = 13;
 +
 +  localparam int S_START = 0;
 +  localparam int S_TRANSFER = 1;
@@ -248,7 +281,7 @@ diff -ruN a/tb/wewak_tb_pkg.sv b/tb/wewak_tb_pkg.sv
    localparam int EXPECT_NONE = 0;
    localparam int EXPECT_FIELD = 1;
    localparam int EXPECT_CUT = 2;
-@@ -92,7 +119,8 @@
+@@ -92,7 +121,8 @@
    } config_t;
  
    typedef struct packed {
