@@ -280,3 +280,108 @@ as an overrun, and a capture reset in mid-frame. The 41-bit hold is stable
 across the crossing and its reset agrees with that of the counter, a drop
 raises no interrupt, and the scan domains and chain ends of the new
 flip-flops and the mapping of status bits 89:82 are as specified.
+
+ECO 2
+-----
+
+ECO 2, the lock_lost flag of release 1.3, was reviewed on the patched RTL,
+model and testbench, on the written plan for mapping it onto the spare
+cells, and on the committed layout. The review graded its findings high and
+low, and found the cases L1 to L4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The mapping plan could leave the B1 input of the O21AI spare on a net
+       that it then ties to a constant. scripts/eco_patch.py offers two
+       nets that carry the value of shifter[91] for B1, net10948 (the
+       output of the hold cell hold10977) and u_core.u_ring.shifter[91].
+       The nearest-copy rule of ECO 1 picks net10948, and the plan then
+       ties the input of the hold cell, so B1 is held at 0 and shifter[90]
+       takes load & lock_lost instead of shifter[91] at every shift edge. Every ring transfer is
+       then wrong, and a commit writes zeros. A gate-level run of
+       ``+test=lock_lost`` on such a netlist fails at its first step
+       (22.3 us) with the ring read-back 004000008601 where 01a1c0204900
+       is expected, and the equivalence check finds the netlist not
+       equivalent at spare_c20_nand2_2. The committed layout does not have
+       the fault. Its patch script prefers the nets that the dead AND gate
+       read and ties dead gates only after the new connections are made,
+       so B1 is on net10948, hold10977 stays in use and only _28348_ is
+       tied. Hold from shifter[91] to shifter[90] is +0.559 ns at the fast
+       corner with the hold cell, against +0.212 ns without it.
+     - high
+     - The layout's patch script (flow/eco2_patch.tcl) stops if an input of
+       a used spare ends on a tie net or on a net whose driver has no load
+       left, and the patched netlist is proved equal to the ECO 2
+       synthesis before the route.
+     - ``make eco2-patch-equiv``, which proves the patched netlist before
+       the route, and ``make eco2-patch-equiv-bad``, which shows the proof
+       failing on a copy with the O21AI's B1 on a tie
+   * - L2
+     - The specification said that a fall of LOCK is reported by the first
+       load 3 ring_clk periods or more after it, which the sentence before
+       it contradicts for short drops. LOCK low for 40 ns, from 20 ns after
+       a ring_clk edge, spans no edge, so a load 4 periods later reads
+       lock_lost 0, as the RTL should. The crossing latency row for
+       lock_lost said the same, and "pll_lock was 0" in the status table
+       could be read as the pll_lock pin, which leads bit 48 by two edges.
+     - low
+     - The specification (sections Status, Lock loss and Crossing
+       latencies) says that a LOCK low spanning no edge is not seen, and
+       that one lasting longer than one ring_clk period plus the
+       synchronizer's setup and hold time is always seen and is reported
+       by the first load 3 periods or more after its fall. The rows of bit
+       90 and of a one-edge loss name the synchronized lock (bit 48). The
+       RTL is unchanged.
+     - a change of the specification alone. ``+test=lock_lost`` holds LOCK
+       low across single ring_clk edges and checks every load's window
+       against the model.
+   * - L3
+     - The run lock_lost had an idle edge before every load and 96 shifts in
+       every transfer, so no window shorter than 99 edges was tested at chip
+       level. No load came at the first edge after a commit, and no transfer
+       was short or without shifts.
+     - low
+     - The ring script has 13 more steps, with transfers without shifts,
+       transfers of 91 shifts, which still read bit 90, and loads at the
+       first edge after a commit. They give windows of 2, 93 and 98 edges,
+       with the synchronized lock low at the edge of a load without shifts,
+       at its commit edge, at the edge of a load at once after it, and at
+       the load and commit edges of transfers of 91 shifts. The model refuses a short transfer
+       that would commit status bits or new reset and PLL bits.
+     - ``+test=lock_lost`` in the extra testbench (``make
+       eco2-bench-sim``), which fails on both broken copies of ``make
+       eco2-bench-bad-input``, and the coverage and mutant checks of
+       ``signoff run signoff/wewak_eco2.toml``
+   * - L4
+     - The integration notes gave no full-load shift count for releases 1.2
+       and 1.3. Their figure of 1,727 shift cycles is that of release 1.1,
+       while the spare flip-flops lengthen the longest chain to 1,754.
+     - low
+     - The integration notes give 1,754 shift cycles for releases 1.2 and
+       1.3.
+     - a change of the notes alone, which no check reads. The count is
+       that of the longest chain in the chain list of the layout of
+       release 1.3.
+
+The review also worked through these cases and found them to hold: the
+window L0 < e <= L of every load, the synchronizer's sample at edge e-2,
+and the first load after rst_n, which reads 1. A ring-level random test of
+about 75,000 loads passed, and it is not part of the project. Gate-level
+runs of ``+test=ring``, ``+test=pll``, ``+test=dropped`` and
+``+test=lock_lost`` on the routed netlist of release 1.3 passed with every
+flip-flop starting from X. Hold into lock_held and shifter[90] is +0.304 and
++0.339 ns at the fast corner.
+
+The review did not check the routing DRC and LVS, the sign-off's rtl and
+gatesim checks, or scan shift at gate level on release 1.3, which the
+release runs cover. The ATPG patterns must be generated again for release
+1.3, because the spare flip-flop that now holds lock_held and the
+flip-flop of shifter[90] capture other values than in release 1.2.
