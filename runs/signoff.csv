@@ -39,3 +39,43 @@ wewak-eco1,setup_slack_ns,1.1861
 wewak-eco1,synth_cells,33690
 wewak-eco1,timed_endpoints,34362
 wewak-eco1,wire_length_um,2.73696e+06
+wewak-eco2,bench_idle_end_ns,6.59537e+06
+wewak-eco2,bench_idle_start_ns,3.44694e+06
+wewak-eco2,bench_latency_ns,824388
+wewak-eco2,bench_solve_cycles,73728
+wewak-eco2,bench_solve_end_ns,7.24537e+06
+wewak-eco2,bench_solve_start_ns,6.66537e+06
+wewak-eco2,cell_area_um2,811567
+wewak-eco2,core_area_um2,5.14382e+06
+wewak-eco2,die_area_um2,9.10832e+06
+wewak-eco2,excepted_endpoints,735
+wewak-eco2,exceptions,27
+wewak-eco2,hold_slack_ns,0.091372
+wewak-eco2,max_delays_ns,54.72
+wewak-eco2,multicycles,6
+wewak-eco2,period_ns,52.08
+wewak-eco2,power_mw,40.1342
+wewak-eco2,setup_slack_ns,1.18568
+wewak-eco2,synth_cells,33726
+wewak-eco2,timed_endpoints,34616
+wewak-eco2,wire_length_um,2.75275e+06
+wewak-spares,bench_idle_end_ns,6.59537e+06
+wewak-spares,bench_idle_start_ns,3.44694e+06
+wewak-spares,bench_latency_ns,824388
+wewak-spares,bench_solve_cycles,73728
+wewak-spares,bench_solve_end_ns,7.24537e+06
+wewak-spares,bench_solve_start_ns,6.66537e+06
+wewak-spares,cell_area_um2,811567
+wewak-spares,core_area_um2,5.14382e+06
+wewak-spares,die_area_um2,9.10832e+06
+wewak-spares,excepted_endpoints,735
+wewak-spares,exceptions,27
+wewak-spares,hold_slack_ns,0.091372
+wewak-spares,max_delays_ns,54.72
+wewak-spares,multicycles,6
+wewak-spares,period_ns,52.08
+wewak-spares,power_mw,40.1339
+wewak-spares,setup_slack_ns,1.18568
+wewak-spares,synth_cells,33690
+wewak-spares,timed_endpoints,34614
+wewak-spares,wire_length_um,2.75199e+06
