@@ -203,7 +203,8 @@ endif
 ifneq ($(filter masks,$(HANDOFF_EXTRA)),)
 	python3 scripts/gds_layers.py $(SPARES_GDS) $(HANDOFF_DIR)/wewak_chip.gds --threads $(THREADS) \
 		--output $(HANDOFF_WORK)/check/changed_masks.tsv --allow $$(grep -v '^#' $(ECO2_LAYERS))
-	cmp $(HANDOFF_WORK)/check/changed_masks.tsv $(HANDOFF_DIR)/wewak_changed_masks.tsv
+	grep -v '^#' $(HANDOFF_WORK)/check/changed_masks.tsv > $(HANDOFF_WORK)/check/changed_masks.body
+	grep -v '^#' $(HANDOFF_DIR)/wewak_changed_masks.tsv | cmp - $(HANDOFF_WORK)/check/changed_masks.body
 endif
 
 # the check must fail on a slow view with one arc moved, with a miss (exit 1) that names the arc
