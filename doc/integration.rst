@@ -679,8 +679,9 @@ A spare flip-flop has these connections:
 * Its reset is that of the nearest register of its domain that is no
   synchronizer stage. In the lanes' datapath, whose registers have no
   reset, the spare is held out of reset as those registers are, by their
-  tie-high net. A fix that needs a reset there takes a flip-flop of a
-  cluster in the logic band.
+  tie-high net. A fix that needs a reset there must take a spare
+  flip-flop with a reset elsewhere, which lies up to 1.12 mm from the
+  farthest register of its domain.
 * Its scan enable and its reset are copies that lie within 60 um and have
   room for another load. Where none has, a buffer of the cluster
   (``spare_<cluster>_reset_<n>`` or ``_enable_<n>``) takes over the pin of
