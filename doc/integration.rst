@@ -9,14 +9,17 @@ one sign-off level ``wewak``. The behaviour at the pins is given in the
 Wewak-OFP interface document, and the derivations in the Wewak-OFP
 specification.
 
-These notes describe release 1.1, which is release 1.0 (commit 04a0f12)
-with ECO 1, the count of dropped frames in status bits 89:82 (commit
-30f2ae5). The ECO keeps every pad, pin, macro and cell of release 1.0 in
-its place, so the two differ at the pins only in those status bits, which
-release 1.0 reads as 0. Figures that follow from the layout, such as scan
-chain lengths, slack and IR drop, are those of the signed-off die of
-release 1.1 in run r15, with those of release 1.0 (run r13) where they
-differ. Each names the run record that holds it.
+These notes describe release 1.3. Release 1.0 (commit 04a0f12) is the
+base die. Release 1.1 (commit 30f2ae5) adds ECO 1, the count of dropped
+frames in status bits 89:82. Release 1.2 adds spare cells and changes no
+function, and release 1.3 adds ECO 2, lock_lost in status bit 90, made
+from those spares by metal and via masks alone. Each release keeps every
+pad, pin, macro and cell of the one before in its place, so at the pins
+they differ only in those status bits, which the earlier releases read as
+0. Figures that follow from the layout, such as scan chain lengths, slack
+and IR drop, are those of the signed-off die of release 1.3 in run r18,
+with those of earlier releases where they differ. Each names the run
+record that holds it.
 
 Pads
 ----
@@ -272,9 +275,9 @@ and VSSA reach the PLL's pins from the ``pad`` pin of their analog pads,
 never from ``padres``, which passes through the pad's series protection
 resistor. They pass under the core ring on Metal2 or Metal3 and join no
 other net, although the pads' own clamps and diodes tie them to IOVDD and
-IOVSS. On the signed-off die of release 1.1 the static drop is 0.98% on
-VDDA, 0.83% on VSSA, 0.10% on VDD and 0.13% on VSS (run r15), as in
-release 1.0 (run r13).
+IOVSS. On the signed-off die of release 1.3 the static drop is 0.98% on
+VDDA, 0.83% on VSSA, 0.10% on VDD and 0.13% on VSS (run r18), as in
+releases 1.0 to 1.2 (runs r13, r15 and r17).
 
 Power-up
 ~~~~~~~~
@@ -488,30 +491,34 @@ on clk_ring and 1,344, 1,344, 1,344 and 1,345 on clk_core. The scan chain
 list of the hand-off set gives each release's order.
 
 A full load takes 1,754 shift cycles in releases 1.2 and 1.3, 91.35 us at
-19.2 MHz (1,727 cycles in release 1.1 and 1,721 in release 1.0). Shift runs from clk_scan at 52.08 ns, and each scan input and
-output has 40% of that period (20.832 ns) for its delay from the clk_scan
-edge at the ref_clk pin. The scan shift check simulated every chain of the
-routed netlist of release 1.1 with the pattern out after exactly its number
-of flip-flops, and read every flip-flop on eight shift cycles (run r15). The
+19.2 MHz (1,727 cycles in release 1.1 and 1,721 in release 1.0). Shift
+runs from clk_scan at 52.08 ns, and each scan input and output has 40% of
+that period (20.832 ns) for its delay from the clk_scan edge at the
+ref_clk pin. The scan shift check simulated every chain of the routed
+netlist of release 1.3 with the pattern out after exactly its number of
+flip-flops, and read every flip-flop on eight shift cycles (run r18). The
 sign-off times the shift mode at the slow and fast corners, with a setup
-slack of +16.94 ns at slow and a hold slack of +0.089 ns at fast in r15
-(+16.96 and +0.089 ns in release 1.0, r13). The
-other outputs show their flip-flops in test mode.
+slack of +16.94 ns at slow and a hold slack of +0.091 ns at fast in r18
+and r17 (+16.94 and +0.089 ns in release 1.1, r15, and +16.96 and +0.089
+ns in release 1.0, r13). The other outputs show their flip-flops in test
+mode.
 
 In a capture cycle (test_mode high, scan_en low) one ref_clk edge clocks
 all three domains, whose clock trees are not balanced with each other.
 constraints/wewak_capture.sdc times these cycles as paths of the one clock
 clk_scan, with the tester budgets of the shift mode, and
 ``make capture-timing`` runs it at the slow and fast corners, since the
-sign-off times only the func and shift modes. On the die of release 1.1
-(run r15) the 317 capture pins reached from another domain have a hold
-slack of +0.335 ns at slow and +0.122 ns at fast, and a setup slack of
-+45.413 and +48.419 ns. In release 1.0 (run r13) the 301 such pins have
+sign-off times only the func and shift modes. On the dies of releases
+1.2 and 1.3 (runs r17 and r18) the 317 capture pins reached from another
+domain have a hold slack of +0.334 ns at slow and +0.122 ns at fast, and a
+setup slack of +45.410 and +48.418 ns, and on that of release 1.1 (run
+r15) +0.335 and +0.122 ns of hold and +45.413 and +48.419 ns of setup. In
+release 1.0 (run r13) the 301 such pins have
 +0.335 and +0.121 ns of hold and +45.517 and +48.461 ns of setup. The check
 reads the flow's one SPEF, at nominal RC, at both corners. With the
 sign-off's parasitics of each corner the hold slack of release 1.0 was
-+0.409 ns at slow and +0.094 ns at fast (run r13); release 1.1 was not
-timed so.
++0.409 ns at slow and +0.094 ns at fast (run r13); the later releases
+were not timed so.
 
 PLL
 ---
