@@ -101,7 +101,7 @@ eco2-signoff-run: $(ECO2_NETLIST) $(ECO2_GDS) pll-libs
 	signoff run $(ECO2_CONFIG) --out $(ECO2_SIGNOFF_OUT)
 
 eco2-own-checks: $(ECO2_FINAL_DEF) $(ECO2_SRC)/design.json
-	$(MAKE) -j 4 checks capture-timing eco2-check-routed eco2-check-spares $(ECO2_CHECKS)
+	$(MAKE) -j 4 checks capture-timing eco2-check-routed eco2-check-spares eco2-check-spares-bad $(ECO2_CHECKS)
 
 eco2-check-routed: $(ECO2_FINAL_DEF) $(ECO2_CHAINS)
 	python3 scripts/check_floorplan.py --def $(ECO2_FINAL_DEF) --settings flow/settings.tcl \
@@ -111,6 +111,15 @@ eco2-check-spares: $(ECO2_FINAL_DEF) $(ECO2_CHAINS)
 	mkdir -p $(ECO2_CHECKS_DIR)
 	$(CHECK_SPARES) --def $(ECO2_FINAL_DEF) --chains $(ECO2_CHAINS) --used $(ECO2_LAYOUT_DIR)/eco2_changes.tsv \
 		--report $(ECO2_CHECKS_DIR)/register_distances.tsv
+
+# without the ECO's list of used spares the check must fail, since those spares hold no ties
+.PHONY: eco2-check-spares-bad
+
+eco2-check-spares-bad: $(ECO2_FINAL_DEF) $(ECO2_CHAINS)
+	mkdir -p $(ECO2_CHECKS_DIR)
+	$(CHECK_SPARES) --def $(ECO2_FINAL_DEF) --chains $(ECO2_CHAINS) > $(ECO2_CHECKS_DIR)/check_spares_unlisted.log; \
+		test $$? -eq 1 || { cat $(ECO2_CHECKS_DIR)/check_spares_unlisted.log; echo "the spare check let the used spares pass"; exit 1; }
+	grep -m 3 '^FAIL' $(ECO2_CHECKS_DIR)/check_spares_unlisted.log
 
 eco2-worst-paths:
 	$(MAKE) worst-paths $(ECO2_CHECKS) PATHS_RUN=$(ECO2_SIGNOFF_OUT)
