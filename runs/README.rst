@@ -26,6 +26,8 @@ r13  04a0f12   whole sign-off, PASS  +1.19       0         +0.089    0         0
 r14  04a0f12   release 1.0, PASS     +1.19       0         +0.089    0         0         51.8%  0.797 mm2      `r14_release_1_0.rst`_
 r15  30f2ae5   ECO 1, both PASS      +1.19       0         +0.089    0         0         51.8%  0.799 mm2      `r15_eco1.rst`_
 r16  30f2ae5   release 1.1, PASS     +1.19       0         +0.089    0         0         51.8%  0.799 mm2      `r16_release_1_1.rst`_
+r17  8f1d116   release 1.2, PASS     +1.19       0         +0.091    0         0         52.1%  0.812 mm2      `r17_release_1_2.rst`_
+r18  c3c3b43   release 1.3, PASS     +1.19       0         +0.091    0         0         52.1%  0.812 mm2      `r18_release_1_3.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
@@ -54,3 +56,5 @@ markers; the kit DRC results are in the records.
 .. _r14_release_1_0.rst: r14_release_1_0.rst
 .. _r15_eco1.rst: r15_eco1.rst
 .. _r16_release_1_1.rst: r16_release_1_1.rst
+.. _r17_release_1_2.rst: r17_release_1_2.rst
+.. _r18_release_1_3.rst: r18_release_1_3.rst
