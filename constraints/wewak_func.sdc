@@ -1,15 +1,16 @@
 source [file join [file dirname [info script]] wewak_common.sdc]
+source [file join [file dirname [info script]] wewak_grade.sdc]
 
 # clk_core
 # The core clock is created on the PLL's output pin, ahead of the core test
 # clock mux, because its period follows DIV rather than a fixed ratio of REF.
-create_clock -name clk_core -period 8.68 [pll_pins CLK]
-set_clock_uncertainty -setup 0.2604 [get_clocks clk_core]
+create_clock -name clk_core -period $core_period [pll_pins CLK]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # clk_flow
 create_generated_clock -name clk_flow -source [pll_pins CLK] -master_clock clk_core -divide_by 4 [get_ports flow_clk]
-set_clock_uncertainty -setup 1.0416 [get_clocks clk_flow]
+set_clock_uncertainty -setup $flow_setup_uncertainty [get_clocks clk_flow]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_flow]
 
 # clk_pix
@@ -79,7 +80,7 @@ set_output_delay -clock clk_ring -min 0.0 $ring_outputs
 # chip reset
 # rst_n is asynchronous and reaches only the reset synchronizers, which
 # release each domain on its own clock. One core period bounds the net.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # PLL
@@ -89,7 +90,7 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 20.0 -ignore_clock_latency -to [pll_pins {EN DIV*}]
 # LOCK is asynchronous to the core and ring clocks. It clears the core reset
 # synchronizer and enters the ring's lock synchronizer.
-set_max_delay 8.68 -ignore_clock_latency -through [pll_pins LOCK] -to [get_clocks {clk_core clk_ring}]
+set_max_delay $core_period -ignore_clock_latency -through [pll_pins LOCK] -to [get_clocks {clk_core clk_ring}]
 set_false_path -hold -through [pll_pins LOCK] -to [get_clocks {clk_core clk_ring}]
 # pll_lock shows the raw LOCK flag to the board, which reads it as a level.
 # The bound covers the 4 mA pad into the 10 pF board load (about 9 ns).
@@ -101,16 +102,16 @@ set_false_path -hold -through [pll_pins LOCK] -to [get_ports pll_lock]
 # faster clock's period, so that a Gray pointer moves by one bit within a
 # sampling window and held words settle before the toggle that qualifies them.
 # FIFO write pointer, words and hold state into the core
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_core]
 # FIFO read pointer and hold state into the pixel domain
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pix]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pix]
 # status request and core reset bit into the core
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # status answer, status words and core reset state into the ring
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # settings answer, settings words and capture reset bit into the pixel domain
 set_max_delay 26.04 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_pix]

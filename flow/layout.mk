@@ -18,7 +18,7 @@ LAYOUT_GDS := $(LAYOUT_DIR)/final.gds
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC_FUNC LAYOUT_PLL_LEF LAYOUT_PLL_LIB LAYOUT_PLL_LIB_FAST LAYOUT_SDC_SHIFT
 
 LAYOUT_SCRIPTS := flow/settings.tcl flow/common.tcl
-LAYOUT_CONSTRAINTS := $(LAYOUT_SDC_FUNC) $(wildcard $(dir $(LAYOUT_SDC_FUNC))wewak_common.sdc)
+LAYOUT_CONSTRAINTS := $(LAYOUT_SDC_FUNC) $(wildcard $(addprefix $(dir $(LAYOUT_SDC_FUNC)),wewak_common.sdc wewak_grade.sdc))
 LAYOUT_TIMING := $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_SHIFT) $(LAYOUT_PLL_LIB) $(LAYOUT_PLL_LIB_FAST) $(PNR_HOOKS)
 
 .PHONY: place cts global-route route layout gds check-routed layout-picture FORCE
