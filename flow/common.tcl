@@ -81,6 +81,8 @@ proc report_clock_slacks {} {
     foreach line [split $report \n] {
         if {[regexp {group (\S+)} $line -> group]} {
             dict set slacks $group {}
+        } elseif {$group ne "" && [lindex [split [string trim $line]] 0] in $::timing_marker_ports} {
+            continue
         } elseif {$group ne "" && [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
             dict lappend slacks $group $slack
         }
@@ -132,6 +134,8 @@ proc scene_slacks {scene delay} {
     foreach line [split $report \n] {
         if {[regexp {group (\S+)} $line -> group]} {
             dict set slacks $group {}
+        } elseif {$group ne "" && [lindex [split [string trim $line]] 0] in $::timing_marker_ports} {
+            continue
         } elseif {$group ne "" && [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
             dict lappend slacks $group $slack
         }

@@ -53,6 +53,10 @@ if {[llength $reference_buffers] > 0} {
 set ::clock_tree_built 1
 read_mode_constraints
 
+if {[llength $useful_skew_registers] > 0} {
+    source flow/useful_skew.tcl
+}
+
 estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold

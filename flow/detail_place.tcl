@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-read_stage 7_scan_stitch
+read_stage [setting_from_env LAYOUT_DETAIL_PLACE_START 7_scan_stitch]
 read_libraries
 read_constraints $sdc_func
 source $rc_script

@@ -7,6 +7,8 @@ proc setting_from_env {name default} {
 
 # inputs
 set design wewak_chip
+# speed grade: 115 for the 115.2 MHz releases 1.x, 134 for the 134.4 MHz release 2.0
+set speed_grade [setting_from_env LAYOUT_GRADE 115]
 set layout_dir [setting_from_env LAYOUT_DIR build/layout]
 set netlist [setting_from_env LAYOUT_NETLIST build/synth/wewak_chip.v]
 set sdc_func [setting_from_env LAYOUT_SDC_FUNC constraints/wewak_func.sdc]
@@ -184,7 +186,7 @@ set clock_pass_pins {
     sg13g2_lgcp_* CLK
 }
 set scan_strip_height 40.0
-set chain_file scan_chains.tsv
+set chain_file [setting_from_env LAYOUT_CHAIN_FILE scan_chains.tsv]
 
 # clock tree
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_IOPad*}
@@ -195,8 +197,24 @@ set cts_cluster_diameter 50
 # bound on the skew that a tree builder may spend on data paths, where it does so
 set cts_max_skew 0.3
 set cts_options {}
+# Useful skew at 134.4 MHz: the flow SRAM's clock-to-output leaves its read into the data register
+# about 20 ps short, so those registers take their clock one delay cell later than the SRAM.
+set useful_skew_registers {}
+if {$speed_grade == 134} {
+    set useful_skew_registers {^u_core\.u_solver\.lanes\[[0-9]\]\.lane_unit\.flow_memory\.read_data\[}
+    set useful_skew_master sg13g2_dlygate4sd1_1
+    set useful_skew_sram_pin A_CLK
+    set useful_skew_memories {}
+    for {set lane 0} {$lane < 6} {incr lane} {
+        lappend useful_skew_memories "u_core.u_solver.lanes\\\[$lane\\\].lane_unit.flow_memory.macro"
+    }
+}
 
 # timing repair
+# The forwarded clock's port has an output delay only to mark it constrained, and the flow's timer
+# then times the clock itself there as data against clk_core. That is no path of the design, so the
+# stage figures and the router's gate leave it out.
+set timing_marker_ports {flow_clk}
 set setup_margin 0.05
 # The SRAM inputs need about 1 ns of hold at the slow corner. The margin covers the difference
 # between the flow's parasitics and those that sign-off extracts.
