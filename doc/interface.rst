@@ -15,7 +15,8 @@ which adds the ``dropped`` count to the status. Release 1.2 adds spare cells
 to release 1.1 and changes no function, and release 1.3 is release 1.2 with
 ECO 2, which adds the ``lock_lost`` flag to the status (see `Status`_).
 Neither ECO changes anything else: no port, configuration bit, interrupt or
-timing.
+timing. Release 2.0 is a speed grade of release 1.3 at 134.4 MHz, and what
+it changes at the pins is described under `Release 2.0`_.
 
 Ports
 -----
@@ -896,3 +897,48 @@ outcomes are allowed and the testbench must accept either.
        pass capture writes wait in the FIFO. The solve never stalls.
    * - gradient SRAM region after a dropped frame
      - unchanged, so the next frame overwrites the dropped one
+
+Release 2.0
+-----------
+
+Release 2.0 runs clk_core at ``ref_clk`` times DIV 7, which is 134.4 MHz
+(7.44 ns), so ``flow_clk`` runs at 33.6 MHz (29.76 ns) with a 50% duty cycle.
+Its logic differs from release 1.3 only in the top of the pll_div range.
+Every port, configuration bit, status field and interrupt, and every timing
+given in clk_core cycles or at the pins, is that of release 1.3.
+
+pll_div keeps its reset value of 6, so after rst_n the chip starts at
+115.2 MHz as release 1.3 does. Once pll_lock has risen, the host commits
+pll_div = 7 through the ring. The PLL then locks again at the new divider,
+and clk_core stays in reset until it has (see `PLL control`_). DIV takes 6
+again at every rst_n, so the host writes 7 again after each chip reset.
+
+.. list-table:: pll_div by release
+   :header-rows: 1
+   :widths: 16 14 26 24 20
+
+   * - release
+     - range
+     - clamping
+     - clk_core in operation
+     - flow_clk
+   * - 1.0 to 1.3
+     - 1 to 6
+     - 0 to 1, above 6 to 6
+     - 115.2 MHz at DIV 6
+     - 28.8 MHz
+   * - 2.0
+     - 1 to 7
+     - 0 to 1, above 7 to 7
+     - 134.4 MHz at DIV 7
+     - 33.6 MHz
+
+A chip of release 1.x commits a write of 7 as 6, so the pll_div that the next
+load reads back tells the host which release it drives.
+
+At DIV 7, with 36 rows and 256 iterations, the solve of 73,728 cycles takes
+549 us and the field of 20,736 cycles takes 154 us. The last byte of a field
+then leaves about 707 us after its frame's last pixel, and a frame whose
+pix_fval falls later than that avoids an overrun. The core takes FIFO entries
+faster than at DIV 6, so the FIFO capacity given for DIV 6 holds at DIV 7 as
+well.
