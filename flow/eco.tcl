@@ -11,7 +11,16 @@ set_thread_count $route_thread_count
 set drc_report $layout_dir/12_eco_drc.rpt
 
 # setup, hold, slew and load on extracted wires, then the changed nets routed again
-if {[llength [info commands routed_repair]] > 0} {
+if {[llength [info commands eco_routed_repair]] > 0} {
+    # slew, load and fanout in a pass of their own, as the ECO stages do (tools/README.rst)
+    read_extracted_parasitics $layout_dir/12_eco.spef
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+    set markers [eco_routed_repair $eco_rounds $hold_margin $drc_report]
+} elseif {[llength [info commands routed_repair]] > 0} {
     set markers [routed_repair $eco_rounds $hold_margin $drc_report]
 } else {
     read_extracted_parasitics $layout_dir/12_eco.spef

@@ -63,7 +63,13 @@ $(eval $(call g134_stage,8_detail_place,detail_place,7_spares,$(G134_TIMING),$(G
 $(eval $(call g134_stage,9_cts,cts,8_detail_place,$(G134_TIMING)))
 $(eval $(call g134_stage,10_global_route,global_route,9_cts,$(G134_TIMING)))
 $(eval $(call g134_stage,11_detail_route,detail_route,10_global_route,$(G134_TIMING)))
-$(eval $(call g134_stage,12_eco,eco,11_detail_route,$(G134_TIMING)))
+# The router's own slew and load pass stops with an internal error on this database, so the routed
+# repair takes the ECO stages' hooks, which run that pass apart (tools/README.rst).
+$(G134_LAYOUT_DIR)/12_eco.inputs: flow/eco.tcl $(LAYOUT_SCRIPTS) $(G134_LAYOUT_DIR)/11_detail_route.odb $(G134_TIMING) $(PNR_ECO_HOOKS)
+
+$(G134_LAYOUT_DIR)/12_eco.odb $(G134_LAYOUT_DIR)/12_eco.def &: $(G134_LAYOUT_DIR)/12_eco.inputs
+	$(G134_STAGE_ENV) PNR_HOOKS=$(PNR_ECO_HOOKS) $(PNR_CMD) flow/eco.tcl > $(G134_LAYOUT_DIR)/eco.log 2>&1 \
+		|| { tail -30 $(G134_LAYOUT_DIR)/eco.log; exit 1; }
 $(eval $(call g134_stage,13_fill,fill,12_eco))
 $(eval $(call g134_stage,final,final,13_fill,$(G134_TIMING),$(G134_LAYOUT_DIR)/final.views $(G134_LAYOUT_DIR)/final.v $(G134_LAYOUT_DIR)/final.spef))
 
