@@ -269,15 +269,30 @@ foreach cluster $spare_clusters {
     }
 }
 
-# Scan: each spare flip-flop joins the link of its own domain nearest to it, and the second
-# flip-flop of a cluster follows the first where both share a domain.
+# Scan: each spare flip-flop joins the link of its own domain nearest to it in a chain that is not
+# yet full, and the second flip-flop of a cluster follows the first where both share a domain. A
+# chain is full at its share of all flip-flops and latches, spares included, and two more.
+set chain_lengths [dict create]
+foreach row $chain_rows {
+    dict incr chain_lengths [lindex $row 0]
+}
+set spare_flop_count 0
+foreach cluster $spare_clusters {
+    incr spare_flop_count [llength [lindex $cluster 3]]
+}
+set chain_full [expr {([llength $chain_rows] + $spare_flop_count + [dict size $chain_lengths] - 1)
+    / [dict size $chain_lengths] + 2}]
+
 proc nearest_link {domain center} {
-    global chain_rows lockup_master
+    global chain_rows lockup_master chain_lengths chain_full
     set best -1
     set best_gap 0
     for {set index 0} {$index + 1 < [llength $chain_rows]} {incr index} {
         lassign [lindex $chain_rows $index] this_chain position before_name cell clock
         lassign [lindex $chain_rows [expr {$index + 1}]] next_chain next_position after_name next_cell next_clock
+        if {[dict get $chain_lengths $this_chain] >= $chain_full} {
+            continue
+        }
         if {$this_chain ne $next_chain || $clock ne $domain || $next_clock ne $domain
             || $cell eq $lockup_master || $next_cell eq $lockup_master || [string match *.u_first $before_name]} {
             continue
@@ -301,7 +316,8 @@ foreach cluster $spare_clusters {
         incr number
         set name spare_${cluster_name}_flop_$number
         set inst [lindex [dict get $spares $name] 2]
-        if {$previous ne "" && [lindex $previous 1] eq $domain} {
+        if {$previous ne "" && [lindex $previous 1] eq $domain
+            && [dict get $chain_lengths [lindex $previous 2]] < $chain_full} {
             set best [lsearch -exact -index 2 $chain_rows [lindex $previous 0]]
             set best_gap 0
         } else {
@@ -319,9 +335,10 @@ foreach cluster $spare_clusters {
         [$inst findITerm Q] connect $scan_out
         [$after findITerm SCD] connect $scan_out
         set chain_rows [linsert $chain_rows [expr {$best + 1}] [list $chain 0 $name [[$inst getMaster] getName] $domain]]
+        dict incr chain_lengths $chain
         puts [format "scan: %s joins chain %s after %s, %.0f um longer" $name $chain [lindex $chain_rows $best 2] \
             [dbu_to_micron $best_gap]]
-        set previous [list $name $domain]
+        set previous [list $name $domain $chain]
     }
 }
 
