@@ -18,11 +18,14 @@ include eco1.mk
 include flow/spares.mk
 include spares.mk
 include eco2.mk
+include g134.mk
 
 # checks that run on every landing, the patched copies of ECO 1 and ECO 2 with their synthesis, and
-# ECO 2's extra bench in the simulator
+# ECO 2's extra bench in the simulator; then release 2.0's copy, its bench, and its layout through
+# placement with the early sign-off, the floorplan rules and the equivalence of the placed netlist
 ci: signoff-ci bench-checks-bad-inputs place check-floorplan check-floorplan-bad signoff-early equiv-placed \
-	eco1-signoff-ci eco1-equiv eco2-signoff-ci eco2-equiv eco2-bench-sim
+	eco1-signoff-ci eco1-equiv eco2-signoff-ci eco2-equiv eco2-bench-sim \
+	g134-signoff-ci g134-signoff-early g134-check-floorplan g134-equiv-placed
 
 signoff-ci:
 	signoff run signoff/wewak.toml --only lock,design,bench,coverage,mutants
@@ -50,17 +53,36 @@ check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
 equiv-placed: $(LAYOUT_PLACED_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_PLACED_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equiv_placed "EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
 
-# The whole sign-off of release 1.2, the spare cells, and of release 1.3, ECO 2 on them. Both
-# layouts are built first, which builds those of releases 1.0 and 1.1 on the way. Then each database
-# gets the project's own checks beside every check of the sign-off command, since the idle-power
-# simulation alone takes most of an hour. Last come the worst paths on each run's parasitics.
-# signoff-1.0 and signoff-1.1 sign off the two earlier releases the same way.
-.PHONY: signoff-1.0 signoff-1.1 own-checks signoff-run
+# The whole sign-off of the two grades on sale: release 1.3, ECO 2 on the spare cells at 115.2 MHz,
+# and release 2.0 at 134.4 MHz. Both layouts are built first, which builds those of releases 1.0 to
+# 1.2 on the way, and the final DEFs of 1.0 to 1.3 are held to their recorded sums. Then each
+# database gets the project's own checks beside every check of the sign-off command, since the
+# idle-power simulation alone takes most of an hour. Last come the worst paths on each run's
+# parasitics. signoff-1.0, signoff-1.1 and signoff-1.2 sign off the earlier releases the same way.
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 own-checks signoff-run check-release-defs check-release-defs-bad
 
-signoff: $(SPARES_GDS) $(ECO2_GDS) $(ECO2_MASKS)
-	$(MAKE) -j 10 spares-own-checks spares-signoff-run eco2-own-checks eco2-signoff-run
-	$(MAKE) spares-worst-paths
+signoff: $(ECO2_GDS) $(ECO2_MASKS) $(G134_GDS)
+	$(MAKE) check-release-defs
+	$(MAKE) -j 10 eco2-own-checks eco2-signoff-run g134-own-checks g134-signoff-run
 	$(MAKE) eco2-worst-paths
+	$(MAKE) g134-worst-paths
+
+signoff-1.2: $(SPARES_GDS)
+	$(MAKE) -j 10 spares-own-checks spares-signoff-run
+	$(MAKE) spares-worst-paths
+
+# the final DEFs of releases 1.0 to 1.3 against the sums of their release runs (runs/final_defs.sha256)
+RELEASE_DEFS := $(LAYOUT_FINAL_DEF) $(ECO_FINAL_DEF) $(SPARES_FINAL_DEF) $(ECO2_FINAL_DEF)
+
+check-release-defs: $(RELEASE_DEFS)
+	sha256sum --strict -c runs/final_defs.sha256
+
+# the sums must fail on a copy of release 1.3's DEF with one coordinate moved
+check-release-defs-bad: $(ECO2_FINAL_DEF)
+	mkdir -p $(BUILD)/checks/bad_inputs/defs/$(dir $(ECO2_FINAL_DEF))
+	sed '0,/ ( \([0-9]*\) \([0-9]*\) )/s// ( \1 1\2 )/' $(ECO2_FINAL_DEF) > $(BUILD)/checks/bad_inputs/defs/$(ECO2_FINAL_DEF)
+	cd $(BUILD)/checks/bad_inputs/defs && grep -F '$(ECO2_FINAL_DEF)' $(CURDIR)/runs/final_defs.sha256 > sums \
+		&& ! sha256sum --strict -c sums
 
 signoff-1.0: $(LAYOUT_GDS)
 	$(MAKE) -j 10 own-checks signoff-run
@@ -86,8 +108,9 @@ pll-libs:
 	python3 views/pll/make_pll_lib.py $(PLL_BUILT_DIR)
 
 # Hand-off views of a release's routed die, and the reports of its sign-off run in SIGNOFF_OUT:
-# release 1.3, which is ECO 2 on the spare cells, or with RELEASE=1.2, 1.1 or 1.0 an earlier die.
-# Release 1.2 adds the list of spare cells, and release 1.3 that list and the changed masks.
+# release 1.3, which is ECO 2 on the spare cells, or with RELEASE=1.2, 1.1 or 1.0 an earlier die,
+# or with RELEASE=2.0 the 134.4 MHz speed grade. Releases 1.2 and 2.0 add the list of spare cells,
+# and release 1.3 that list and the changed masks.
 RELEASE ?= 1.3
 
 ifeq ($(RELEASE),1.0)
@@ -136,21 +159,36 @@ HANDOFF_SDC_SHIFT  := $(ECO_SRC)/constraints/wewak_shift.sdc
 HANDOFF_SDC_CAPTURE := $(ECO_SRC)/constraints/wewak_capture.sdc
 SIGNOFF_OUT        ?= $(ECO_SIGNOFF_OUT)
 IDLE_POWER_OUT     ?= $(ECO_CHECKS_DIR)/idle_power
+else ifeq ($(RELEASE),2.0)
+HANDOFF_LAYOUT     := $(G134_LAYOUT_DIR)
+HANDOFF_GDS        := $(G134_LAYOUT_DIR)/final.gds
+HANDOFF_DEF        := $(G134_LAYOUT_DIR)/final.def
+HANDOFF_CHAINS     := $(G134_LAYOUT_DIR)/scan_chains.tsv
+HANDOFF_CONFIG     := $(G134_CONFIG)
+HANDOFF_SDC_FUNC   := $(G134_SRC)/constraints/wewak_func.sdc
+HANDOFF_SDC_SHIFT  := $(G134_SRC)/constraints/wewak_shift.sdc
+HANDOFF_SDC_CAPTURE := $(G134_SRC)/constraints/wewak_capture.sdc
+SIGNOFF_OUT        ?= $(G134_SIGNOFF_OUT)
+IDLE_POWER_OUT     ?= $(G134_CHECKS_DIR)/idle_power
+HANDOFF_EXTRA      := spares
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 2.0, not $(RELEASE))
 endif
 
 HANDOFF_DIR    ?= $(BUILD)/handoff/$(RELEASE)
 HANDOFF_WORK    = $(HANDOFF_DIR).work
-HANDOFF_SDC     = $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT) $(dir $(HANDOFF_SDC_FUNC))wewak_common.sdc $(HANDOFF_SDC_CAPTURE)
+HANDOFF_SDC_DIR = $(dir $(HANDOFF_SDC_FUNC))
+HANDOFF_SDC     = $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT) $(HANDOFF_SDC_DIR)wewak_common.sdc \
+                  $(HANDOFF_SDC_DIR)wewak_grade.sdc $(HANDOFF_SDC_CAPTURE)
 HANDOFF_PLL     = views/pll/wewak_pll.lef views/pll/wewak_pll_slow.lib views/pll/wewak_pll_typ.lib \
                   views/pll/wewak_pll_fast.lib views/pll/wewak_pll.cdl views/pll/wewak_pll_stub.v views/pll/wewak_pll_model.sv
 
 # Constraints of the timing models. The board's driving cell is dropped, since the model writer
 # counts it into every port arc. clk_core becomes a clock generated from ref_clk through the PLL's
-# REF to CLK arc at the reset divider, so that flow_clk and the flow outputs get arcs from a port.
+# REF to CLK arc at the grade's divider, so that flow_clk and the flow outputs get arcs from a port.
+# The period and the divider stay the grade's variables, which the copied grade file sets.
 HANDOFF_MODEL_SDC = sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' \
-	-e 's/^create_clock -name clk_core -period 8.68 \(.*\)$$/create_generated_clock -name clk_core -source [get_ports ref_clk] -multiply_by 6 \1/'
+	-e 's/^create_clock -name clk_core -period \$$core_period \(.*\)$$/create_generated_clock -name clk_core -source [get_ports ref_clk] -multiply_by $$pll_divider \1/'
 
 .PHONY: handoff-views handoff-reports handoff-check handoff-check-bad-input
 
@@ -162,7 +200,8 @@ handoff: $(HANDOFF_GDS)
 handoff-views:
 	mkdir -p $(HANDOFF_DIR)/pll $(HANDOFF_WORK)/sdc
 	$(HANDOFF_MODEL_SDC) $(HANDOFF_SDC_FUNC) > $(HANDOFF_WORK)/sdc/wewak_func.sdc
-	$(HANDOFF_MODEL_SDC) $(dir $(HANDOFF_SDC_FUNC))wewak_common.sdc > $(HANDOFF_WORK)/sdc/wewak_common.sdc
+	$(HANDOFF_MODEL_SDC) $(HANDOFF_SDC_DIR)wewak_common.sdc > $(HANDOFF_WORK)/sdc/wewak_common.sdc
+	cp $(HANDOFF_SDC_DIR)wewak_grade.sdc $(HANDOFF_WORK)/sdc/
 	grep -q '^create_generated_clock -name clk_core ' $(HANDOFF_WORK)/sdc/wewak_func.sdc \
 		|| { echo "the model constraints define no generated clk_core"; exit 1; }
 	for corner in slow typ fast; do \
@@ -192,7 +231,8 @@ handoff-reports:
 
 # Each view read back by another tool than the one that wrote it. The check reads the views as
 # they stand and rebuilds nothing.
-HANDOFF_CHECK = python3 scripts/handoff_check.py --views $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT)
+HANDOFF_CHECK = python3 scripts/handoff_check.py --views $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT) \
+                --constraints $(HANDOFF_SDC_DIR)
 
 handoff-check:
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check

@@ -44,6 +44,7 @@ g134-signoff-ci: $(G134_SRC)/design.json
 
 # the grade's layout stages
 include flow/g134.mk
+include g134_checks.mk
 
 # The grade's runs in the simulator, on the patched RTL: the copy's own bench and the extra bench.
 # The script takes the main bench from the design file of release 1.0, so both go to it as extra

@@ -75,3 +75,18 @@ $(eval $(call g134_stage,final,final,13_fill,$(G134_TIMING),$(G134_LAYOUT_DIR)/f
 
 $(G134_GDS): $(G134_FINAL_DEF) $(G134_LAYOUT_DIR)/final.views flow/gds.py flow/gds_fill.py
 	$(call gds_steps,$(G134_LAYOUT_DIR))
+
+# the placed layout in CI: the early sign-off, the floorplan rules, and the placed, scan-stitched
+# netlist against the grade's RTL in functional mode
+.PHONY: g134-signoff-early g134-check-floorplan g134-equiv-placed
+
+g134-signoff-early: $(G134_LAYOUT_DIR)/8_detail_place.def
+	signoff run $(G134_CONFIG) --early $< --out $(BUILD)/signoff/g134_early
+
+g134-check-floorplan: $(G134_LAYOUT_DIR)/8_detail_place.def $(G134_CHAINS)
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --chains $(G134_CHAINS) \
+		--pad-list doc/integration.rst --chain-spread $(SPARE_CHAIN_SPREAD)
+
+g134-equiv-placed: $(G134_LAYOUT_DIR)/8_detail_place.v
+	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_REFERENCE=$(G134_SYNTH_DIR) EQUIV_DIR=$(G134_SYNTH_DIR)/equiv_placed \
+		"EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"

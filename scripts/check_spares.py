@@ -26,6 +26,7 @@ SUPPORT = {
     "enable": "sg13g2_buf_1",
 }
 SPARE_NAME = re.compile(r"spare_(c\d+)_([a-z0-9]+)_(\d+)")
+TIE_PREFIX = "sg13g2_tie"
 TIE_LOADS = 8
 CLOCK_SINKS = 8
 WORST_SHOWN = 10
@@ -351,7 +352,7 @@ def check_tied(netlist, instance, pin, cluster, faults):
 
 
 def check_connections(netlist, clusters, chains, lockup_master, registers, faults, used=frozenset(),
-                      unloaded=frozenset()):
+                      unloaded=frozenset(), live_resets=False):
     """The tie, gate and flop rules; returns the spare flops' domains."""
     components = netlist.design["components"]
     place = {}
@@ -362,6 +363,7 @@ def check_connections(netlist, clusters, chains, lockup_master, registers, fault
     # buffer trees of the registers' clock, reset and scan-enable pins
     clock_roots = defaultdict(Counter)
     tree_roots = {"RESET_B": set(), "SCE": set()}
+    reset_domains = defaultdict(set)
     for register, domain in registers.items():
         net = netlist.net_of.get((register, "CLK"))
         if net:
@@ -370,6 +372,9 @@ def check_connections(netlist, clusters, chains, lockup_master, registers, fault
             net = netlist.net_of.get((register, pin))
             if net:
                 roots.add(netlist.root(net))
+        net = netlist.net_of.get((register, "RESET_B"))
+        if net:
+            reset_domains[netlist.root(net)].add(domain)
     root_domain = {root: counts.most_common(1)[0][0] for root, counts in clock_roots.items()}
 
     domains = {}
@@ -434,6 +439,8 @@ def check_connections(netlist, clusters, chains, lockup_master, registers, fault
                     faults.append(f"{flop} has no {what} net")
                 elif netlist.root(net) not in tree_roots[pin]:
                     faults.append(f"{flop} {pin} is on {net}, which is no {what} net of the registers")
+            if live_resets:
+                check_live_reset(netlist, flop, domain, reset_domains, faults)
 
             net = netlist.net_of.get((flop, "Q"))
             loads = netlist.loads(net) if net else []
@@ -457,6 +464,23 @@ def check_connections(netlist, clusters, chains, lockup_master, registers, fault
     return domains
 
 
+def check_live_reset(netlist, flop, domain, reset_domains, faults):
+    """The flop's reset is that of registers of its own domain, and no tie holds it."""
+    net = netlist.net_of.get((flop, "RESET_B"))
+    if net is None:
+        return
+    root = netlist.root(net)
+    driver = netlist.driver(root[0])
+    if driver is None:
+        faults.append(f"{flop} of {domain} RESET_B is on {net}, which nothing drives")
+        return
+    if driver[0] != "PIN" and netlist.design["components"][driver[0]]["master"].startswith(TIE_PREFIX):
+        faults.append(f"{flop} of {domain} RESET_B is on {net}, held by tie {driver[0]}")
+    elif domain not in reset_domains.get(root, ()):
+        others = " and ".join(sorted(reset_domains.get(root, ()))) or "no register"
+        faults.append(f"{flop} of {domain} RESET_B is on {net}, the reset of {others}")
+
+
 def nearest(point, places):
     best = (math.inf, None)
     for name, (x, y) in places:
@@ -476,6 +500,8 @@ def main():
     parser.add_argument("--report", help="TSV of every register's distances")
     parser.add_argument("--used", help="changes of an ECO, whose rows 'used INSTANCE ...' name spares that it joined "
                                        "to its logic, and rows 'unloaded INSTANCE ...' the gates that it tied")
+    parser.add_argument("--live-resets", action="store_true",
+                        help="every spare flop takes the reset of registers of its own clock domain, not a tie")
     args = parser.parse_args()
 
     faults = []
@@ -521,7 +547,8 @@ def main():
                             raise CheckError(f"{args.used}: no cell {fields[1:2]}")
                         (used if fields[0] == "used" else unloaded).add(fields[1])
             print(f"spares used by the ECO: {len(used)}")
-        flop_domains = check_connections(netlist, clusters, chains, lockup_master, registers, faults, used, unloaded)
+        flop_domains = check_connections(netlist, clusters, chains, lockup_master, registers, faults, used, unloaded,
+                                         args.live_resets)
     except CheckError as error:
         print(f"check_spares: cannot check: {error}")
         return 2

@@ -15,10 +15,11 @@ COPIES = {
     "wewak_chip.gds": "{layout}/final.gds",
     "wewak_chip.v": "{layout}/final.v",
     "wewak_chip.spef": "{layout}/final.spef",
-    "wewak_func.sdc": "constraints/wewak_func.sdc",
-    "wewak_shift.sdc": "constraints/wewak_shift.sdc",
-    "wewak_common.sdc": "constraints/wewak_common.sdc",
-    "wewak_capture.sdc": "constraints/wewak_capture.sdc",
+    "wewak_func.sdc": "{constraints}/wewak_func.sdc",
+    "wewak_shift.sdc": "{constraints}/wewak_shift.sdc",
+    "wewak_common.sdc": "{constraints}/wewak_common.sdc",
+    "wewak_grade.sdc": "{constraints}/wewak_grade.sdc",
+    "wewak_capture.sdc": "{constraints}/wewak_capture.sdc",
     "pll/wewak_pll.lef": "views/pll/wewak_pll.lef",
     "pll/wewak_pll_slow.lib": "views/pll/wewak_pll_slow.lib",
     "pll/wewak_pll_typ.lib": "views/pll/wewak_pll_typ.lib",
@@ -258,7 +259,7 @@ def compare_corner(results, corner, views, work):
     # the flat timing reads the model's own constraints: the func mode's without the board's driving cell
     sdc_dir = os.path.join(work, "sdc")
     os.makedirs(sdc_dir, exist_ok=True)
-    for name in ("wewak_func.sdc", "wewak_common.sdc"):
+    for name in ("wewak_func.sdc", "wewak_common.sdc", "wewak_grade.sdc"):
         with open(os.path.join(views, name)) as source, open(os.path.join(sdc_dir, name), "w") as target:
             target.writelines(line for line in source if not re.match(r"\s*set_driving_cell\s", line))
     reports = os.path.join(work, corner)
@@ -468,6 +469,7 @@ def main():
     parser = argparse.ArgumentParser(description="Reads the hand-off views back with other tools.")
     parser.add_argument("--views", required=True, help="folder of make handoff")
     parser.add_argument("--layout", required=True, help="layout folder that the views were made from")
+    parser.add_argument("--constraints", default="constraints", help="folder of the release's constraints")
     parser.add_argument("--work", required=True)
     parser.add_argument("--replace", action="append", default=[], metavar="VIEW=PATH",
                         help="read PATH in place of one view")
@@ -492,7 +494,7 @@ def main():
             os.symlink(source, os.path.join(views, name))
 
         for name, original in COPIES.items():
-            original = original.format(layout=args.layout)
+            original = os.path.normpath(original.format(layout=args.layout, constraints=args.constraints))
             if not os.path.isfile(original):
                 raise CheckError(f"no {original}")
             results.item(sha256(os.path.join(views, name)) == sha256(original), f"copy/{name}", f"equal to {original}")

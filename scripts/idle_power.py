@@ -25,6 +25,15 @@ CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C"}
 LIMIT = 0.15
 # share of pins that the activity must reach, as for the sign-off power figure
 MIN_ANNOTATED = 0.95
+# The bench opens its solve window 20 us after the last pixel and closes it 600 us after, which
+# overruns a solve at a faster clk_core. With the core period given, the window ends as many
+# clk_core cycles ahead of the framer's start as the bench's window leaves at 8.68 ns (44.4 us).
+# The framer starts at the latency from the last pixel less its 1,728 points x 3 bytes at four
+# clk_core cycles a byte. The steps ahead of the solve take under 900 cycles.
+SOLVE_START_AFTER_LAST_PIXEL_NS = 20000.0
+FRAMER_CYCLES = 1728 * 3 * 4
+MAX_LEAD_CYCLES = 900
+SOLVE_END_MARGIN_CYCLES = 5115
 
 children = []
 
@@ -79,8 +88,8 @@ def launch(command, log_path, environment=None):
     return process, log
 
 
-def start_run(binary, plusargs, log_path):
-    return launch([binary, "+test=workload"] + plusargs, log_path)
+def start_run(binary, run, plusargs, log_path):
+    return launch([binary] + run + plusargs, log_path)
 
 
 def finish_run(process, log, log_path, deadline):
@@ -158,6 +167,21 @@ def scope_activity(source, target, scope, start_ps):
     return duration
 
 
+def framer_start(values, period_ns):
+    """Time at which the framer starts, from the workload's figures and the core period."""
+    missing = [name for name in ("solve_cycles", "latency_ns") if name not in values]
+    if missing:
+        raise CheckError(f"the workload prints no FIGURE {', '.join(missing)}")
+    last_pixel = values["solve_start_ns"] - SOLVE_START_AFTER_LAST_PIXEL_NS
+    framer_after = values["latency_ns"] - FRAMER_CYCLES * period_ns
+    lead = framer_after - values["solve_cycles"] * period_ns
+    if not 0.0 <= lead <= MAX_LEAD_CYCLES * period_ns:
+        raise CheckError(f"the latency of {values['latency_ns']:.0f} ns leaves {lead:.0f} ns before the solve "
+                         f"at a core period of {period_ns:g} ns, not 0 to {MAX_LEAD_CYCLES} cycles, "
+                         f"so the workload ran at another clock")
+    return last_pixel, last_pixel + framer_after
+
+
 def read_power(lines, log_path, corner):
     groups = {}
     leakage = {}
@@ -202,6 +226,9 @@ def main():
     parser.add_argument("--work", default="build/checks/idle_power")
     parser.add_argument("--window-ns", type=float, default=0.0,
                         help="longest window, from the start of each; the whole window by default")
+    parser.add_argument("--run", default="+test=workload", help="plusargs that select the workload run")
+    parser.add_argument("--core-period-ns", type=float, default=0.0,
+                        help="clk_core period of the run; the solve window then ends inside the solve, ahead of the framer")
     parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
 
@@ -229,9 +256,12 @@ def main():
             raise CheckError(f"no RTL in {os.path.join(args.sources, 'rtl')}")
         # the bench reads its cases from tests/cases below the working folder unless told otherwise
         cases = [] if args.sources == "." else [f"+cases={os.path.join(args.sources, 'tests', 'cases')}"]
+        workload = shlex.split(args.run)
+        if not workload:
+            raise CheckError("no plusargs select the workload run")
         rtl_binary = build(args.simulator, bench_files + rtl + others, args.work, "rtl", args.timeout)
         rtl_log = os.path.join(args.work, "rtl_workload.log")
-        process, log = start_run(rtl_binary, cases, rtl_log)
+        process, log = start_run(rtl_binary, workload, cases, rtl_log)
         netlist_binary = build(args.simulator, bench_files + [netlist] + others, args.work, "netlist",
                                args.timeout)
         code, lines = finish_run(process, log, rtl_log, deadline)
@@ -241,10 +271,18 @@ def main():
         missing = [name for window in WINDOWS.values() for name in window if name not in values]
         if missing:
             raise CheckError(f"the workload prints no FIGURE {', '.join(missing)} (log {rtl_log})")
+        print(f"windows from the workload run {args.run} on the RTL, {time.time() - started:.0f} s")
+        if args.core_period_ns > 0.0:
+            last_pixel, framer = framer_start(values, args.core_period_ns)
+            print(f"framer starts {framer - last_pixel:.0f} ns after the last pixel at a core period of "
+                  f"{args.core_period_ns:g} ns")
+            values["solve_end_ns"] = min(values["solve_end_ns"], framer - SOLVE_END_MARGIN_CYCLES * args.core_period_ns)
         if args.window_ns > 0.0:
             for start, end in WINDOWS.values():
                 values[end] = min(values[end], values[start] + args.window_ns)
-        print(f"windows from the workload on the RTL, {time.time() - started:.0f} s")
+        for start, end in WINDOWS.values():
+            if values[end] <= values[start]:
+                raise CheckError(f"the window from {start} {values[start]:.0f} ns to {end} {values[end]:.0f} ns is empty")
 
         # activity of each window on the netlist, side by side
         runs = {}
@@ -253,7 +291,7 @@ def main():
             plusargs = [f"+activity_file={saif}", f"+activity_start_ns={values[start]:.0f}",
                         f"+activity_end_ns={values[end]:.0f}"]
             log_path = os.path.join(args.work, f"{name}_netlist.log")
-            runs[name] = (start_run(netlist_binary, plusargs + cases, log_path), log_path, saif)
+            runs[name] = (start_run(netlist_binary, workload, plusargs + cases, log_path), log_path, saif)
         scopes = {}
         for name, ((process, log), log_path, saif) in runs.items():
             code, lines = finish_run(process, log, log_path, deadline)
