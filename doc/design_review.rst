@@ -385,3 +385,190 @@ gatesim checks, or scan shift at gate level on release 1.3, which the
 release runs cover. The ATPG patterns must be generated again for release
 1.3, because the spare flip-flop that now holds lock_held and the
 flip-flop of shifter[90] capture other values than in release 1.2.
+
+Release 2.0
+-----------
+
+Release 2.0, the 134.4 MHz speed grade, was reviewed on its plan
+(Wewak-OFP specification, Speed grade of release 2.0) before its layout.
+The plan's own review found the cases S1 to S5. An independent review,
+with no part in the plan, then read it with the requirements and tried it
+against the budgets and the mode changes, and found the cases G1 to G7.
+It was a reading of the documents and constraints with the Liberty files,
+and nothing was run. The table also holds two points left open by
+releases 1.2 and 1.3 (P1 and P2), and T1, a record of what the grade's
+testbench patch changes, which is no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The ring clamps a committed pll_div above 6 to 6, so a write of 7
+       commits 6 and the PLL stays at 115.2 MHz. No die of release 2.0
+       would run at 134.4 MHz, while its timing passes at 7.44 ns.
+     - serious
+     - The ring commits a value above 7 as 7 (eco/g134/rtl.patch), and the
+       model clamps in the same way (eco/g134/model.patch).
+     - ``+test=pll`` of the grade's bench (``make g134-bench-sim``) at
+       divider 7, where a write of 63 reads back 7, and ``make
+       g134-bench-bad-input``, on which the pll run fails with the clamp
+       back at 6
+   * - S2
+     - The testbench, which is locked, clamps pll_div at 6 in its copy of
+       the configuration, in its divider-63 case and in the read-back, and
+       its workload runs at the reset divider. Every figure of release 2.0
+       would then come from 115.2 MHz.
+     - serious
+     - The grade's testbench patch (T1) and the run ``+test=workload_134``,
+       which commits 7 before its first frame. eco/g134/design.patch puts
+       that run in the main bench.
+     - the grade's bench and its FIGURE lines, solve_cycles 73728 and
+       latency_ns 706843 on the RTL
+   * - S3
+     - The idle-power check's solve window runs to 600 us after the last
+       pixel, past the solve, which ends about 552 us after it at
+       134.4 MHz. The window would take in framer time.
+     - not graded
+     - For the grade the check ends the window inside the shorter solve.
+       scripts/idle_power.py takes the core period from the grade file,
+       finds the framer's start from the workload's own latency less the
+       field's 20,736 core cycles (about 552.3 us after the last pixel),
+       and ends the window 5,115 core cycles before it, as far ahead as
+       the bench's 600 us window lies at 8.68 ns. It ends about 514 us
+       after the last pixel (g134_checks.mk).
+     - ``make g134-idle-power`` on the database of release 2.0, run r21
+   * - S4
+     - The skewed read data registers also feed the first delay register
+       and the framer's lane select, which the skew window did not count.
+     - not graded
+     - The useful skew step reports every path that starts or ends at the
+       skewed registers, and those into the SRAM inputs, before repair,
+       and repair runs after it (flow/useful_skew.tcl).
+     - run r20, with its skew table and worst paths
+   * - S5
+     - The hand-off script made clk_core a generated clock only where it
+       read ``-period 8.68``, and wrote a multiplier of 6, so it gave no
+       timing model for 7.44 ns at DIV 7.
+     - not graded
+     - The model constraints are written from the grade file's
+       core_period and pll_divider, and the grade file is handed off with
+       them.
+     - ``make handoff RELEASE=2.0`` and ``make handoff-check RELEASE=2.0``
+   * - P1
+     - The stricter antenna deck, in which a diode protects only the layers
+       that already join it to the gate, was not run on release 1.2 or
+       1.3.
+     - not graded
+     - It runs once on the GDS of release 2.0 (``make
+       g134-antenna-strict``), and fails on a long Metal1 wire without a
+       diode (``make g134-antenna-strict-bad-input``).
+     - run r21
+   * - P2
+     - The lanes' spare flip-flops had no live reset, because the lanes'
+       registers have none. A fix that needed a reset there had to take a
+       spare up to 1.12 mm away.
+     - not graded
+     - In release 2.0 every spare flip-flop takes the reset of the nearest
+       register of its domain whose reset tree is not driven by a tie
+       (flow/spares_place.tcl).
+     - ``make g134-check-spares`` (option --live-resets), which fails on a
+       spare moved onto the tie and onto another domain's reset (``make
+       g134-check-spares-bad``)
+   * - G1
+     - Under the rule of release 1.2 the lanes' spare flip-flops would land
+       on the tie-high net that holds the lanes' registers out of reset.
+       A spare with a live reset that stands in for a register without one
+       needs a 1 on RESET_B, which no rule gave.
+     - moderate
+     - As P2. The integration notes (Spare cells) add that such a spare
+       has RESET_B driven high by a spare inverter of its cluster, whose
+       input is on the cluster's tie-low.
+     - as P2
+   * - G2
+     - The skew window and the claim that only the SRAM read fails rest on
+       a list of paths picked by hand. The gradient pass's S = cur + prev
+       starts at the same registers and is not named.
+     - moderate
+     - The skew step times every path from the skewed registers' Q, and
+       the worst paths of each group are reported on the die of release
+       2.0.
+     - run r20, and the worst paths of run r21 (``make g134-worst-paths``)
+   * - G3
+     - The rst_n bound of 7.44 ns fails by 0.37 ns on release 1.0's route,
+       into the bypass inputs of the reset synchronizers' test muxes.
+     - moderate
+     - None in the constraints. The layout of release 2.0 is timed against
+       the bound.
+     - the sign-off's slack check of the rst_n bound's path group on
+       release 2.0, run r21
+   * - G4
+     - The spare rules of release 1.2 do not carry over to a stage ahead of
+       the clock tree. No leaf nets exist yet, the cluster centres came from
+       the places of release 1.1, and the chains ended 14 flip-flops apart.
+     - moderate
+     - The stage of release 2.0 places the spares after scan stitching and
+       before the tree, from the stitched registers of 2.0. Each spare
+       flip-flop takes the pre-tree clock net of the nearest ungated
+       register of its domain within the cover radius, or else of the
+       nearest register, and joins the nearest link of its domain in a
+       chain below its share plus two. The chains hold 1,753, 1,752, 1,748
+       and 1,750 flip-flops, with two lockup latches each.
+     - ``make g134-check-routed`` (chain spread) and ``make
+       g134-check-spares``
+   * - G5
+     - The solve window of S3 ends with little margin before the framer.
+     - minor
+     - See S3. The window ends at no fixed time but 5,115 core cycles
+       (38 us) ahead of the framer's start in the run itself, the margin
+       of release 1.x. The check cannot run, and fails, when
+       the time before the solve is not 0 to 900 core cycles, which means
+       that the workload ran at another clock, or when a window is empty.
+     - as S3
+   * - G6
+     - The plan gave the scan hold and capture figures of release 2.0 as
+       those of 1.x, for a layout of its own.
+     - minor
+     - They are measured on the die of release 2.0.
+     - ``make g134-own-checks`` (scan shift, capture timing), run r21
+   * - G7
+     - The hand-off table of the integration notes leaves out
+       wewak_grade.sdc. The flow receiver gets flow_clk at 28.8 MHz from
+       power-up and after each rst_n until the host writes 7.
+     - minor
+     - The notes list the file and require a receiver that takes both
+       28.8 and 33.6 MHz.
+     - a change of the notes alone
+   * - T1
+     - The grade's testbench patch (eco/g134/tb.patch) raises the clamp()
+       bound of the package from 6 to 7. The divider-63 case reads pll_div
+       back as 7 and checks flow_clk at 29.76 ns for at least 20 edges
+       after the commit of 7, and the FIGURE lines are printed for
+       workload_134 as for workload. eco/g134/design.patch puts
+       ``+test=workload_134`` in the main bench in place of
+       ``+test=workload``, which moves to the extra bench of
+       signoff/wewak_134.toml. The patch loosens nothing.
+     - none
+     - None. The flow-output assertion checks that the outputs hold from
+       the falling edge of flow_clk to 0.5 ns after the rising edge, not
+       that they change only in the core cycle after the rise, so a framer
+       that launched on the falling edge would pass. The testbench is
+       locked, and this stays open.
+     - ``make g134-bench-sim``
+
+The independent review also recomputed these and found them to hold: the
+1.203 ns that every clk_core path loses, a skew window of about 0.02 to
+0.46 ns, at least 4 ns of setup at the SRAM inputs, about +5.7 ns of setup
+and +6.1 ns of hold on the flow port with the multicycle of 3, the
+crossings, an idle-power ratio of about 7%, and a static IR drop of about
+0.12% on VDD, 0.15% on VSS and 0.98% on VDDA. The gradient SRAM's read
+into its data register keeps about +0.13 ns, which holds but is thin.
+
+Nothing was run, so the review did not check the die of release 2.0, its
+sign-off, gate-level runs or scan, or the PLL at DIV 7, whose output
+range, jitter and current the analog team must still confirm.

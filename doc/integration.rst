@@ -13,13 +13,22 @@ These notes describe release 1.3. Release 1.0 (commit 04a0f12) is the
 base die. Release 1.1 (commit 30f2ae5) adds ECO 1, the count of dropped
 frames in status bits 89:82. Release 1.2 adds spare cells and changes no
 function, and release 1.3 adds ECO 2, lock_lost in status bit 90, made
-from those spares by metal and via masks alone. Each release keeps every
-pad, pin, macro and cell of the one before in its place, so at the pins
-they differ only in those status bits, which the earlier releases read as
-0. Figures that follow from the layout, such as scan chain lengths, slack
-and IR drop, are those of the signed-off die of release 1.3 in run r18,
-with those of earlier releases where they differ. Each names the run
-record that holds it.
+from those spares by metal and via masks alone. Each of these releases
+keeps every pad, pin, macro and cell of the one before in its place, so at
+the pins they differ only in those status bits, which the earlier releases
+read as 0. Figures that follow from the layout, such as scan chain
+lengths, slack and IR drop, are those of the signed-off die of release 1.3
+in run r18, with those of earlier releases where they differ. Each names
+the run record that holds it.
+
+Release 2.0 is a second speed grade, with the function of release 1.3 and
+clk_core at 134.4 MHz, and release 1.3 stays the 115.2 MHz grade. Release
+2.0 is a layout of its own on the pads, outline, pad ring, PLL and
+keep-out, memories and lane floorplan of release 1.0. To the board it
+differs from 1.3 only in its clock rates and in the range of pll_div,
+which reaches 7. Where the board or the PLL must give something else for
+2.0, these notes say so beside 1.3. Its layout figures come from its own
+sign-off and are not given here.
 
 Pads
 ----
@@ -277,7 +286,10 @@ resistor. They pass under the core ring on Metal2 or Metal3 and join no
 other net, although the pads' own clamps and diodes tie them to IOVDD and
 IOVSS. On the signed-off die of release 1.3 the static drop is 0.98% on
 VDDA, 0.83% on VSSA, 0.10% on VDD and 0.13% on VSS (run r18), as in
-releases 1.0 to 1.2 (runs r13, r15 and r17).
+releases 1.0 to 1.2 (runs r13, r15 and r17). Release 2.0 draws more core
+current at 134.4 MHz, which raises the estimate to about 0.12% on VDD and
+0.15% on VSS. VDDA keeps 0.98% if the PLL draws no more than 4 mA at
+DIV 7.
 
 Power-up
 ~~~~~~~~
@@ -327,6 +339,11 @@ loads DIV one ring_clk edge later and raises EN one edge after that, and
 clk_core stays in reset from the fall of LOCK until the PLL has locked
 again.
 
+Release 2.0 starts in the same way, at DIV 6 and 115.2 MHz. Once pll_lock
+reads 1, the system commits pll_div 7 through the ring. The PLL then
+relocks as above, clk_core leaves reset again at 134.4 MHz, and the next
+frame taken is a first frame.
+
 Clocks
 ------
 
@@ -344,12 +361,14 @@ Clocks
      - PLL reference only, no register of its own
    * - clk_core
      - the PLL's CLK, through the core test clock mux
-     - ref_clk x DIV, 115.2 MHz at DIV 6 (timed at 8.68 ns)
+     - ref_clk x DIV, 115.2 MHz at DIV 6 (timed at 8.68 ns), and
+       134.4 MHz at DIV 7 in release 2.0 (timed at 7.44 ns)
      - made from ref_clk by the PLL, with no path between the two, so it is
        timed as a clock of its own
    * - clk_flow
      - flow_clk pad, an output
-     - clk_core / 4, 28.8 MHz at DIV 6, 50% duty cycle
+     - clk_core / 4, 28.8 MHz at DIV 6 and 33.6 MHz at DIV 7 (release
+       2.0), 50% duty cycle
      - divided from clk_core by a register, so synchronous to it
    * - clk_pix
      - pix_clk pad, through the pixel test clock mux
@@ -371,7 +390,15 @@ synchronizer, as a toggle, a Gray pointer or a reset request, and the words
 that such a toggle qualifies are held until it has been seen. Each crossing
 is timed with a maximum delay of the faster clock's period. The setup
 uncertainty of each clock is 3% of its period, and the jitter of its source
-must fit inside it (0.26 ns for clk_core). The hold uncertainty is 50 ps.
+must fit inside it (0.26 ns for clk_core, 0.2232 ns in release 2.0). The
+hold uncertainty is 50 ps.
+
+In release 2.0 the board's flow receiver must take flow_clk at both
+28.8 MHz and 33.6 MHz, because the chip sends fields at DIV 6 from
+power-up and after each rst_n until the system commits pll_div 7.
+The flow outputs keep the 15 ns output delay of 1.x before each rising
+edge of flow_clk, and change one clk_core period after a rising edge,
+7.44 ns against 8.68 ns in 1.x.
 
 Resets
 ------
@@ -562,24 +589,30 @@ Against these views the analog team must deliver:
   the LEF, because the chip's LVS takes the PLL as the black box of the CDL.
 * CLK at REF x DIV for DIV from 1 to 6 at all corners, with period jitter
   inside the 0.26 ns setup uncertainty of clk_core.
+* For release 2.0, CLK at DIV 7 (134.4 MHz) at all corners as well, with
+  period jitter inside the 0.2232 ns setup uncertainty of clk_core at
+  7.44 ns. The PLL's description gives no output range and no jitter
+  figure, so release 2.0 assumes both. They stay open until the analog
+  team confirms them.
 * LOCK that falls as soon as EN falls and stays low while CLK is off
   frequency, and no short CLK pulse while LOCK is high, because LOCK low
   holds the core in reset.
 * The lock time, which the behavioural model takes as 64 ref_clk periods,
   and the pin capacitances, drive and delays of the Liberty views,
   confirmed or corrected at each corner.
-* A current of at most 4 mA from VDDA while running.
+* A current of at most 4 mA from VDDA while running, at DIV 7 too.
 
 Spare cells
 -----------
 
 Release 1.2 adds clusters of spare cells to the routed die of release 1.1,
 so that a later fix costs metal and via masks only. No cell of release 1.1
-moves or changes, and the function is that of release 1.1. The spare stage
-(flow/spares_patch.tcl and flow/spares_repair.tcl, ``make spares-layout``)
-writes the clusters' cells with their places, clocks and resets into
-spares.tsv beside the layout, and the hand-off set of release 1.2 lists
-them.
+moves or changes, and the function is that of release 1.1. Release 2.0
+follows the same plan in its own layout, with the difference in resets
+given below. The spare stage (flow/spares_patch.tcl and
+flow/spares_repair.tcl, ``make spares-layout``) writes the clusters' cells
+with their places, clocks and resets into spares.tsv beside the layout,
+and the hand-off set of release 1.2 lists them.
 
 Each cluster holds the cells below, all from the library that the flow
 maps to. Small fixes are mostly a changed condition, an extra term or a
@@ -684,11 +717,13 @@ A spare flip-flop has these connections:
   is gated. The flip-flops of the four clk_ring clusters are on
   free-running leaves.
 * Its reset is that of the nearest register of its domain that is no
-  synchronizer stage. In the lanes' datapath, whose registers have no
-  reset, the spare is held out of reset as those registers are, by their
-  tie-high net. A fix that needs a reset there must take a spare
-  flip-flop with a reset elsewhere, which lies up to 1.12 mm from the
-  farthest register of its domain.
+  synchronizer stage. In releases 1.2 and 1.3, in the lanes' datapath,
+  whose registers have no reset, the spare is held out of reset as those
+  registers are, by their tie-high net. A fix that needs a reset there
+  must take a spare flip-flop with a reset elsewhere, which lies up to
+  1.12 mm from the farthest register of its domain. In release 2.0 every
+  spare flip-flop takes a live reset of its own clock domain, those in the
+  lanes included.
 * Its scan enable and its reset are copies that lie within 60 um and have
   room for another load. Where none has, a buffer of the cluster
   (``spare_<cluster>_reset_<n>`` or ``_enable_<n>``) takes over the pin of
@@ -702,7 +737,11 @@ A spare flip-flop has these connections:
 
 A fix on the spares disconnects their pins from the ties and joins them to
 its nets, and so changes wires and vias only. A gate that the fix leaves
-without a load stays in place, with its inputs moved to a tie.
+without a load stays in place, with its inputs moved to a tie. A spare
+flip-flop with a live reset can also stand in for a register without one,
+as a spare in the lanes of release 2.0 must. Its RESET_B is then driven
+high by a spare inverter of its cluster, whose input the fix moves onto
+the cluster's tie-low.
 
 ECO 2 of release 1.3 is such a fix (flow/eco2_patch.tcl). Synthesis of the
 changed RTL gives one new register, lock_held, and one changed input, the
@@ -765,6 +804,9 @@ folder is edited by hand. SHA256SUMS lists a checksum of every file.
        RC, one file for every corner
    * - ``wewak_func.sdc``, ``wewak_shift.sdc``, ``wewak_common.sdc``
      - constraints of the ``func`` and ``shift`` modes
+   * - ``wewak_grade.sdc``
+     - the speed grade's core period, PLL divider and setup uncertainties,
+       which the func constraints read
    * - ``wewak_capture.sdc``
      - constraints of the scan capture cycles, which ``make capture-timing``
        times
@@ -787,7 +829,8 @@ folder is edited by hand. SHA256SUMS lists a checksum of every file.
 The timing models are written from a copy of the func constraints that
 differs in two places. The board's driving cell is left out, because the
 model writer would count it into every port arc. clk_core is a clock
-generated from ref_clk at six times its frequency on the PLL's CLK pin,
+generated from ref_clk at the grade's divider times its frequency (6 in
+releases 1.x, 7 in release 2.0, pll_divider in wewak_grade.sdc) on the PLL's CLK pin,
 where the func constraints create it as a clock of its own. The PLL view's
 arc from REF to CLK then carries ref_clk into the core, and flow_clk and the
 flow outputs get arcs from ref_clk, which they would otherwise lack. The

@@ -7,7 +7,9 @@ points, forms brightness gradients against the previous binned frame, and
 solves the Horn-Schunck equations in six lanes at 115.2 MHz. The flow field
 leaves on an 8-bit port with a forwarded 28.8 MHz clock. A serial register
 ring carries configuration and status, and a PLL delivered as a black box
-makes the core clock from a 19.2 MHz reference.
+makes the core clock from a 19.2 MHz reference. Release 2.0 is a second
+speed grade of the same function at 134.4 MHz (see `Speed grade of release
+2.0`_).
 
 The RTL is frozen at commit 0d1368c. A later change of rtl/ needs a reason
 from a report, a review finding or a failing test, written in its commit
@@ -41,21 +43,25 @@ FIFO, the solve when the gradient pass ends, and the framer when the solve
 ends. A frame whose end event arrives while a solve or framer is still
 running is dropped (see `Restart and drop rules`_).
 
-Timing of one frame at 36 rows and 256 iterations, six lanes:
+Timing of one frame at 36 rows and 256 iterations, six lanes, at the
+115.2 MHz of releases 1.x and the 134.4 MHz of release 2.0:
 
-================================================  ===============  ==========
-step after the frame's last pixel                 clk_core cycles  time
-================================================  ===============  ==========
-last binned row into the lane SRAMs               under 200        under 2 us
-clear pass (first frames only) and gradient pass  under 700        under 7 us
-solve, 256 iterations x 288 points a lane         73,728           640 us
-framer, 1,728 points x 3 bytes at 28.8 MHz        20,736           180 us
-total                                                              about 830 us
-================================================  ===============  ==========
+================================================  ===============  ============  ============
+step after the frame's last pixel                 clk_core cycles  1.x           2.0
+================================================  ===============  ============  ============
+last binned row into the lane SRAMs               under 200        under 2 us    under 2 us
+clear pass (first frames only) and gradient pass  under 700        under 7 us    under 6 us
+solve, 256 iterations x 288 points a lane         73,728           640 us        549 us
+framer, 1,728 points x 3 bytes at clk_core / 4    20,736           180 us        154 us
+total                                                              about 830 us  about 710 us
+================================================  ===============  ============  ============
 
 The testbench's workload measures 824,388 ns from the last pixel to the
 last flow byte, on the RTL and on the routed netlist's gate-level run alike
-(the sign-off's bench and gatesim checks, run r13).
+(the sign-off's bench and gatesim checks, run r13). Nearly all of it is
+counted in clk_core cycles, so at 134.4 MHz the last byte leaves about
+707 us after the last pixel, about 117 us earlier. That is an estimate
+until the grade's own workload measures it.
 
 The latency limit is 1.25 ms. With four lanes the solve takes 110,592 cycles
 (960 us) and the total is about 1.15 ms. The solve overlaps the next frame's
@@ -333,6 +339,8 @@ bits     field            reset  range       meaning
 =======  ===============  =====  ==========  =======================================
 
 A field outside its range is clamped to the nearer end of it when committed.
+In release 2.0 the range of pll_div is 1 to 7, so a write above 7 commits
+7. Its reset value stays 6.
 Release 1.0 has no ``dropped`` field and reads bits 89:82 as 0. ECO 1 adds it
 in release 1.1, with the core's count and the widened snapshot and ring copy
 below. Releases 1.0 to 1.2 have no ``lock_lost`` flag and read bit 90 as 0.
@@ -394,8 +402,163 @@ clk_scan    ref_clk pad, through every test clock mux           52.08        shi
 
 The four functional sources are asynchronous to each other. The PLL
 multiplies its reference by DIV, so the reset value 6 gives 115.2 MHz.
+Release 2.0 runs at DIV 7, with the clocks of `Speed grade of release
+2.0`_.
 Every flip-flop, those of the synchronizers included, is clocked on the
 rising edge of its domain's clock.
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 runs the function of release 1.3 with clk_core at 134.4 MHz.
+It is a layout of its own, with its own base layers, on the pads, outline,
+pad ring, PLL and keep-out, memories and lane floorplan of release 1.0.
+Release 1.3 stays the 115.2 MHz grade.
+
+==========  ===========================  =====================================
+clock       releases 1.x                 release 2.0
+==========  ===========================  =====================================
+clk_core    8.68 ns, 115.2 MHz at DIV 6  7.44 ns, 134.4 MHz at DIV 7
+clk_flow    34.72 ns, 28.8 MHz           29.76 ns, 33.6 MHz, still clk_core / 4
+==========  ===========================  =====================================
+
+clk_pix, clk_ring, clk_ref and clk_scan keep their periods. The setup
+uncertainty stays 3% of each period (0.2232 ns on clk_core and 0.8928 ns
+on clk_flow), the hold uncertainty 50 ps and the derates 5%. Every port
+budget is that of 1.x, and the flow outputs keep their 15 ns output delay
+at 33.6 MHz. pll_div still resets to 6, so the PLL first locks at
+115.2 MHz, and the system writes 7 through the ring after lock.
+
+Core paths. Every clk_core path loses 1.203 ns against 1.x, which is
+1.24 ns of period less the 0.037 ns by which the uncertainty shrinks. The
+worst endpoint of each group on release 1.0's signed-off die (run r13),
+which has the floorplan of 2.0, then gives these estimates:
+
+======================================  ======================  ============
+group, worst endpoint                   1.x, 8.68 ns            2.0, 7.44 ns
+======================================  ======================  ============
+flow SRAM read into its data register   +1.186 ns (r13, r18)    -0.017 ns
+stage 2, alpha2 from the sequencer      +1.232 ns (r13)         +0.029 ns
+stage 4                                 +1.356 ns (r13)         +0.153 ns
+ring link between lanes                 +1.606 ns (r13)         +0.403 ns
+stage 1                                 +1.692 ns (r13)         +0.489 ns
+======================================  ======================  ============
+
+Only the SRAM read fails by scaling. Stage 2 keeps 29 ps, so the layout
+places and buffers the broadcast of alpha2 to the six lanes for the
+shorter period. The RTL and the eight-stage loop stay as they are.
+
+SRAM read. The flow SRAM's clock-to-output (A_CLK to A_DOUT) in its
+slow_1p08V_125C Liberty lies between 6.555 and 6.864 ns for a rising
+output over the table (6.446 to 6.726 ns falling). At the clock slew
+(36 ps at A_CLK) and load (3.9 fF on A_DOUT) of release 1.0's routed die,
+on the flow's parasitics, it is 6.574 ns, and 6.902 ns with the late
+derate. The read has 7.217 ns (7.44 ns less the uncertainty) for that,
+for the data register's setup (0.325 ns for sg13g2_sdfrbpq_1 at slow) and
+for the clock tree's difference between the SRAM's pin and the register,
+0.006 ns after reconvergence pessimism. That leaves the -0.017 ns above.
+
+Useful skew. The read data registers take their clock later than the
+SRAM's clock pin. A delay added to their leaves counts at 95% for the read,
+under the early derate, and at 105% against every path that the registers
+start, under the late derate. It must therefore be at least 0.017 / 0.95,
+about 0.02 ns, and at most the smallest slack of those paths over 1.05:
+
+====================================  ==========================  ==========================
+path from the read data registers     run record, scaled to 2.0   release 1.0's die at
+                                                                  7.44 ns, flow parasitics
+====================================  ==========================  ==========================
+stage 1, through the row-below        +0.489 ns (worst stage-1    +1.485 ns (lane 5)
+select                                endpoint, r13)
+first delay register                  at least -0.007 ns (r13)    +2.567 ns (lane 2)
+framer's lane select, which crosses   at least -0.007 ns (r13)    +2.463 ns (lane 0)
+the die from lanes 0 and 5
+====================================  ==========================  ==========================
+
+The run record bounds the last two only by its tenth worst endpoint,
++1.196 ns at 8.68 ns, which alone would leave no window. Timed with the
+2.0 constraints on release 1.0's routed netlist and the flow's
+parasitics, they keep more than 2.4 ns, and the read registers' own paths
+into stage 1 keep 1.48 ns. The worst stage-1 endpoint then sets the upper
+end, 0.489 / 1.05 or about 0.46 ns, and the skew lies between about 0.02
+and 0.46 ns. The layout aims near the middle of that window, and every
+path of the table is timed again on the 2.0 die.
+
+The skew is relative. Where the SRAM's clock pin is taken earlier instead,
+the SRAM inputs give the skew from their setup. At 7.44 ns on release
+1.0's die (flow parasitics) that setup is +5.06 ns into the flow SRAM and
++4.32 ns into the gradient SRAM, so at least 4 ns remain, and the inputs'
+hold gains the skew. A path into a read data register other than the read
+itself, a scan link, loses the skew in hold, which the hold repair covers
+at the fast corner.
+
+Ports and bounds. The flow outputs change in the clk_core cycle after a
+rising flow_clk edge and are sampled three core cycles later, with one
+core cycle of hold, so setup loses 3 x 1.24 ns and gains back 0.149 ns of
+uncertainty, and hold loses 1.24 ns. The crossings, the rst_n bound and the
+bound from the PLL's LOCK to the core and ring take one core period.
+
+=======================================  ========  ========  ===========================  ==============
+path                                     1.x       2.0       1.x slack (run)              2.0 slack,
+                                         bound     bound                                  estimate
+=======================================  ========  ========  ===========================  ==============
+flow outputs, setup (multicycle 3)       15 ns     15 ns     +9.251 ns (r14)              +5.68 ns
+flow outputs, hold (one core cycle)      0 ns      0 ns      +7.323 ns (r14)              +6.08 ns
+crossings of clk_core with clk_pix and   8.68 ns   7.44 ns   n/a                          +2.85 ns [1]
+clk_ring
+LOCK into the core and ring              8.68 ns   7.44 ns   n/a                          +4.66 ns [1]
+synchronizers
+pll_lock output, PLL EN and DIV          20 ns     20 ns     n/a                          as in 1.x
+rst_n into the reset synchronizers       8.68 ns   7.44 ns   n/a                          +1.13 ns [1]
+rst_n into the test muxes' reset bypass  8.68 ns   7.44 ns   n/a                          -0.37 ns [1]
+scan shift, clk_scan                     52.08 ns  52.08 ns  +16.94 ns setup, +0.091 ns   on the 2.0 die
+                                                             hold (r18)
+scan capture across domains, clk_scan    52.08 ns  52.08 ns  +0.122 ns hold, fast (r18)   on the 2.0 die
+=======================================  ========  ========  ===========================  ==============
+
+[1] Timed with the 2.0 constraints on release 1.0's routed netlist and the
+flow's parasitics at nominal RC, not a sign-off figure.
+
+The rst_n bound fails on release 1.0's route. It reaches the bypass
+inputs of the reset synchronizers' test muxes, which the func mode never
+selects, through the board's drive into the pad (1.5 ns), the pad
+(2.0 ns), repair buffers and four hold cells (1.5 ns) from the shift
+mode's hold repair. The reset synchronizers themselves are reached in
+6.1 ns. The 2.0 layout must shorten that route by at least 0.37 ns, or the
+func bound must end at the synchronizers.
+
+The scan chains, clock trees and hold repair of 2.0 are its own, so its
+scan shift and capture figures are measured on the 2.0 die and none is
+carried over from 1.x.
+
+Spare cells. Release 1.2 placed its spares on a routed die, clocked them
+from leaves of the built tree and took the cluster centres from the
+places of release 1.1, and its chains ended 14 flip-flops apart. In 2.0
+the spares are placed after scan stitching and before the clock tree,
+with the centres taken from 2.0's own stitched registers. Each spare
+flip-flop is clocked from the pre-tree clock net of the nearest ungated
+register of its domain within the cover radius of 180 um, or else from
+that of the nearest register, so the tree builder takes it as any other
+sink. It takes the reset of the nearest register of its domain whose
+reset tree is not driven by a tie. It joins the nearest link of its domain
+in a chain that is still below its share of all flip-flops and latches
+plus two, which leaves the chains with 1,753, 1,752, 1,748 and 1,750
+flip-flops.
+
+Power. Capturing takes about 355 x 134.4 MHz + (175 + 17) x 38.4 MHz +
+220 x 10 MHz, or 57 x 10^9 flip-flop edges a second, and a solve adds
+5,022 x 134.4 MHz, or 675 x 10^9. Both windows of the idle-power check
+scale with the core clock, so the ratio hardly moves. Scaled from the 6.7%
+of release 1.3 (r18), it is about 7%, against the limit of 15%. The static
+IR drop of VDD and VSS grows with the core current, from 0.10% and 0.13%
+(r18) to about 0.12% and 0.15%. VDDA keeps 0.98% if the PLL still draws
+4 mA at 134.4 MHz, which the analog team must confirm (Wewak-OFP
+integration notes, PLL). All of these are estimates.
+
+Every other target holds as for 1.x: a latency of at most 1.25 ms, an
+idle-power ratio of at most 15% at slow_1p08V_125C, a static IR drop of
+at most 2% per rail, four scan chains, the die outline, and DRC and LVS
+without waiver.
 
 Resets
 ------
@@ -603,7 +766,10 @@ raises the slow ratio by about 0.1 points.
 activity of the testbench's workload. Its capturing window runs from 100 us
 after the start of the workload's last frame to 50 us before that frame's
 last pixel, and its solve window from 20 us to 600 us after that pixel.
-The check judges the ratio at slow_1p08V_125C and prints it at
+In release 2.0 the solve window ends about 514 us after that pixel
+instead, inside the solve that ends about 552 us after it, because a
+window to 600 us would take in framer time. It ends as many clk_core
+cycles (5,115) ahead of the framer as the 600 us window does at 8.68 ns. The check judges the ratio at slow_1p08V_125C and prints it at
 typ_1p20V_25C beside it, both with the flow's one SPEF at nominal RC. On
 the signed-off die it measured 6.3% at both corners (3.487 mW against
 55.350 mW at slow, run r13).
