@@ -180,6 +180,7 @@ set clock_sources {
 # pins through which a clock is traced back to its source
 set clock_pass_pins {
     sg13g2_buf_* A
+    sg13g2_dlygate4sd* A
     sg13g2_inv_* A
     sg13g2_mux2_* {A0 A1}
     sg13g2_slgcp_* CLK

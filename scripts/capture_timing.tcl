@@ -191,7 +191,8 @@ proc trace_domains {} {
                             }
                         }
                     }
-                    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                        || [string match sg13g2_dlygate4sd* $master]} {
                         continue
                     }
                     if {[dict exists $::domain_of $name] && [dict get $::domain_of $name] ne $domain} {
