@@ -108,10 +108,10 @@ pll-libs:
 	python3 views/pll/make_pll_lib.py $(PLL_BUILT_DIR)
 
 # Hand-off views of a release's routed die, and the reports of its sign-off run in SIGNOFF_OUT:
-# release 1.3, which is ECO 2 on the spare cells, or with RELEASE=1.2, 1.1 or 1.0 an earlier die,
-# or with RELEASE=2.0 the 134.4 MHz speed grade. Releases 1.2 and 2.0 add the list of spare cells,
-# and release 1.3 that list and the changed masks.
-RELEASE ?= 1.3
+# release 2.0, the 134.4 MHz speed grade, or with RELEASE=1.3 the 115.2 MHz grade, ECO 2 on the
+# spare cells, or with RELEASE=1.2, 1.1 or 1.0 an earlier die. Releases 1.2 and 2.0 add the list of
+# spare cells, and release 1.3 that list and the changed masks.
+RELEASE ?= 2.0
 
 ifeq ($(RELEASE),1.0)
 HANDOFF_LAYOUT     := $(LAYOUT_DIR)

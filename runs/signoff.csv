@@ -19,6 +19,26 @@ wewak,setup_slack_ns,1.1861
 wewak,synth_cells,33571
 wewak,timed_endpoints,34218
 wewak,wire_length_um,2.72286e+06
+wewak-134,bench_idle_end_ns,6.60894e+06
+wewak-134,bench_idle_start_ns,3.46051e+06
+wewak-134,bench_latency_ns,706843
+wewak-134,bench_solve_cycles,73728
+wewak-134,bench_solve_end_ns,7.25894e+06
+wewak-134,bench_solve_start_ns,6.67894e+06
+wewak-134,cell_area_um2,815341
+wewak-134,core_area_um2,5.14382e+06
+wewak-134,die_area_um2,9.10832e+06
+wewak-134,excepted_endpoints,735
+wewak-134,exceptions,27
+wewak-134,hold_slack_ns,0.092562
+wewak-134,max_delays_ns,53.48
+wewak-134,multicycles,6
+wewak-134,period_ns,52.08
+wewak-134,power_mw,41.2277
+wewak-134,setup_slack_ns,0.107655
+wewak-134,synth_cells,33697
+wewak-134,timed_endpoints,34752
+wewak-134,wire_length_um,2.72948e+06
 wewak-eco1,bench_idle_end_ns,6.59537e+06
 wewak-eco1,bench_idle_start_ns,3.44694e+06
 wewak-eco1,bench_latency_ns,824388
