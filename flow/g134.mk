@@ -90,3 +90,15 @@ g134-check-floorplan: $(G134_LAYOUT_DIR)/8_detail_place.def $(G134_CHAINS)
 g134-equiv-placed: $(G134_LAYOUT_DIR)/8_detail_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_REFERENCE=$(G134_SYNTH_DIR) EQUIV_DIR=$(G134_SYNTH_DIR)/equiv_placed \
 		"EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
+
+# a small picture of the routed die
+G134_PICTURE := $(G134_LAYOUT_DIR)/g134_die.png
+
+.PHONY: g134-picture
+
+g134-picture: $(G134_PICTURE)
+
+$(G134_PICTURE): $(G134_FINAL_DEF) flow/picture.tcl
+	LAYOUT_DIR=$(G134_LAYOUT_DIR) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+		> $(G134_LAYOUT_DIR)/picture.log 2>&1 || { tail -30 $(G134_LAYOUT_DIR)/picture.log; exit 1; }
+	magick $(G134_LAYOUT_DIR)/final_full.png -resize 700x700 -colors 48 $@
