@@ -50,7 +50,7 @@ The project's checks on this die: scan shift through the four chains and
 the four-state reset check passed, as did the floorplan rules with a chain
 spread of 16 and the spare check with live resets (its two bad inputs
 fail). Capture timing first stopped because its clock trace did not pass
-the skew's delay cells. With that fixed (commit after e88e71d's parent,
-flow/settings.tcl clock_pass_pins), cross-domain hold was +0.388 ns at slow
+the skew's delay cells. With that fixed (commit 03e8e11,
+flow/settings.tcl, clock_pass_pins), cross-domain hold was +0.388 ns at slow
 and +0.109 ns at fast. Idle power with 50 us windows gave 6.4% at slow; the
 whole windows run in r22.
