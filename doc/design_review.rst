@@ -504,9 +504,13 @@ testbench patch changes, which is no fault.
        into the bypass inputs of the reset synchronizers' test muxes.
      - moderate
      - None in the constraints. The layout of release 2.0 is timed against
-       the bound.
-     - the sign-off's slack check of the rst_n bound's path group on
-       release 2.0, run r21
+       the bound. The flow's timer still gives the bypass inputs -1.09 ns
+       on the routed die, after the shift mode's hold repair, and the
+       synchronizers +0.32 ns. func mode never selects those inputs, and
+       sign-off does not take them as endpoints.
+     - the sign-off's slack check on release 2.0, runs r21 and r22. The
+       flow's figure at the bypass inputs stays a miss of its own timer,
+       which no check of the project gates on.
    * - G4
      - The spare rules of release 1.2 do not carry over to a stage ahead of
        the clock tree. No leaf nets exist yet, the cluster centres came from

@@ -525,7 +525,11 @@ selects, through the board's drive into the pad (1.5 ns), the pad
 (2.0 ns), repair buffers and four hold cells (1.5 ns) from the shift
 mode's hold repair. The reset synchronizers themselves are reached in
 6.1 ns. The 2.0 layout must shorten that route by at least 0.37 ns, or the
-func bound must end at the synchronizers.
+func bound must end at the synchronizers. On the 2.0 die (run r21) the
+flow's timer gives the synchronizers' resets +0.32 ns against the bound
+and the bypass inputs -1.09 ns, after the shift mode's hold repair on the
+routed die. Sign-off does not take the unselected mux input as an
+endpoint, and its slack check passes, so the constraints stay as they are.
 
 The scan chains, clock trees and hold repair of 2.0 are its own, so its
 scan shift and capture figures are measured on the 2.0 die and none is

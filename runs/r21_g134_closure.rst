@@ -41,6 +41,15 @@ Worst clk_core paths by group on the sign-off's slow parasitics
     worst lane stage6      +0.746 lanes[2] stage5_t[3] -> stage6_u[19]
     worst ring link        +0.752 lanes[3] delay[8][0] -> lanes[4] stage1_v[10]
 
+The flow's own timer, on the routed die with its SPEF, still lists the
+rst_n bound (7.44 ns) at the test muxes' bypass inputs of the reset
+synchronizers, up to -1.09 ns (u_pix_reset.u_bypass A1), while the
+synchronizers' own resets keep +0.32 ns. At global route those inputs had
++0.44 ns; the routed repair's hold buffers for the shift mode, where rst_n
+drives the flip-flops through that input, took the rest. func mode never
+selects the input, and sign-off, whose slack check passed, does not take it
+as an endpoint (review row G3).
+
 The ten worst are all gradient SRAM reads in lanes 0 and 2, +0.108 to
 +0.119 ns. The flow SRAM reads, skewed in r20, lie above them. The skew
 thus gave the flow SRAM read about 0.13 ns, and the unskewed gradient SRAM
