@@ -517,8 +517,14 @@ the release 1.0 cells is kept. In release 1.0 (run r13) the chains hold
 on clk_ring and 1,344, 1,344, 1,344 and 1,345 on clk_core. The scan chain
 list of the hand-off set gives each release's order.
 
+Release 2.0 has chains of its own, stitched on its layout before the
+spare flip-flops join them: 1,753, 1,752, 1,748 and 1,750 flip-flops, of
+which 321, 328, 323 and 322 are on clk_pix, 58, 59, 58 and 60 on clk_ring
+and 26, 25, 21 and 24 are spares, each chain with two lockup latches.
+
 A full load takes 1,754 shift cycles in releases 1.2 and 1.3, 91.35 us at
-19.2 MHz (1,727 cycles in release 1.1 and 1,721 in release 1.0). Shift
+19.2 MHz (1,753 in release 2.0, 1,727 in release 1.1 and 1,721 in release
+1.0). Shift
 runs from clk_scan at 52.08 ns, and each scan input and output has 40% of
 that period (20.832 ns) for its delay from the clk_scan edge at the
 ref_clk pin. The scan shift check simulated every chain of the routed
@@ -612,7 +618,9 @@ follows the same plan in its own layout, with the difference in resets
 given below. The spare stage (flow/spares_patch.tcl and
 flow/spares_repair.tcl, ``make spares-layout``) writes the clusters' cells
 with their places, clocks and resets into spares.tsv beside the layout,
-and the hand-off set of release 1.2 lists them.
+and the hand-off set of release 1.2 lists them. In release 2.0 the stage
+is flow/spares_place.tcl, after scan stitching and before the clock tree,
+and the hand-off sets of 1.2, 1.3 and 2.0 each list their own spares.
 
 Each cluster holds the cells below, all from the library that the flow
 maps to. Small fixes are mostly a changed condition, an extra term or a
@@ -669,7 +677,10 @@ greedily until every register lies within 180 um of one, and then moves
 each centre to the middle of the registers nearest to it where that keeps
 the cover. The 20 um left to the aim of 200 um allows for the spread of a
 cluster's cells around its centre. That cover needs 46 clusters, which is
-736 cells, or 1.7% of the 44,142 placed cells of release 1.1. Five of them
+736 cells, or 1.7% of the 44,142 placed cells of release 1.1 (in release
+2.0, from its own stitched registers, 48 clusters, 768 cells, 1.7% of
+45,205 placed cells, with every register within 187 um of a centre and
+287 um of a spare flip-flop of its domain). Five of them
 stand by the east pads, where the ten output registers of the flow port
 lie apart from the logic. A cluster's
 first flip-flop takes the clock domain of most registers within 180 um of
@@ -768,10 +779,12 @@ the route leaves as it was.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.3 into build/handoff/1.3
-(``HANDOFF_DIR``) from ECO 2's routed die in build/eco2/layout, and copies
-the reports of its sign-off run in ``SIGNOFF_OUT`` (build/signoff/wewak-eco2
-by default) beside them. ``RELEASE=1.2`` writes those of release 1.2 from
+``make handoff`` writes the views of release 2.0 into build/handoff/2.0
+(``HANDOFF_DIR``) from its routed die in build/g134/layout, and copies the
+reports of its sign-off run in ``SIGNOFF_OUT`` (build/signoff/wewak-134 by
+default) beside them, with the list of its spare cells. ``RELEASE=1.3``
+writes those of release 1.3 from ECO 2's routed die in build/eco2/layout
+and build/signoff/wewak-eco2. ``RELEASE=1.2`` writes those of release 1.2 from
 build/spares/layout and build/signoff/wewak-spares, ``RELEASE=1.1`` those
 of release 1.1 from build/eco1/layout and build/signoff/wewak-eco1, and
 ``RELEASE=1.0`` those of release 1.0 from build/layout and
