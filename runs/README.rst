@@ -2,7 +2,8 @@ Runs
 ====
 
 One row a run that reached a stage worth recording. Slack figures are at the
-slow corner (slow_1p08V_125C) in func mode, hold at the fast corner. Before
+slow corner (slow_1p08V_125C) in func mode, hold at the fast corner. Runs
+r19 to r22 are of release 2.0 at 134.4 MHz, the rest at 115.2 MHz. Before
 the clock tree they come from placement estimates with ideal clocks, and
 hold is not judged there. The commit is the first one that holds the files
 the run used.
@@ -28,6 +29,10 @@ r15  30f2ae5   ECO 1, both PASS      +1.19       0         +0.089    0         0
 r16  30f2ae5   release 1.1, PASS     +1.19       0         +0.089    0         0         51.8%  0.799 mm2      `r16_release_1_1.rst`_
 r17  8f1d116   release 1.2, PASS     +1.19       0         +0.091    0         0         52.1%  0.812 mm2      `r17_release_1_2.rst`_
 r18  c3c3b43   release 1.3, PASS     +1.19       0         +0.091    0         0         52.1%  0.812 mm2      `r18_release_1_3.rst`_
+r19  7d82e31   2.0 global route      -0.03       -0.72     +0.05     0         n/a       52.1%  n/a            `r19_g134_first_placement.rst`_
+r20  035c7b1   2.0 GDS (flow)        +0.10       0         +0.10     0         0         52.1%  0.815 mm2      `r20_g134_useful_skew.rst`_
+r21  035c7b1   2.0 sign-off, record  +0.11       0         +0.093    0         0         52.1%  0.815 mm2      `r21_g134_closure.rst`_
+@R22ROW@
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
@@ -58,3 +63,7 @@ markers; the kit DRC results are in the records.
 .. _r16_release_1_1.rst: r16_release_1_1.rst
 .. _r17_release_1_2.rst: r17_release_1_2.rst
 .. _r18_release_1_3.rst: r18_release_1_3.rst
+.. _r19_g134_first_placement.rst: r19_g134_first_placement.rst
+.. _r20_g134_useful_skew.rst: r20_g134_useful_skew.rst
+.. _r21_g134_closure.rst: r21_g134_closure.rst
+.. _r22_release_2_0.rst: r22_release_2_0.rst

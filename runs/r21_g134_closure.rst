@@ -50,6 +50,11 @@ drives the flip-flops through that input, took the rest. func mode never
 selects the input, and sign-off, whose slack check passed, does not take it
 as an endpoint (review row G3).
 
+Stage 2, the sequencer's alpha2 into every lane, which the plan gave
++0.03 ns by scaling, keeps +0.632 ns. Timing-driven placement and the
+flow's repair placed and buffered the broadcast for 7.44 ns, with no step
+of its own.
+
 The ten worst are all gradient SRAM reads in lanes 0 and 2, +0.108 to
 +0.119 ns. The flow SRAM reads, skewed in r20, lie above them. The skew
 thus gave the flow SRAM read about 0.13 ns, and the unskewed gradient SRAM
