@@ -32,7 +32,7 @@ r18  c3c3b43   release 1.3, PASS     +1.19       0         +0.091    0         0
 r19  7d82e31   2.0 global route      -0.03       -0.72     +0.05     0         n/a       52.1%  n/a            `r19_g134_first_placement.rst`_
 r20  035c7b1   2.0 GDS (flow)        +0.10       0         +0.10     0         0         52.1%  0.815 mm2      `r20_g134_useful_skew.rst`_
 r21  035c7b1   2.0 sign-off, record  +0.11       0         +0.093    0         0         52.1%  0.815 mm2      `r21_g134_closure.rst`_
-@R22ROW@
+r22  e88e71d   release 2.0, PASS     +0.11       0         +0.093    0         0         52.1%  0.815 mm2      `r22_release_2_0.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
