@@ -19,6 +19,7 @@ include flow/spares.mk
 include spares.mk
 include eco2.mk
 include g134.mk
+include lane4.mk
 
 # checks that run on every landing, the patched copies of ECO 1 and ECO 2 with their synthesis, and
 # ECO 2's extra bench in the simulator; then release 2.0's copy, its bench, and its layout through

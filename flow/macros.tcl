@@ -77,16 +77,29 @@ set lane_width [expr {$flow_width + $lane_band + $gradient_width}]
 set lane_height [expr {max($flow_height, $gradient_height)}]
 
 set srams {}
-set row_y [dict create \
-    bottom [expr {$core_y + $south_band * $scale}] \
-    top [expr {[lindex $keepout 1] - $keepout_clearance - $lane_height}]]
+if {$lane_count == 4} {
+    set row_y [dict create \
+        bottom [expr {$core_y + $south_band * $scale}] \
+        top [expr {$core_top - $north_strip - $lane_height}]]
+    set lane_start [expr {[lindex $keepout 2] + $clock_root_column}]
+    set channel [expr {[dict get $row_y top] - [dict get $row_y bottom] - $lane_height}]
+    if {$channel < $centre_channel_min} {
+        stop_flow [format "the centre channel is %.2f um high, under %.0f um" $channel $centre_channel_min]
+    }
+    puts [format "centre channel %.2f um, lanes from x %.2f" $channel $lane_start]
+} else {
+    set row_y [dict create \
+        bottom [expr {$core_y + $south_band * $scale}] \
+        top [expr {[lindex $keepout 1] - $keepout_clearance - $lane_height}]]
+    set lane_start [expr {$core_x + $lane_origin_x * $scale}]
+}
 if {[dict get $row_y top] < [dict get $row_y bottom] + $lane_height} {
     stop_flow "the lane rows overlap"
 }
 foreach row $lane_rows {
     lassign $row row_name row_lanes
     set y [dict get $row_y $row_name]
-    set x [expr {$core_x + $lane_origin_x * $scale}]
+    set x $lane_start
     foreach lane $row_lanes {
         set flow [dict get $lanes $lane flow]
         set gradient [dict get $lanes $lane gradient]

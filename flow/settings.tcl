@@ -9,6 +9,8 @@ proc setting_from_env {name default} {
 set design wewak_chip
 # speed grade: 115 for the 115.2 MHz releases 1.x, 134 for the 134.4 MHz release 2.0
 set speed_grade [setting_from_env LAYOUT_GRADE 115]
+# lanes: 6 in releases 1.x and 2.0, 4 in the derivative of release 3.0
+set lane_count [setting_from_env LAYOUT_LANES 6]
 set layout_dir [setting_from_env LAYOUT_DIR build/layout]
 set netlist [setting_from_env LAYOUT_NETLIST build/synth/wewak_chip.v]
 set sdc_func [setting_from_env LAYOUT_SDC_FUNC constraints/wewak_func.sdc]
@@ -59,7 +61,7 @@ set utilization_tolerance 4.0
 # clock tree, hold buffers and timing repair, over the scan-swapped cell area
 set growth_allowance 0.15
 # side of the core in the plan, to which its coordinates refer
-set plan_core_side 2250.0
+set plan_core_side [expr {$lane_count == 4 ? 1920.0 : 2250.0}]
 # a whole number of sites and rows, and a die of whole microns for the pad fillers
 set core_side_step 30.24
 set seal_ring_width 70.0
@@ -119,6 +121,19 @@ set keepout_clearance 15.0
 set lane_rows {
     {bottom {5 4 3}}
     {top {0 1 2}}
+}
+# Four lanes stand in two rows of two east of the PLL, past a column for the clock root. The top row
+# keeps a strip below the core's north edge for the north pads' nets, and the centre channel takes
+# what the two rows and the south band leave.
+if {$lane_count == 4} {
+    set lane_band 210.0
+    set lane_rows {
+        {bottom {3 2}}
+        {top {0 1}}
+    }
+    set clock_root_column 50.0
+    set north_strip 35.0
+    set centre_channel_min 120.0
 }
 set sram_flow_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_gradient_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -206,7 +221,7 @@ if {$speed_grade == 134} {
     set useful_skew_master sg13g2_dlygate4sd1_1
     set useful_skew_sram_pin A_CLK
     set useful_skew_memories {}
-    for {set lane 0} {$lane < 6} {incr lane} {
+    for {set lane 0} {$lane < $lane_count} {incr lane} {
         lappend useful_skew_memories "u_core.u_solver.lanes\\\[$lane\\\].lane_unit.flow_memory.macro"
     }
 }
