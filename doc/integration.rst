@@ -254,6 +254,54 @@ in CI (``make check-floorplan``) and on the routed DEF in ``make signoff``
 (``make check-routed``), and fails on a copy of this document with one
 cell type or two supply pads swapped (``make check-floorplan-bad``).
 
+Release 3.0, the four-lane derivative, keeps the 64 pads, their sides,
+order and cells from the tables above on a die of 2,656 um, so the pads
+stand 126 um apart, against about 149 um on release 1.0's die. The table gives
+each position's pad centre along its side, from the die's west edge on the
+north and south sides and from its south edge on the west and east sides.
+The floorplan rule check holds the derivative's DEF to it
+(``make lane4-check-floorplan``), and it fails on release 1.0's placed die
+(``make lane4-check-floorplan-bad``).
+
+.. list-table:: Pad centres, release 3.0
+   :header-rows: 1
+   :widths: 10 20
+
+   * - pos
+     - centre (um)
+   * - 1
+     - 383
+   * - 2
+     - 509
+   * - 3
+     - 635
+   * - 4
+     - 761
+   * - 5
+     - 887
+   * - 6
+     - 1,013
+   * - 7
+     - 1,139
+   * - 8
+     - 1,265
+   * - 9
+     - 1,391
+   * - 10
+     - 1,517
+   * - 11
+     - 1,643
+   * - 12
+     - 1,769
+   * - 13
+     - 1,895
+   * - 14
+     - 2,021
+   * - 15
+     - 2,147
+   * - 16
+     - 2,273
+
 Supplies
 --------
 

@@ -25,8 +25,11 @@ proc words {value} {
 set entries {}
 foreach name {utilization utilization_tolerance signal_layers pll_master pll_keepout pll_pin_window_margin
               sram_flow_master sram_gradient_master sram_flow_orient sram_gradient_orient lane_band lane_gap
-              scan_chain_count lockup_master tech_lef pll_lef} {
+              scan_chain_count lockup_master tech_lef pll_lef lane_count} {
     lappend entries "[quote $name]: [quote [set $name]]"
+}
+if {[info exists clock_root_column]} {
+    lappend entries "\"clock_root_column\": [quote $clock_root_column]"
 }
 foreach name {pads_west pads_east pads_south pads_north cell_lefs scan_twins} {
     lappend entries "[quote $name]: [words [set $name]]"
@@ -58,6 +61,9 @@ def read_settings(path):
                  "lane_band", "lane_gap"):
         settings[name] = float(settings[name])
     settings["scan_chain_count"] = int(settings["scan_chain_count"])
+    settings["lane_count"] = int(settings["lane_count"])
+    if "clock_root_column" in settings:
+        settings["clock_root_column"] = float(settings["clock_root_column"])
     return settings
 
 
@@ -310,6 +316,45 @@ def read_pad_list(path):
     return pads
 
 
+def read_pad_centres(path):
+    """centre of each pad position along its side, from the die's west or south edge, in um"""
+    text = open(path).read()
+    table = re.search(r"^\.\. list-table:: Pad centres\b.*\n((?:[ \t]+.*\n|[ \t]*\n)+)", text, re.M)
+    if not table:
+        raise CheckError(f"{path} has no table of pad centres")
+    centres = {}
+    for row in re.split(r"^\s*\* - ", table.group(1), flags=re.M)[1:]:
+        cells = [" ".join(cell.split()) for cell in re.split(r"\n\s+- ", row.strip())]
+        if cells[0] == "pos":
+            continue
+        if len(cells) < 2 or not cells[0].isdigit():
+            raise CheckError(f"pad centre row '{cells[0]}' is not understood")
+        try:
+            centres[int(cells[0])] = float(cells[1].replace(",", ""))
+        except ValueError:
+            raise CheckError(f"pad centre row '{cells[0]}' gives no number: '{cells[1]}'")
+    if sorted(centres) != list(range(1, 17)):
+        raise CheckError(f"the table of pad centres gives positions {sorted(centres)}")
+    return centres
+
+
+def check_pad_centres(design, settings, centres, box_of):
+    faults = []
+    units = design["units"]
+    die = design["die"]
+    for side in SIDES:
+        placed = [name for name in settings[f"pads_{side}"] if name in design["components"]]
+        along = 1 if side in ("west", "east") else 0
+        placed.sort(key=lambda name: box_of(name)[along] + box_of(name)[along + 2])
+        for position, name in enumerate(placed, start=1):
+            box = box_of(name)
+            centre = ((box[along] + box[along + 2]) / 2.0 - die[along]) / units
+            if abs(centre - centres[position]) > 1.0:
+                faults.append(f"{side} pad {position} ({name}) is centred at {centre:.1f} um, "
+                              f"{centres[position]:.1f} um in the table")
+    return faults
+
+
 def pad_signal(instance, buses):
     name = instance[len("pad_"):] if instance.startswith("pad_") else instance
     supply = re.fullmatch(r"(?:west|east|south|north)_([a-z]+?)\d*", name)
@@ -399,6 +444,7 @@ def check(design, settings, macros, chains_path, chain_spread=1):
 
     # pll keep-out: no other cell, no other net, routing blockages but for the pin window
     plls = [name for name, c in design["components"].items() if c["master"] == settings["pll_master"]]
+    keepout_east = None
     if len(plls) != 1:
         faults.append(f"{len(plls)} instances of {settings['pll_master']}")
     else:
@@ -406,6 +452,7 @@ def check(design, settings, macros, chains_path, chain_spread=1):
         body = box_of(pll)
         margin = dbu(settings["pll_keepout"])
         keepout = (body[0] - margin, body[1] - margin, body[2] + margin, body[3] + margin)
+        keepout_east = keepout[2]
         if not (core[0] <= keepout[0] and core[1] <= keepout[1] and keepout[2] <= core[2] and keepout[3] <= core[3]):
             faults.append("the pll keep-out reaches outside the core, where the core ring runs")
         for name in design["components"]:
@@ -495,6 +542,14 @@ def check(design, settings, macros, chains_path, chain_spread=1):
                 if not (core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]):
                     faults.append(f"lane {lane} reaches outside the core")
             row_boxes.setdefault(row_name, []).append((min(flow[1], gradient[1]), max(flow[3], gradient[3])))
+    if "clock_root_column" in settings and keepout_east is not None:
+        for row_name, row_lanes in settings["lane_rows"]:
+            lane = row_lanes[0]
+            if "flow" in lanes.get(lane, {}):
+                column = (box_of(lanes[lane]["flow"])[0] - keepout_east) / units
+                if column < settings["clock_root_column"] - 1.0:
+                    faults.append(f"lane {lane} stands {column:.2f} um east of the pll keep-out, "
+                                  f"planned {settings['clock_root_column']} for the clock root")
     if "top" in row_boxes and "bottom" in row_boxes:
         if min(b[0] for b in row_boxes["top"]) < max(b[1] for b in row_boxes["bottom"]):
             faults.append("the top lane row is not above the bottom one")
@@ -580,6 +635,7 @@ def main():
     parser.add_argument("--settings", required=True, help="the layout flow's settings (Tcl)")
     parser.add_argument("--chains", required=True, help="scan chain order written by the flow")
     parser.add_argument("--pad-list", help="integration notes whose pad tables must match the DEF")
+    parser.add_argument("--pad-centres", help="notes with the table of pad centres that the DEF must match")
     parser.add_argument("--chain-spread", type=int, default=1,
                         help="largest difference in flip-flops between two chains")
     args = parser.parse_args()
@@ -592,6 +648,12 @@ def main():
             pad_list = read_pad_list(args.pad_list)
             print(f"pad list: {sum(len(listed) for listed in pad_list.values())} pads in {args.pad_list}")
             faults += check_pad_list(design, settings, pad_list, lambda name: component_box(
+                design["components"][name],
+                {"size": [round(side * design["units"]) for side in macros[design["components"][name]["master"]]["size"]]}))
+        if args.pad_centres:
+            centres = read_pad_centres(args.pad_centres)
+            print(f"pad centres: {len(centres)} positions a side in {args.pad_centres}")
+            faults += check_pad_centres(design, settings, centres, lambda name: component_box(
                 design["components"][name],
                 {"size": [round(side * design["units"]) for side in macros[design["components"][name]["master"]]["size"]]}))
     except CheckError as error:
