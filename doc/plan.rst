@@ -564,6 +564,102 @@ idle-power ratio of at most 15% at slow_1p08V_125C, a static IR drop of
 at most 2% per rail, four scan chains, the die outline, and DRC and LVS
 without waiver.
 
+Four-lane derivative of release 3.0
+-----------------------------------
+
+Release 3.0 runs the function of release 1.3 at 115.2 MHz, with PLL divider
+6 and the ring's clamp at 6, on four lanes instead of six. Its sign-off
+level is ``wewak-4lane``. The one source change sets ``LANES = 4`` where
+the chip top instantiates ``wewak_core`` (eco/lane4/rtl.patch, applied after
+ECO 2's patches). Every size that depends on it is derived in the RTL:
+
+=========================================  ===========  ============
+quantity                                   six lanes    four lanes
+=========================================  ===========  ============
+COLS, points of a lane in a row            8            12
+points of a lane at 36 rows (N)            288          432
+flow SRAM addresses                        0 to 287     0 to 431
+gradient SRAM addresses a region           0 to 143     0 to 215
+lane select in framer and sequencer        3 bits       2 bits
+delay line, reads                          8            12
+registers from stage 8 to the write        none         4
+SRAMs                                      12           8
+solve at 36 rows and 256 iterations        73,728       110,592
+                                           cycles       cycles
+=========================================  ===========  ============
+
+The solve then takes 960 us and the framer 180 us, so the last flow byte
+leaves about 1,146 us after the frame's last pixel, against the limit of
+1,250 us. At the sensor's 453 us of vertical blanking the solve overlaps
+the next frame's capture by at least about 544 us, which the gradient
+SRAM's two regions and odd-cycle capture writes allow. The ring's bound of
+three rows holds: the two flow SRAM ports meet on one address N - COLS - 12
+cycles apart, 12 cycles at three rows and none at two.
+
+Outline. The derivative is sized by the method of release 1.0 from its own
+synthesis (run r23):
+
+=====================================================  ==============
+quantity                                               value
+=====================================================  ==============
+standard cells after synthesis, four lanes             477,565 um2
+scan flip-flops swapped in (6,014 flip-flops)          +87,294 um2
+clock tree, hold buffers and repair (15%)              +84,729 um2
+standard cells, total estimate                         649,588 um2
+eight SRAMs (4 x 0.1507 + 4 x 0.1501 mm2)              1,203,010 um2
+PLL (250 x 250 um)                                     62,500 um2
+core area at 52%                                       3.68 mm2
+core side, to the nearest 30.24 um of whole rows       1,905.12 um
+and sites
+die side: core + 2 x (55 gap + 180 pad + 70 bond pad
++ 70 seal ring), up to whole microns                   2,656 um
+die area                                               7,054,336 um2
+=====================================================  ==============
+
+The die is 77% of release 1.0's 9.11 mm2. The 64 pads keep their sides,
+order and cells and stand 126 um apart (Wewak-OFP integration notes, Pads).
+
+Floorplan. Two rows of two lanes stand east of the PLL, with lanes 0 and 1
+in the top row and lanes 3 and 2 in the bottom row, so the ring runs 0, 1,
+2, 3 and back to 0. A lane keeps release 1.0's order, with the flow SRAM
+(R90) west, the logic band and the gradient SRAM (R270) east, but its band
+is 210 um wide, because the 12-read delay line and the four registers
+before the write add about 190 flip-flops a lane. A lane is then 621 by
+784 um. Coordinates are from the core's lower-left corner on the 1,905 um
+core:
+
+===============  ===================================  =================================================
+region           place                                contents
+===============  ===================================  =================================================
+PLL              x 60 to 310, y 1,595 to 1,845        PLL macro, pins east, 40 um keep-out on every side
+clock root       x 350 to 400                         core clock test mux, root buffers, the PLL's
+                                                      control and lock nets
+west strip       x 0 to 350, below the keep-out       capture binning and FIFO write side, by the
+                                                      sensor pads
+top lane row     x 400 to 1,662, y 1,086 to 1,870     lanes 0 and 1 from west to east
+north strip      y 1,870 to 1,905                     nets from the north pads to the clock root
+centre channel   y 923 to 1,086                       sequencer, FIFO read side, clock trunk
+bottom lane row  x 400 to 1,662, y 139 to 923         lanes 3 and 2 from west to east
+east strip       x 1,662 to 1,905                     framer and flow_clk divider, by the output pads
+south band       y 0 to 139                           ring and test logic, by the south pads
+===============  ===================================  =================================================
+
+The flow places the macros from the outline and from queries of the
+database, with no coordinate taken from the six-lane die: the lanes start
+50 um east of the keep-out, the top row ends 35 um below the core's north
+edge, and the bottom row stands on the south band, 140 um of the plan's
+1,920 um core scaled to the outline. The centre channel takes the rest,
+162 um here. The sequencer, FIFO and status cells take about 39,500 um2,
+which fill about 52 um of a 1,262 um channel at the placement density of
+60%, so the flow stops below a channel of 120 um and leaves the rest to the
+clock trunk and the buffers of the vertical ring hops. The smallest core
+side that these rules allow is 1,874.88 um (62 steps of 30.24 um), where
+the east strip keeps 213 um. Each horizontal ring hop crosses two SRAM
+strips on Metal5 as in release 1.0, and the two vertical hops cross only
+the centre channel. Power grid, PLL supply route, spare cells (placed
+before the clock tree, each spare flip-flop on a live reset) and the four
+scan chains follow release 2.0.
+
 Resets
 ------
 

@@ -112,3 +112,11 @@ $(LANE4_PICTURE): $(LANE4_FINAL_DEF) flow/picture.tcl
 	LAYOUT_DIR=$(LANE4_LAYOUT_DIR) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 		> $(LANE4_LAYOUT_DIR)/picture.log 2>&1 || { tail -30 $(LANE4_LAYOUT_DIR)/picture.log; exit 1; }
 	magick $(LANE4_LAYOUT_DIR)/final_full.png -resize 700x700 -colors 48 $@
+
+# ring hops and framer paths of the placed die with the placer's wire estimates
+.PHONY: lane4-placed-paths
+
+lane4-placed-paths: $(LANE4_LAYOUT_DIR)/8_detail_place.odb
+	$(LANE4_STAGE_ENV) PATHS_STAGE=8_detail_place $(PNR_CMD) flow/placed_paths.tcl > $(LANE4_LAYOUT_DIR)/placed_paths.log 2>&1 \
+		|| { tail -30 $(LANE4_LAYOUT_DIR)/placed_paths.log; exit 1; }
+	grep -E '^(func|shift)_|^worst |^ring |framer ' $(LANE4_LAYOUT_DIR)/placed_paths.log

@@ -16,6 +16,13 @@ foreach {scene delay} {func_slow max func_fast min shift_slow max shift_fast min
     }
 }
 
+puts ""
+foreach path [find_timing_paths -path_delay max -scenes func_slow -path_group clk_core -group_path_count 5 \
+    -endpoint_path_count 1 -sort_by_slack] {
+    puts [format "worst clk_core %+8.3f ns  %s -> %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 proc worst_between {from to} {
     set worst ""
     foreach path [find_timing_paths -path_delay max -scenes func_slow -from $from -to $to -group_path_count 1] {
