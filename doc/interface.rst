@@ -942,3 +942,81 @@ then leaves about 707 us after its frame's last pixel, and a frame whose
 pix_fval falls later than that avoids an overrun. The core takes FIFO entries
 faster than at DIV 6, so the FIFO capacity given for DIV 6 holds at DIV 7 as
 well.
+
+Release 3.0
+-----------
+
+Release 3.0 solves in four lanes instead of six, and lane k holds the
+columns 4j + k. It runs clk_core at 115.2 MHz (DIV 6) with the pll_div range
+of release 1.3. Its ports, configuration bits, status fields, interrupts and
+field bytes are those of release 1.3, and so is every timing at the pins
+except the steps of a frame below. A lane row has ``COLS`` = 12 points.
+
+.. list-table:: Lane sizes
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - size
+     - six lanes
+     - four lanes
+   * - points of a lane in one row (COLS)
+     - 8
+     - 12
+   * - points of a lane at 36 rows
+     - 288
+     - 432
+   * - flow SRAM addresses in use
+     - 0 to 287
+     - 0 to 431
+   * - gradient SRAM addresses in use, in each region
+     - 0 to 143
+     - 0 to 215
+
+At DIV 6, with 36 rows and 256 iterations, the steps after a frame's last
+pixel take:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step
+     - clk_core cycles
+     - time
+   * - last binned row into the lane SRAMs
+     - under 200
+     - under 2 us
+   * - clear pass (first frames only) and gradient pass, each
+       ``ROWS * COLS + COLS + 11``
+     - 455 each
+     - 4 us each
+   * - solve, ``iterations * ROWS * COLS``
+     - 110,592
+     - 960 us
+   * - field, ``ROWS * 144`` bytes of four clk_core cycles
+     - 20,736
+     - 180 us
+
+The workload run of the four-lane bench (sign-off level wewak-4lane, bench
+check) reads solve_cycles 110,592 after such a frame, which the field's 17
+bits hold. It sends frames at the sensor's 300 frames/s with one pix_clk
+edge of line blanking, which leaves 446 us of vertical blanking, and it
+measures 1,145,470 ns from a frame's last pixel to the last byte of its
+field, within the 1.25 ms limit. A frame avoids an overrun when its pix_fval
+falls after the field of the frame before has ended, which at these settings
+is about 1,146 us after that frame's last pixel. At 300 frames/s the solve
+and field of a frame therefore overlap the capture of the next frame and end
+long before its last pixel.
+
+The two passes of a first frame take 910 cycles (7.9 us) against under 700
+at six lanes, and the points that the capture sends meanwhile wait in the
+FIFO as described under `Sensor input`_. With lines of 384 pixels the first
+binned row of the next frame ends about 80 us after that frame starts, well
+after the passes.
+
+The ring's lower bound of three rows holds at four lanes. Port B of the flow
+SRAM writes a point's new u and v ``COLS + 10`` cycles after port A read the
+point, and port A reads it again for the next iteration N cycles after that
+read, where ``N = ROWS * COLS``. With four lanes the write therefore comes
+``N - COLS - 10`` cycles before that read, which is 14 cycles at three rows
+and 2 cycles at two. The pll run of the four-lane bench solves 16 iterations
+at three rows, and its field matches the reference model.
