@@ -22,11 +22,13 @@ include g134.mk
 include lane4.mk
 
 # checks that run on every landing, the patched copies of ECO 1 and ECO 2 with their synthesis, and
-# ECO 2's extra bench in the simulator; then release 2.0's copy, its bench, and its layout through
-# placement with the early sign-off, the floorplan rules and the equivalence of the placed netlist
+# ECO 2's extra bench in the simulator; then the copies of release 2.0 and of the four-lane
+# derivative, each with its bench and its layout through placement, with the early sign-off, the
+# floorplan rules and the equivalence of the placed netlist
 ci: signoff-ci bench-checks-bad-inputs place check-floorplan check-floorplan-bad signoff-early equiv-placed \
 	eco1-signoff-ci eco1-equiv eco2-signoff-ci eco2-equiv eco2-bench-sim \
-	g134-signoff-ci g134-signoff-early g134-check-floorplan g134-equiv-placed
+	g134-signoff-ci g134-signoff-early g134-check-floorplan g134-equiv-placed \
+	lane4-signoff-ci lane4-signoff-early lane4-check-floorplan lane4-check-floorplan-bad lane4-equiv-placed
 
 signoff-ci:
 	signoff run signoff/wewak.toml --only lock,design,bench,coverage,mutants

@@ -4,8 +4,7 @@ set netlist [setting_from_env PATHS_NETLIST $layout_dir/final.v]
 set spef [setting_from_env PATHS_SPEF $layout_dir/final.spef]
 set sdc [setting_from_env PATHS_SDC $sdc_func]
 set path_count [setting_from_env PATHS_COUNT 10]
-set lane_count 6
-set lane_columns 8
+set lane_columns [expr {48 / $lane_count}]
 set lane_scope u_core.u_solver.lanes
 
 proc give_up {message} {
