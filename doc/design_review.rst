@@ -461,8 +461,9 @@ testbench patch changes, which is no fault.
        them.
      - ``make handoff RELEASE=2.0`` and ``make handoff-check RELEASE=2.0``
        (run r22: the models generate clk_core with the multiplier 7; the
-       check's 20 misses on the slow model's flow outputs, 15.6 to 17.7 ps
-       against 15 ps, stay in signoff/pending)
+       check's 20 misses on the slow model's flow outputs came from its own
+       flat timing, which timed clk_core from the PLL's output, and all 167
+       items pass once it reads the model's clock, run r26)
    * - P1
      - The stricter antenna deck, in which a diode protects only the layers
        that already join it to the gate, was not run on release 1.2 or

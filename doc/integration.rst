@@ -899,6 +899,13 @@ time of a flow output after flow_clk is the difference of the two arcs. The
 arcs themselves hold the PLL view's placeholder delay from REF to CLK, and
 give no phase of the real PLL.
 
+Both arcs of that difference run through ref_clk's tree and the PLL arc,
+whose early and late delays differ by about 8 ps at the slow corner. A
+timer that reads the model takes the late data arc against the early clock
+arc and cannot remove that shared spread, so a flow output reads up to
+about 8 ps later after flow_clk, and its hold about 8 ps worse, than on
+the flat die (run r26). The error is on the safe side.
+
 The models carry no clock uncertainty. Their setup and hold checks at the
 inputs include the func mode's timing derates, and their output arcs do
 not, so the integrating level applies its own derates to the outputs. The
@@ -963,9 +970,10 @@ that wrote it, and fails when one disagrees with the routed die.
        nothing
    * - timing models
      - OpenSTA
-     - flat timing of the netlist with the SPEF at the same corner: setup
-       and hold of the sensor inputs against pix_clk, and the early and late
-       time of each flow output after flow_clk, within 15 ps
+     - flat timing of the netlist with the SPEF at the same corner, with
+       the model's own constraints: setup and hold of the sensor inputs
+       against pix_clk, and the early and late time of each flow output
+       after flow_clk, within 15 ps
    * - SPEF
      - OpenSTA
      - every driven net with a load has parasitics

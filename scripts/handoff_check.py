@@ -37,6 +37,9 @@ FLOW_OUTPUTS = [f"flow_data[{bit}]" for bit in range(8)] + ["flow_valid", "flow_
 # of the model's own index; what differs is the model writer's rounding and its merging of the
 # rise and fall paths of each port.
 TOLERANCE_NS = 0.015
+# clk_core as the model's constraints have it
+CORE_CLOCK = re.compile(r"^create_clock -name clk_core -period \$core_period (.*)$", re.MULTILINE)
+MODEL_CORE_CLOCK = r"create_generated_clock -name clk_core -source [get_ports ref_clk] -multiply_by $pll_divider \1"
 BOARD_LOAD_PF = 10.0
 PAD_MASTERS = re.compile(r"^(sg13g2_IOPad\w+|bondpad_\w+)$")
 TIMEOUT_S = 1800
@@ -256,12 +259,21 @@ def compare_corner(results, corner, views, work):
         raise CheckError(f"{model_path} models {cell}")
     load = model_load(arcs)
 
-    # the flat timing reads the model's own constraints: the func mode's without the board's driving cell
+    # The flat timing reads the model's own constraints, without the board's driving cell and with
+    # clk_core generated from ref_clk through the PLL. Timed from the PLL's output instead, the flow
+    # paths would lack the early and late spread of ref_clk's tree and the PLL arc, which the model's
+    # data and flow_clk arcs each carry.
     sdc_dir = os.path.join(work, "sdc")
     os.makedirs(sdc_dir, exist_ok=True)
     for name in ("wewak_func.sdc", "wewak_common.sdc", "wewak_grade.sdc"):
-        with open(os.path.join(views, name)) as source, open(os.path.join(sdc_dir, name), "w") as target:
-            target.writelines(line for line in source if not re.match(r"\s*set_driving_cell\s", line))
+        with open(os.path.join(views, name)) as source:
+            text = "".join(line for line in source if not re.match(r"\s*set_driving_cell\s", line))
+        if name == "wewak_func.sdc":
+            text, count = CORE_CLOCK.subn(MODEL_CORE_CLOCK, text)
+            if count != 1:
+                raise CheckError(f"{name} has {count} lines that create clk_core at $core_period, not one")
+        with open(os.path.join(sdc_dir, name), "w") as target:
+            target.write(text)
     reports = os.path.join(work, corner)
     os.makedirs(reports, exist_ok=True)
     lines = run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", "scripts/handoff_check_timing.tcl"],
@@ -300,7 +312,7 @@ def compare_corner(results, corner, views, work):
             judge(f"liberty/{corner}/{port}/{check}", model, flat)
 
     # Each flow output against flow_clk. The model gives both as arcs from ref_clk, through the
-    # PLL's REF to CLK arc, which the difference takes out again.
+    # PLL's REF to CLK arc, which the difference takes out again but for its early and late spread.
     clock = {side: arcs.get(("flow_clk", "ref_clk", "rising_edge", side)) for side in ("early", "late")}
     if None in clock.values():
         results.item(False, f"liberty/{corner}/flow_clk", "the model has no arc from ref_clk to flow_clk")
