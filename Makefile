@@ -20,6 +20,7 @@ include spares.mk
 include eco2.mk
 include g134.mk
 include lane4.mk
+include port_distance.mk
 
 # checks that run on every landing, the patched copies of ECO 1 and ECO 2 with their synthesis, and
 # ECO 2's extra bench in the simulator; then the copies of release 2.0 and of the four-lane
@@ -28,7 +29,8 @@ include lane4.mk
 ci: signoff-ci bench-checks-bad-inputs place check-floorplan check-floorplan-bad signoff-early equiv-placed \
 	eco1-signoff-ci eco1-equiv eco2-signoff-ci eco2-equiv eco2-bench-sim \
 	g134-signoff-ci g134-signoff-early g134-check-floorplan g134-equiv-placed \
-	lane4-signoff-ci lane4-signoff-early lane4-check-floorplan lane4-check-floorplan-bad lane4-equiv-placed
+	lane4-signoff-ci lane4-signoff-early lane4-check-floorplan lane4-check-floorplan-bad lane4-equiv-placed \
+	port-distance lane4-port-distance lane4-port-distance-bad port-distance-hazard-bad
 
 signoff-ci:
 	signoff run signoff/wewak.toml --only lock,design,bench,coverage,mutants

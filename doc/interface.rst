@@ -884,9 +884,9 @@ outcomes are allowed and the testbench must accept either.
      - outcome
    * - flow SRAM, port B write of a point against the next iteration's port
        A read of the same address
-     - with ROWS of 3 or more the write comes first, and with 2 rows both
-       would fall in one cycle, which the macro does not arbitrate, so rows
-       is clamped to at least 3
+     - with ROWS of 3 or more the write comes first, 6 cycles ahead at
+       three rows, and with 2 rows the read would come 2 cycles before the
+       write and take the old value, so rows is clamped to at least 3
    * - flow SRAM in the gradient pass
      - a point's previous pixel is read before its current pixel is written,
        and the masked writes of the pixel and of u and v touch different bits

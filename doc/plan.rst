@@ -221,11 +221,12 @@ any nonzero Ix*T with a magnitude of T above 4095 saturates u and v anyway.
 The new value of a point leaves stage 8 in the cycle before the point below
 it enters stage 1, so the loop through the three multiplies is eight stages.
 With four lanes COLS is 12 and the loop is the same eight stages plus four
-delay registers. A point is written through port B about COLS + 8 cycles
-after its own read, and read again N cycles after that read, so the two
-ports are ``N - COLS - 8`` cycles apart on one address. That is 8 cycles
-at three rows and six lanes, and none at two rows, which is why fewer than
-three rows is not allowed.
+delay registers. A point is written through port B COLS + 10 cycles after
+its own read, and read again N cycles after that read, so the write leads
+the next read of its address by ``N - COLS - 10`` cycles. That is 6 cycles
+at three rows and six lanes, and at two rows the read would come 2 cycles
+before the write, which is why fewer than three rows is not allowed.
+``make port-distance`` measures it in the testbench's pll run.
 
 ``solve_cycles`` counts the cycles from the first issue of a solve to its last,
 inclusive: ``iterations * ROWS * COLS``, or 73,728 at 256 iterations, 36 rows
@@ -593,8 +594,10 @@ leaves about 1,146 us after the frame's last pixel, against the limit of
 1,250 us. At the sensor's 453 us of vertical blanking the solve overlaps
 the next frame's capture by at least about 544 us, which the gradient
 SRAM's two regions and odd-cycle capture writes allow. The ring's bound of
-three rows holds: the two flow SRAM ports meet on one address N - COLS - 12
-cycles apart, 12 cycles at three rows and none at two.
+three rows stays as it is. At four lanes the write leads the next read of
+its address by N - COLS - 10 cycles, 14 at three rows and 2 at two
+(``make lane4-port-distance``), where the plan's review had taken the
+write four cycles later than at six lanes and counted N - COLS - 12.
 
 Outline. The derivative is sized by the method of release 1.0 from its own
 synthesis (run r23):
