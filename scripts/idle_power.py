@@ -34,6 +34,56 @@ SOLVE_START_AFTER_LAST_PIXEL_NS = 20000.0
 FRAMER_CYCLES = 1728 * 3 * 4
 MAX_LEAD_CYCLES = 900
 SOLVE_END_MARGIN_CYCLES = 5115
+# The bench opens its capturing window 100 us after the frame's start. Where the solve and the
+# framer of the frame before run on into the capture, the window opens 100 us after that frame's
+# last flow byte instead, and the workload's own activity must then show no pass and no framer
+# inside it. The probe below prints that activity from the RTL run.
+IDLE_START_AFTER_FRAME_START_NS = 100000.0
+CAPTURE_AFTER_FIELD_NS = 100000.0
+EVENTS_TOP = "wewak_idle_events_tb"
+EVENTS = ("frame_start", "last_pixel", "pass_start", "pass_end", "framer_start", "framer_end",
+          "field_start", "field_end")
+EVENTS_BENCH = """`timescale 1ns/1ps
+
+module wewak_idle_events_tb;
+
+  wewak_power_window_tb power ();
+
+  realtime last_pixel_ns = 0.0;
+  realtime byte_ns = 0.0;
+  bit field_open = 1'b0;
+  bit pass_on = 1'b0;
+
+  // frames at the sensor pins
+  always @(posedge power.bench.pix_clk) if (power.bench.pix_lval === 1'b1) last_pixel_ns = $realtime;
+  always @(posedge power.bench.pix_fval) $display("EVENT frame_start %0.1f", $realtime);
+  always @(negedge power.bench.pix_fval) $display("EVENT last_pixel %0.1f", last_pixel_ns);
+
+  // passes and framer, as the sequencer starts and ends them
+  always @(posedge power.bench.dut.u_core.u_solver.clk) begin
+    if (power.bench.dut.u_core.u_solver.datapath_enable !== pass_on) begin
+      pass_on = !pass_on;
+      if (pass_on) $display("EVENT pass_start %0.1f", $realtime);
+      else $display("EVENT pass_end %0.1f", $realtime);
+    end
+    if (power.bench.dut.u_core.u_solver.framer_start === 1'b1) $display("EVENT framer_start %0.1f", $realtime);
+    if (power.bench.dut.u_core.u_solver.framer_done === 1'b1) $display("EVENT framer_end %0.1f", $realtime);
+  end
+
+  // flow bytes at the output pins, taken at the receiver's edge
+  always @(posedge power.bench.flow_clk) begin
+    if (power.bench.flow_valid === 1'b1) begin
+      if (!field_open) $display("EVENT field_start %0.1f", $realtime);
+      field_open = 1'b1;
+      byte_ns = $realtime;
+    end else if (field_open) begin
+      field_open = 1'b0;
+      $display("EVENT field_end %0.1f", byte_ns);
+    end
+  end
+
+endmodule
+"""
 
 children = []
 
@@ -62,14 +112,14 @@ def cell_models(work_dir, clock_gate_model):
     return [models, clock_gate_model]
 
 
-def build(template, sources, work_dir, name, timeout):
+def build(template, sources, work_dir, name, timeout, top=BENCH_TOP):
     require_files(sources)
     build_dir = os.path.join(work_dir, name)
     os.makedirs(build_dir, exist_ok=True)
     file_list = os.path.join(build_dir, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(os.path.abspath(path) for path in sources) + "\n")
-    fields = {"top": BENCH_TOP, "files": file_list, "dir": os.path.join(build_dir, "obj"), "binary": name}
+    fields = {"top": top, "files": file_list, "dir": os.path.join(build_dir, "obj"), "binary": name}
     for field in fields:
         if "{" + field + "}" not in template:
             raise CheckError(f"simulator build command '{template}' lacks {{{field}}}")
@@ -182,6 +232,85 @@ def framer_start(values, period_ns):
     return last_pixel, last_pixel + framer_after
 
 
+def read_events(lines, log_path):
+    events = {name: [] for name in EVENTS}
+    for line in lines:
+        words = line.split()
+        if not words or words[0] != "EVENT":
+            continue
+        if len(words) != 3 or words[1] not in events:
+            raise CheckError(f"event line not understood: {line}")
+        events[words[1]].append(float(words[2]))
+    missing = [name for name, times in events.items() if not times]
+    if missing:
+        raise CheckError(f"the workload run shows no {', '.join(missing)} event (log {log_path})")
+    return events
+
+
+def intervals(starts, ends):
+    """Each start with the first end after it. A run still going when the simulation stops has no end."""
+    pairs = []
+    for start in starts:
+        later = [end for end in ends if end > start]
+        pairs.append((start, min(later) if later else float("inf")))
+    return pairs
+
+
+def capture_after_field(values, events, log_path):
+    """Opens the capturing window 100 us after the last flow byte ahead of the frame.
+
+    The frame is the workload's, found again at the sensor pins, and its own
+    field must end at the workload's latency, so that the events and the
+    figures belong to one run.
+    """
+    # the figures are whole nanoseconds, cut short
+    frame_start = values["idle_start_ns"] - IDLE_START_AFTER_FRAME_START_NS
+    if not any(0.0 <= time - frame_start < 1.0 for time in events["frame_start"]):
+        raise CheckError(f"no frame starts at the sensor pins at {frame_start:.0f} ns (log {log_path})")
+    last_pixel = values["solve_start_ns"] - SOLVE_START_AFTER_LAST_PIXEL_NS
+    last_pixel = next((time for time in events["last_pixel"] if 0.0 <= time - last_pixel < 1.0), None)
+    if last_pixel is None:
+        raise CheckError(f"no frame ends at the sensor pins with its last pixel at "
+                         f"{values['solve_start_ns'] - SOLVE_START_AFTER_LAST_PIXEL_NS:.0f} ns (log {log_path})")
+    if "latency_ns" not in values:
+        raise CheckError(f"the workload prints no FIGURE latency_ns (log {log_path})")
+    fields = intervals(events["field_start"], events["field_end"])
+    own = [end for start, end in fields if start > last_pixel]
+    if not own or not 0.0 <= own[0] - last_pixel - values["latency_ns"] < 1.0:
+        raise CheckError(f"no field ends {values['latency_ns']:.0f} ns after the last pixel at {last_pixel:.0f} ns, "
+                         f"as the workload's latency (log {log_path})")
+    earlier = [end for start, end in fields if end < last_pixel]
+    if earlier:
+        values["idle_start_ns"] = max(values["idle_start_ns"], max(earlier) + CAPTURE_AFTER_FIELD_NS)
+        print(f"the field before ends {max(earlier):.0f} ns, so the capturing window opens at "
+              f"{values['idle_start_ns']:.0f} ns")
+    else:
+        print(f"no field before the frame, so the capturing window opens at {values['idle_start_ns']:.0f} ns, "
+              f"100 us after the frame's start")
+
+
+def window_faults(values, events):
+    """Passes and framer runs inside the windows, and a solve window that no one pass covers."""
+    passes = intervals(events["pass_start"], events["pass_end"])
+    framers = intervals(events["framer_start"], events["framer_end"])
+    for kind, runs in (("pass", passes), ("framer", framers)):
+        for start, end in runs:
+            print(f"{kind:6} from {start:9.0f} to {end:9.0f} ns")
+    faults = []
+    checked = {"idle": ("capturing", ("pass", "framer")), "solve": ("solve", ("framer",))}
+    for name, (label, kinds) in checked.items():
+        low, high = values[WINDOWS[name][0]], values[WINDOWS[name][1]]
+        for kind, runs in (("pass", passes), ("framer", framers)):
+            for start, end in runs:
+                if kind in kinds and start < high and end > low:
+                    faults.append(f"the {kind} from {start:.0f} to {end:.0f} ns runs inside the {label} window "
+                                  f"({low:.0f} to {high:.0f} ns)")
+    low, high = values["solve_start_ns"], values["solve_end_ns"]
+    if not any(start <= low and end >= high for start, end in passes):
+        faults.append(f"no pass runs through the whole solve window ({low:.0f} to {high:.0f} ns)")
+    return faults
+
+
 def read_power(lines, log_path, corner):
     groups = {}
     leakage = {}
@@ -217,7 +346,7 @@ def read_power(lines, log_path, corner):
 
 def main():
     parser = argparse.ArgumentParser(description="Idle-power ratio from the workload's activity on a netlist.")
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", default="")
     parser.add_argument("--spef", default="", help="extracted parasitics of the netlist")
     parser.add_argument("--def", dest="def_file", default="",
                         help="placed layout of the netlist, for estimated parasitics where no SPEF exists")
@@ -229,20 +358,28 @@ def main():
     parser.add_argument("--run", default="+test=workload", help="plusargs that select the workload run")
     parser.add_argument("--core-period-ns", type=float, default=0.0,
                         help="clk_core period of the run; the solve window then ends inside the solve, ahead of the framer")
+    parser.add_argument("--capture-after-field", action="store_true",
+                        help="open the capturing window 100 us after the last flow byte ahead of the frame, and fail "
+                             "where a pass or the framer runs inside it or the framer inside the solve window")
+    parser.add_argument("--windows-only", action="store_true",
+                        help="stop once the windows are found, with no netlist")
     parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
 
     try:
-        if not args.spef and not args.def_file:
-            raise CheckError("neither a SPEF nor a placed DEF gives parasitics")
-        require_files([args.netlist] + [path for path in (args.spef, args.def_file) if path])
         os.makedirs(args.work, exist_ok=True)
+        if not args.windows_only:
+            if not args.netlist:
+                raise CheckError("no netlist")
+            if not args.spef and not args.def_file:
+                raise CheckError("neither a SPEF nor a placed DEF gives parasitics")
+            require_files([args.netlist] + [path for path in (args.spef, args.def_file) if path])
 
-        # The layout may be rebuilt during the run, so every step reads one copy of it.
-        inputs = os.path.join(args.work, "inputs")
-        os.makedirs(inputs, exist_ok=True)
-        netlist, spef, def_file = [shutil.copy(path, inputs) if path else ""
-                                   for path in (args.netlist, args.spef, args.def_file)]
+            # The layout may be rebuilt during the run, so every step reads one copy of it.
+            inputs = os.path.join(args.work, "inputs")
+            os.makedirs(inputs, exist_ok=True)
+            netlist, spef, def_file = [shutil.copy(path, inputs) if path else ""
+                                       for path in (args.netlist, args.spef, args.def_file)]
         deadline = time.time() + args.timeout
         started = time.time()
 
@@ -259,11 +396,19 @@ def main():
         workload = shlex.split(args.run)
         if not workload:
             raise CheckError("no plusargs select the workload run")
-        rtl_binary = build(args.simulator, bench_files + rtl + others, args.work, "rtl", args.timeout)
+        if args.capture_after_field:
+            probe = os.path.join(args.work, "idle_events_tb.sv")
+            with open(probe, "w") as handle:
+                handle.write(EVENTS_BENCH)
+            rtl_binary = build(args.simulator, bench_files + rtl + others + [probe], args.work, "rtl",
+                               args.timeout, EVENTS_TOP)
+        else:
+            rtl_binary = build(args.simulator, bench_files + rtl + others, args.work, "rtl", args.timeout)
         rtl_log = os.path.join(args.work, "rtl_workload.log")
         process, log = start_run(rtl_binary, workload, cases, rtl_log)
-        netlist_binary = build(args.simulator, bench_files + [netlist] + others, args.work, "netlist",
-                               args.timeout)
+        if not args.windows_only:
+            netlist_binary = build(args.simulator, bench_files + [netlist] + others, args.work, "netlist",
+                                   args.timeout)
         code, lines = finish_run(process, log, rtl_log, deadline)
         values = figures(lines)
         if code != 0 or "BENCH PASS" not in lines:
@@ -277,12 +422,29 @@ def main():
             print(f"framer starts {framer - last_pixel:.0f} ns after the last pixel at a core period of "
                   f"{args.core_period_ns:g} ns")
             values["solve_end_ns"] = min(values["solve_end_ns"], framer - SOLVE_END_MARGIN_CYCLES * args.core_period_ns)
+        if args.capture_after_field:
+            events = read_events(lines, rtl_log)
+            capture_after_field(values, events, rtl_log)
         if args.window_ns > 0.0:
             for start, end in WINDOWS.values():
                 values[end] = min(values[end], values[start] + args.window_ns)
         for start, end in WINDOWS.values():
             if values[end] <= values[start]:
                 raise CheckError(f"the window from {start} {values[start]:.0f} ns to {end} {values[end]:.0f} ns is empty")
+        if args.capture_after_field or args.windows_only:
+            for name, (start, end) in WINDOWS.items():
+                print(f"{name} window from {values[start]:.0f} to {values[end]:.0f} ns, "
+                      f"{(values[end] - values[start]) / 1000:.1f} us")
+        if args.capture_after_field:
+            faults = window_faults(values, events)
+            if faults:
+                for fault in faults:
+                    print(f"{fault}: FAIL")
+                print("idle power: FAIL")
+                return 1
+        if args.windows_only:
+            print("idle power: windows only, no ratio measured")
+            return 0
 
         # activity of each window on the netlist, side by side
         runs = {}
