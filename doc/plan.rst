@@ -877,6 +877,19 @@ typ_1p20V_25C beside it, both with the flow's one SPEF at nominal RC. On
 the signed-off die it measured 6.3% at both corners (3.487 mW against
 55.350 mW at slow, run r13).
 
+In release 3.0 a four-lane solve ends about 997 us and its framer about
+1,146 us after the frame's last pixel, well into the next frame's capture,
+since the sensor leaves only about 450 us of vertical blanking. A window
+opened 100 us after the frame's start would then hold about 413 us of the
+previous solve and 180 us of its framer. The capturing window therefore
+opens 100 us after the last flow byte ahead of the measured frame, and no
+earlier than 100 us after that frame's start, and closes as at six lanes.
+The check reads the passes, the framer and the flow bytes from the RTL
+run and fails if a pass or the framer runs inside the capturing window,
+or the framer inside the solve window (``make lane4-idle-power``). The
+lanes hold a smaller share of the flip-flops, so the ratio rises to an
+estimated 9.5%.
+
 Scan
 ----
 

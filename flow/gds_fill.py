@@ -28,6 +28,13 @@ FRONT_TILES = [
     ((4.9, 4.9), (1.2, 5.3), (5.9, 6.1)),
     ((2.0, 2.0), (0.8, 2.4), (3.0, 3.2)),
 ]
+# On a die whose standard cells take a larger share, the GatPoly stripe widens to reach the kit's
+# global density, and short bars fill the gaps between routes on the layers named.
+WIDE_FRONT_TILES = [
+    ((4.9, 4.9), (3.6, 5.3), (5.9, 6.1)),
+    ((2.0, 2.0), (1.6, 2.4), (3.0, 3.2)),
+]
+SHORT_BAR = (1.0, 1.6)
 # the footprint's inset of 0.4 or more makes this at least 1.1 from a cell's outline
 CELL_CLEARANCE = 0.8
 TRANS_CLEARANCE = 1.1
@@ -78,6 +85,13 @@ def fill(region, cell, pitch_x, pitch_y, left=None):
 
 
 views = read_views(views)  # noqa: F821 (given with -rd)
+front_tiles = {"": FRONT_TILES, "wide": WIDE_FRONT_TILES}.get(globals().get("tiles", ""))
+if front_tiles is None:
+    fail(f"no tiles named {tiles}")  # noqa: F821 (given with -rd)
+short_bar_layers = globals().get("short_bars", "").split(",") if globals().get("short_bars") else []
+for name in short_bar_layers:
+    if name not in METALS:
+        fail(f"short bars on {name}, which is no metal of the fill")
 layout = db.Layout()
 layout.read(input)  # noqa: F821 (given with -rd)
 top = layout.cell(views["design"][0])
@@ -123,7 +137,7 @@ def shapes_of_small_cells(layer, datatype):
 
 
 open_front = inside - cells.sized(microns(CELL_CLEARANCE)) - keepout - trans
-for number, (activ_size, gatpoly_size, footprint) in enumerate(FRONT_TILES):
+for number, (activ_size, gatpoly_size, footprint) in enumerate(front_tiles):
     shapes = []
     for (layer, (width, height)) in ((ACTIV, activ_size), (GATPOLY, gatpoly_size)):
         box = db.DBox((footprint[0] - width) / 2, (footprint[1] - height) / 2,
@@ -146,13 +160,17 @@ for name, (layer, direction) in METALS.items():
             metal.insert(boxes)
     blocked = (metal.sized(microns(METAL_CLEARANCE)) + shapes_of(layer, FILL).sized(microns(METAL_SPACE))
                + shapes_of(layer, NO_FILL) + no_metal + trans)
-    length, width = METAL_BAR[1], METAL_BAR[0]
-    bar_x, bar_y = (length, width) if direction == "x" else (width, length)
-    pitch_x, pitch_y = bar_x + METAL_SPACE, bar_y + METAL_SPACE
-    bar = db.DBox(METAL_SPACE / 2, METAL_SPACE / 2, METAL_SPACE / 2 + bar_x, METAL_SPACE / 2 + bar_y)
-    cell = fill_cell(f"fill_{name.lower()}", [((layer, FILL), bar.to_itype(layout.dbu))])
-    bars = fill(inside - blocked, cell, pitch_x, pitch_y)
-    print(f"gds_fill: {bars} bars on {name}, {100.0 * bars * bar.area() / die_area:.2f}% of the die")
+    open_metal = inside - blocked
+    sizes = [("", METAL_BAR)] + ([("_short", SHORT_BAR)] if name in short_bar_layers else [])
+    for number, (suffix, (width, length)) in enumerate(sizes):
+        bar_x, bar_y = (length, width) if direction == "x" else (width, length)
+        pitch_x, pitch_y = bar_x + METAL_SPACE, bar_y + METAL_SPACE
+        bar = db.DBox(METAL_SPACE / 2, METAL_SPACE / 2, METAL_SPACE / 2 + bar_x, METAL_SPACE / 2 + bar_y)
+        cell = fill_cell(f"fill_{name.lower()}{suffix}", [((layer, FILL), bar.to_itype(layout.dbu))])
+        left = db.Region() if number + 1 < len(sizes) else None
+        bars = fill(open_metal, cell, pitch_x, pitch_y, left)
+        print(f"gds_fill: {bars} bars of {length} um on {name}, {100.0 * bars * bar.area() / die_area:.2f}% of the die")
+        open_metal = left
 
 save = db.SaveLayoutOptions()
 save.write_context_info = False

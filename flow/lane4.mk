@@ -50,12 +50,17 @@ $(eval $(call lane4_stage,7_scan_stitch,scan_stitch,6_place,$(LAYOUT_PLL_LIB),$(
 # their flip-flops stitched into the nearest link of their domain
 LANE4_STAGE_ENV += SPARES_PLAN=$(LANE4_SPARE_PLAN) SPARE_COVER_RADIUS=$(SPARE_COVER_RADIUS)
 
+# The plan reaches each register from a spare flip-flop of its domain within 270 um, so that the
+# spare check's 300 um still holds after the later stages move registers. Planned at 300 um, the
+# routed die had seven clk_core registers up to 321.8 um away (r25).
+LANE4_SPARE_FLOP_RADIUS := 270
+
 $(LANE4_LAYOUT_DIR)/spares_plan.inputs: scripts/spare_plan.py $(LANE4_LAYOUT_DIR)/7_scan_stitch.def \
-	$(LANE4_LAYOUT_DIR)/stitch_chains.tsv flow/spares.mk
+	$(LANE4_LAYOUT_DIR)/stitch_chains.tsv flow/spares.mk flow/lane4.mk
 
 $(LANE4_SPARE_PLAN): $(LANE4_LAYOUT_DIR)/spares_plan.inputs
 	python3 scripts/spare_plan.py --def $(LANE4_LAYOUT_DIR)/7_scan_stitch.def --chains $(LANE4_LAYOUT_DIR)/stitch_chains.tsv \
-		--radius $(SPARE_COVER_RADIUS) --flop-radius $(SPARE_FLOP_RADIUS) --output $@ \
+		--radius $(SPARE_COVER_RADIUS) --flop-radius $(LANE4_SPARE_FLOP_RADIUS) --output $@ \
 		--report $(LANE4_LAYOUT_DIR)/spares_plan.txt
 
 $(eval $(call lane4_stage,7_spares,spares_place,7_scan_stitch,$(LANE4_SPARE_PLAN) $(LAYOUT_PLL_LIB),$(LANE4_CHAINS) $(LANE4_SPARES)))
@@ -73,8 +78,12 @@ $(LANE4_LAYOUT_DIR)/12_eco.odb $(LANE4_LAYOUT_DIR)/12_eco.def &: $(LANE4_LAYOUT_
 $(eval $(call lane4_stage,13_fill,fill,12_eco))
 $(eval $(call lane4_stage,final,final,13_fill,$(LANE4_TIMING),$(LANE4_LAYOUT_DIR)/final.views $(LANE4_LAYOUT_DIR)/final.v $(LANE4_LAYOUT_DIR)/final.spef))
 
+# On the smaller die the standard cells' share of an 800 um window is larger, and the first pass
+# gave GatPoly 14.2% of the die against 15% and one window of Metal2 at 23.7% against 25% (r25).
+LANE4_FILL_OPTIONS := -rd tiles=wide -rd short_bars=Metal2
+
 $(LANE4_GDS): $(LANE4_FINAL_DEF) $(LANE4_LAYOUT_DIR)/final.views flow/gds.py flow/gds_fill.py
-	$(call gds_steps,$(LANE4_LAYOUT_DIR))
+	$(call gds_steps,$(LANE4_LAYOUT_DIR),$(LANE4_FILL_OPTIONS))
 
 # the placed layout in CI: the early sign-off, the floorplan rules, and the placed, scan-stitched
 # netlist against the derivative's RTL in functional mode

@@ -83,7 +83,7 @@ define gds_steps
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
 		-rd output_file=$(1)/final_metal_fill.gds $(1)/final_sealed.gds >> $(1)/gds.log 2>&1 \
 		|| { tail -20 $(1)/gds.log; exit 1; }
-	klayout -zz -r flow/gds_fill.py -rd views=$(1)/final.views -rd input=$(1)/final_metal_fill.gds \
+	klayout -zz -r flow/gds_fill.py -rd views=$(1)/final.views -rd input=$(1)/final_metal_fill.gds $(2) \
 		-rd output=$(1)/final_filled.gds >> $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
 	mv $(1)/final_filled.gds $(1)/final.gds
 endef

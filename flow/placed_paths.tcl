@@ -10,7 +10,7 @@ source $rc_script
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-foreach {scene delay} {func_slow max func_fast min shift_slow max shift_fast min} {
+foreach {scene delay} {func_slow max func_slow min func_fast max func_fast min shift_slow max shift_fast min} {
     dict for {group values} [scene_slacks $scene $delay] {
         puts [format "%-10s %-5s %-14s wns %8.3f ns  tns %10.3f ns  endpoints %d" $scene $delay $group {*}$values]
     }
