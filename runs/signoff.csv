@@ -39,6 +39,26 @@ wewak-134,setup_slack_ns,0.107655
 wewak-134,synth_cells,33697
 wewak-134,timed_endpoints,34752
 wewak-134,wire_length_um,2.72948e+06
+wewak-4lane,bench_idle_end_ns,6.18433e+06
+wewak-4lane,bench_idle_start_ns,3.44694e+06
+wewak-4lane,bench_latency_ns,1.14547e+06
+wewak-4lane,bench_solve_cycles,110592
+wewak-4lane,bench_solve_end_ns,6.83433e+06
+wewak-4lane,bench_solve_start_ns,6.25433e+06
+wewak-4lane,cell_area_um2,658353
+wewak-4lane,core_area_um2,3.62948e+06
+wewak-4lane,die_area_um2,7.05434e+06
+wewak-4lane,excepted_endpoints,739
+wewak-4lane,exceptions,27
+wewak-4lane,hold_slack_ns,0.09277
+wewak-4lane,max_delays_ns,54.72
+wewak-4lane,multicycles,6
+wewak-4lane,period_ns,52.08
+wewak-4lane,power_mw,40.9341
+wewak-4lane,setup_slack_ns,1.19656
+wewak-4lane,synth_cells,25206
+wewak-4lane,timed_endpoints,30122
+wewak-4lane,wire_length_um,1.97142e+06
 wewak-eco1,bench_idle_end_ns,6.59537e+06
 wewak-eco1,bench_idle_start_ns,3.44694e+06
 wewak-eco1,bench_latency_ns,824388
