@@ -60,8 +60,8 @@ equiv-placed: $(LAYOUT_PLACED_NETLIST)
 
 # The whole sign-off of the two grades on sale, release 1.3, ECO 2 on the spare cells at 115.2 MHz,
 # and release 2.0 at 134.4 MHz, and of the four-lane derivative of release 3.0. The layouts are built
-# first, which builds those of releases 1.0 to
-# 1.2 on the way, and the final DEFs of 1.0 to 1.3 are held to their recorded sums. Then each
+# first, which builds those of releases 1.0 to 1.2 on the way, and the final DEFs of 1.0 to 1.3 and
+# 2.0 are held to their recorded sums. Then each
 # database gets the project's own checks beside every check of the sign-off command, since the
 # idle-power simulation alone takes most of an hour. Last come the worst paths on each run's
 # parasitics. signoff-1.0, signoff-1.1 and signoff-1.2 sign off the earlier releases the same way.
@@ -78,8 +78,9 @@ signoff-1.2: $(SPARES_GDS)
 	$(MAKE) -j 10 spares-own-checks spares-signoff-run
 	$(MAKE) spares-worst-paths
 
-# the final DEFs of releases 1.0 to 1.3 against the sums of their release runs (runs/final_defs.sha256)
-RELEASE_DEFS := $(LAYOUT_FINAL_DEF) $(ECO_FINAL_DEF) $(SPARES_FINAL_DEF) $(ECO2_FINAL_DEF)
+# the final DEFs of releases 1.0 to 1.3 and 2.0 against the sums of their release runs
+# (runs/final_defs.sha256)
+RELEASE_DEFS := $(LAYOUT_FINAL_DEF) $(ECO_FINAL_DEF) $(SPARES_FINAL_DEF) $(ECO2_FINAL_DEF) $(G134_FINAL_DEF)
 
 check-release-defs: $(RELEASE_DEFS)
 	sha256sum --strict -c runs/final_defs.sha256
