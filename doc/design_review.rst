@@ -580,3 +580,130 @@ into its data register keeps about +0.13 ns, which holds but is thin.
 Nothing was run, so the review did not check the die of release 2.0, its
 sign-off, gate-level runs or scan, or the PLL at DIV 7, whose output
 range, jitter and current the analog team must still confirm.
+
+Release 3.0
+-----------
+
+The four-lane derivative of release 3.0 was reviewed on its plan
+(Wewak-OFP specification, Four-lane derivative of release 3.0) before its
+layout, by one reviewer with no part in the plan, with the requirements,
+the plan, the trial synthesis at four lanes and the six-lane
+specification. It found the cases D1 to D5. The table also holds T2, a
+record of what the derivative's testbench patch changes, and Q1, a
+figure of the six-lane specification that the measurement for D5 showed
+to be wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - At four lanes the solve ends about 966 us and the framer about
+       1,146 us after a frame's last pixel, and the next frame starts about
+       450 us after that pixel. An idle-power capturing window that opens
+       100 us after the frame's start would hold about 413 us of the solve
+       and 180 us of the framer, a ratio near 22% against 15%.
+     - serious
+     - The capturing window opens 100 us after the last flow byte ahead of
+       the measured frame, and no earlier than 100 us after its start. The
+       check reads the passes, the framer and the flow bytes from the RTL
+       run and fails if a pass or the framer runs inside the capturing
+       window, or the framer inside the solve window.
+     - ``make lane4-idle-power`` (run r25) and ``make
+       lane4-idle-power-bad-window``, whose workload has one more solved
+       frame ahead of the measured one: with its field held back the pass
+       runs about 420 us into the capturing window and the check fails,
+       and with the field sent the window opens 100 us after it and the
+       check passes
+   * - D2
+     - The two lane rows with the centre channel and south band need
+       1,885 um of height, and a 52% core is 1,918 um only with the
+       estimated 0.648 mm2 of standard cells. At 0.58 mm2 it is 1,884 um.
+     - minor
+     - The specification states the smallest core side that the floorplan
+       allows, and the south band and centre channel shrink first.
+     - The outline derived from the first synthesis (run r23): a
+       1,905.12 um core with a 162 um centre channel, against a smallest
+       side of 1,874.88 um
+   * - D3
+     - A lane holds about 1,031 flip-flops against 837 at six lanes, about
+       15,400 um2 more, or 10 points more utilization in a 190 um band.
+     - minor
+     - The band widens to 210 um and a lane to about 621 um.
+     - The first placement (run r24): the four bands hold 51 to 56% cells
+       at placement, against 42 to 54% in release 1.0's, and stage 2 of
+       lanes 2 and 1 has the worst setup at +0.373 ns
+   * - D4
+     - With the lanes 20 um from the PLL's keep-out, the test clock mux,
+       root buffers and the PLL's control and lock nets shared a 20 um
+       column, and the north pads' nets had only the strip above the top
+       row.
+     - minor
+     - A clock-root column of 50 um beside the keep-out and a named north
+       strip, with the lane rows moved east. The floorplan rule check
+       holds the column.
+     - The first placement (run r24) and the clock tree (run r25). The
+       placer put the core clock mux below the keep-out, at (316, 1255) um
+       from the core's corner, toward the tree's sinks, and the PLL
+       control ties in the column. The tree builder reaches clk_core's
+       registers at 1.76 to 1.92 ns, 160 ps of skew
+   * - D5
+     - Two statements were the six-lane figures. The solve overlaps the
+       next capture by at least, not up to, about 544 us, and the
+       three-row bound at four lanes rests on N - COLS - 12 cycles
+       between the two flow SRAM ports on one address, 12 at three rows
+       and none at two.
+     - minor
+     - The plan's wording. The measurement showed that the write comes
+       COLS + 10 cycles after its read, so at four lanes the ports are
+       N - COLS - 10 cycles apart, 14 at three rows and 2 at two. The
+       ring's clamp at three rows stays, since the RTL is release 1.3's.
+     - The pll run of the four-lane bench, which solves at three rows
+       (the sign-off's bench and gatesim checks, run r25), and ``make
+       lane4-port-distance``, which measures 22 and 14 cycles and fails on
+       the review's figure (``make lane4-port-distance-bad``)
+   * - T2
+     - The derivative's testbench patch (eco/lane4/tb.patch) adds LANES = 4
+       and COLS = 48 / LANES to the package. The SRAM clock check's bound
+       becomes COLS + 9 (17 edges at six lanes, 21 at four), the wait of a
+       solve in the run's time budget and the ring run's expected
+       solve_cycles use iterations x rows x COLS in place of x 8. Each is
+       the rule that the plan gives for the lane count. The patch loosens
+       nothing.
+     - none
+     - None.
+     - ``make lane4-bench-sim`` and ``make lane4-bench-bad-input``, which
+       puts the bound back at 17 and sees the pll run fail
+   * - Q1
+     - The six-lane specification gave the flow SRAM's write COLS + 8
+       cycles after its read, 8 cycles ahead of the next read at three
+       rows, and the interface said that both ports would meet in one
+       cycle at two rows.
+     - minor
+     - The write comes COLS + 10 cycles after its read, 6 cycles ahead at
+       three rows, and at two rows the read would come 2 cycles before the
+       write. The documents now say so. The clamp at three rows was right.
+     - ``make port-distance`` on release 1.3's sources, with a bad input
+       that moves the write late (``make port-distance-hazard-bad``)
+
+The review also worked through these and found them to hold: the solve of
+110,592 cycles (959.9 us) and a latency of about 1,146 us against 1,250 us,
+the 17-bit solve_cycles field, flow SRAM addresses 0 to 431 and gradient
+addresses 0 to 215 a region with record pairs inside a row, the lane ring
+from lane 3 to lane 0 and back and the row-below bypass at 12 cycles, the
+FIFO's rates, two settings copies with no overrun at 300 frames/s, the
+area sum to a core of about 1,918 um and a die of about 2,670 um, the pad
+pitch with the sensor pads below the keep-out, an idle-power ratio of about
+9.5% by flip-flop edges, four chains of about 1,500 flip-flops, and a
+static IR drop below the six-lane figures with the same supply pads.
+
+The workload of the four-lane bench sends its frames at 300 frames/s with
+one pix_clk edge of line blanking, which leaves 446 us of vertical
+blanking. The sensor's 453 us would need lines with no blanking, which the
+interface does not allow, so the workload runs as close to it as the
+interface lets.

@@ -16,7 +16,9 @@ to release 1.1 and changes no function, and release 1.3 is release 1.2 with
 ECO 2, which adds the ``lock_lost`` flag to the status (see `Status`_).
 Neither ECO changes anything else: no port, configuration bit, interrupt or
 timing. Release 2.0 is a speed grade of release 1.3 at 134.4 MHz, and what
-it changes at the pins is described under `Release 2.0`_.
+it changes at the pins is described under `Release 2.0`_. Release 3.0
+solves in four lanes, with the same pins, and its figures are under
+`Release 3.0`_.
 
 Ports
 -----
@@ -997,7 +999,7 @@ pixel take:
      - 180 us
 
 The workload run of the four-lane bench (sign-off level wewak-4lane, bench
-check) reads solve_cycles 110,592 after such a frame, which the field's 17
+check, run r25) reads solve_cycles 110,592 after such a frame, which the field's 17
 bits hold. It sends frames at the sensor's 300 frames/s with one pix_clk
 edge of line blanking, which leaves 446 us of vertical blanking, and it
 measures 1,145,470 ns from a frame's last pixel to the last byte of its

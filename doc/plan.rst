@@ -572,7 +572,9 @@ Release 3.0 runs the function of release 1.3 at 115.2 MHz, with PLL divider
 6 and the ring's clamp at 6, on four lanes instead of six. Its sign-off
 level is ``wewak-4lane``. The one source change sets ``LANES = 4`` where
 the chip top instantiates ``wewak_core`` (eco/lane4/rtl.patch, applied after
-ECO 2's patches). Every size that depends on it is derived in the RTL:
+ECO 2's patches). The derivative's patches in eco/lane4/ are frozen at
+commit 439a409, and a later change of them needs a report as its reason.
+Every size that depends on the lane count is derived in the RTL:
 
 =========================================  ===========  ============
 quantity                                   six lanes    four lanes

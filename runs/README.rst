@@ -33,6 +33,10 @@ r19  7d82e31   2.0 global route      -0.03       -0.72     +0.05     0         n
 r20  035c7b1   2.0 GDS (flow)        +0.10       0         +0.10     0         0         52.1%  0.815 mm2      `r20_g134_useful_skew.rst`_
 r21  035c7b1   2.0 sign-off, record  +0.11       0         +0.093    0         0         52.1%  0.815 mm2      `r21_g134_closure.rst`_
 r22  e88e71d   release 2.0, PASS     +0.11       0         +0.093    0         0         52.1%  0.815 mm2      `r22_release_2_0.rst`_
+r23  035e1f2   3.0 synthesis         -0.30 [3]   n/a       n/a       n/a       n/a       n/a    0.478 mm2      `r23_lane4_synthesis.rst`_
+r24  6c0138d   3.0 placement         +0.37       0         n/a       n/a       n/a       52.1%  0.617 mm2      `r24_lane4_first_placement.rst`_
+r25  a0ab4e0   3.0 sign-off, PASS    +1.20       0         +0.093    1 [2]     0         53.0%  0.658 mm2      `r25_lane4_first_pass.rst`_
+r26  6951b7a   hand-off check        n/a         n/a       n/a       n/a       n/a       n/a    n/a            `r26_handoff_model.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
@@ -41,9 +45,12 @@ The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
 [1] Synthesis's own estimate with ideal clocks before any repair. The timer
 reads +1.33 ns on the same netlist without wires.
 
-[2] Three gcell edges one track short after global routing, absorbed by
-detailed routing. The router DRC column counts the detailed router's
+[2] Gcell edges one track short after global routing (three in r06 and
+r08, one in r25), absorbed by detailed routing. The router DRC column counts the detailed router's
 markers; the kit DRC results are in the records.
+
+[3] Synthesis's estimate of the layout, on the path from the rst_n pad
+into the core reset synchronizer, which the layout meets.
 
 .. _r01_lane_count.rst: r01_lane_count.rst
 .. _r02_placed_die.rst: r02_placed_die.rst
@@ -67,3 +74,7 @@ markers; the kit DRC results are in the records.
 .. _r20_g134_useful_skew.rst: r20_g134_useful_skew.rst
 .. _r21_g134_closure.rst: r21_g134_closure.rst
 .. _r22_release_2_0.rst: r22_release_2_0.rst
+.. _r23_lane4_synthesis.rst: r23_lane4_synthesis.rst
+.. _r24_lane4_first_placement.rst: r24_lane4_first_placement.rst
+.. _r25_lane4_first_pass.rst: r25_lane4_first_pass.rst
+.. _r26_handoff_model.rst: r26_handoff_model.rst

@@ -18,7 +18,7 @@ clk_pix         +11.500 ns
 clk_ring        +39.380 ns
 asynchronous    +3.880 ns
 path            +3.920 ns       rst_n, LOCK and the PLL's control
-shift, clk_scan +17.070 ns
+clk_scan        +17.070 ns       shift mode
 ==============  ==============  ========================================
 
 Setup is met with 0.37 ns, against the gate of -0.434 ns (5% of the
