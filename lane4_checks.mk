@@ -110,3 +110,15 @@ lane4-idle-power-bad-window: $(LANE4_SRC)/design.json
 				|| { echo "idle power did not name the pass inside the capturing window"; exit 1; }; \
 		fi; \
 	done
+
+# the kit's antenna deck made stricter, as for release 2.0 (g134_checks.mk)
+LANE4_ANTENNA := $(LANE4_CHECKS_DIR)/antenna_strict
+
+.PHONY: lane4-antenna-strict
+
+$(LANE4_ANTENNA)/antenna_strict.lyrdb: $(LANE4_GDS)
+	$(call strict_antenna,$<,wewak_chip,$(@D))
+
+lane4-antenna-strict: $(LANE4_ANTENNA)/antenna_strict.lyrdb
+	$(ANTENNA_MARKERS) $< --output $(LANE4_ANTENNA)/markers.tsv > $(LANE4_ANTENNA)/markers.txt; \
+	code=$$?; cat $(LANE4_ANTENNA)/markers.txt; exit $$code

@@ -95,6 +95,9 @@ window from 6,254,330 to 6,834,330 ns, inside the pass from 6,235,691 to
 field, so the window opened 100 us after the frame's start, and the check
 found no pass and no framer in it.
 
+The stricter copy of the kit's antenna deck (``make lane4-antenna-strict``,
+as for release 2.0) found no marker on the GDS.
+
 The clock tree of clk_core reaches its registers at 1.76 to 1.92 ns at
 slow, 160 ps of skew, from the core clock mux below the PLL's keep-out.
 
