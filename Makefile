@@ -63,13 +63,15 @@ equiv-placed: $(LAYOUT_PLACED_NETLIST)
 # first, which builds those of releases 1.0 to 1.2 on the way, and the final DEFs of 1.0 to 1.3 and
 # 2.0 are held to their recorded sums. Then each
 # database gets the project's own checks beside every check of the sign-off command, since the
-# idle-power simulation alone takes most of an hour. Last come the worst paths on each run's
+# idle-power simulation alone takes most of an hour. Three sign-off runs side by side ran out of
+# 47 GB of memory, so 3.0's runs after the other two. Last come the worst paths on each run's
 # parasitics. signoff-1.0, signoff-1.1 and signoff-1.2 sign off the earlier releases the same way.
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 own-checks signoff-run check-release-defs check-release-defs-bad
 
 signoff: $(ECO2_GDS) $(ECO2_MASKS) $(G134_GDS) $(LANE4_GDS)
 	$(MAKE) check-release-defs
-	$(MAKE) -j 12 eco2-own-checks eco2-signoff-run g134-own-checks g134-signoff-run lane4-own-checks lane4-signoff-run
+	$(MAKE) -j 12 eco2-own-checks eco2-signoff-run g134-own-checks g134-signoff-run lane4-own-checks
+	$(MAKE) lane4-signoff-run
 	$(MAKE) eco2-worst-paths
 	$(MAKE) g134-worst-paths
 	$(MAKE) lane4-worst-paths
