@@ -37,6 +37,7 @@ r23  035e1f2   3.0 synthesis         -0.30 [3]   n/a       n/a       n/a       n
 r24  6c0138d   3.0 placement         +0.37       0         n/a       n/a       n/a       52.1%  0.617 mm2      `r24_lane4_first_placement.rst`_
 r25  a0ab4e0   3.0 sign-off, PASS    +1.20       0         +0.093    1 [2]     0         53.0%  0.658 mm2      `r25_lane4_first_pass.rst`_
 r26  6951b7a   hand-off check        n/a         n/a       n/a       n/a       n/a       n/a    n/a            `r26_handoff_model.rst`_
+r27  cc64464   make signoff, 3 PASS  +1.20 [4]   0         +0.093    n/a       0         53.0%  0.658 mm2      `r27_make_signoff_three_levels.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
@@ -51,6 +52,9 @@ markers; the kit DRC results are in the records.
 
 [3] Synthesis's estimate of the layout, on the path from the rst_n pad
 into the core reset synchronizer, which the layout meets.
+
+[4] Release 3.0's figures; 1.3 and 2.0 passed with their r18 and r22
+figures in the same run.
 
 .. _r01_lane_count.rst: r01_lane_count.rst
 .. _r02_placed_die.rst: r02_placed_die.rst
@@ -78,3 +82,4 @@ into the core reset synchronizer, which the layout meets.
 .. _r24_lane4_first_placement.rst: r24_lane4_first_placement.rst
 .. _r25_lane4_first_pass.rst: r25_lane4_first_pass.rst
 .. _r26_handoff_model.rst: r26_handoff_model.rst
+.. _r27_make_signoff_three_levels.rst: r27_make_signoff_three_levels.rst
