@@ -109,3 +109,9 @@ max = 110592
 [[goal]]
 figure = "bench_latency_ns"
 max = 1250000
+
+# die outline: a 1,905.12 um square core at 52% utilization, with the core ring
+# gap, pad ring, bond pads and seal ring, 2,656 um square
+[[goal]]
+figure = "die_area_um2"
+max = 7054336
