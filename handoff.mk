@@ -1,0 +1,150 @@
+# Hand-off views of a release's routed die, and the reports of its sign-off run in SIGNOFF_OUT:
+# release 2.0, the 134.4 MHz speed grade, or with RELEASE=1.3 the 115.2 MHz grade, ECO 2 on the
+# spare cells, or with RELEASE=1.2, 1.1 or 1.0 an earlier die. Releases 1.2 and 2.0 add the list of
+# spare cells, and release 1.3 that list and the changed masks.
+RELEASE ?= 2.0
+
+ifeq ($(RELEASE),1.0)
+HANDOFF_LAYOUT     := $(LAYOUT_DIR)
+HANDOFF_GDS        := $(LAYOUT_GDS)
+HANDOFF_DEF        := $(LAYOUT_FINAL_DEF)
+HANDOFF_CHAINS     := $(LAYOUT_CHAINS)
+HANDOFF_CONFIG     := signoff/wewak.toml
+HANDOFF_SDC_FUNC   := $(LAYOUT_SDC_FUNC)
+HANDOFF_SDC_SHIFT  := $(LAYOUT_SDC_SHIFT)
+HANDOFF_SDC_CAPTURE := constraints/wewak_capture.sdc
+SIGNOFF_OUT        ?= $(BUILD)/signoff/wewak
+IDLE_POWER_OUT     ?= $(BUILD)/checks/idle_power
+else ifeq ($(RELEASE),1.2)
+HANDOFF_LAYOUT     := $(SPARES_LAYOUT_DIR)
+HANDOFF_GDS        := $(SPARES_GDS)
+HANDOFF_DEF        := $(SPARES_FINAL_DEF)
+HANDOFF_CHAINS     := $(SPARES_CHAINS)
+HANDOFF_CONFIG     := $(SPARES_CONFIG)
+HANDOFF_SDC_FUNC   := $(ECO_SRC)/constraints/wewak_func.sdc
+HANDOFF_SDC_SHIFT  := $(ECO_SRC)/constraints/wewak_shift.sdc
+HANDOFF_SDC_CAPTURE := $(ECO_SRC)/constraints/wewak_capture.sdc
+SIGNOFF_OUT        ?= $(SPARES_SIGNOFF_OUT)
+IDLE_POWER_OUT     ?= $(SPARES_OWN_CHECKS_DIR)/idle_power
+HANDOFF_EXTRA      := spares
+else ifeq ($(RELEASE),1.3)
+HANDOFF_LAYOUT     := $(ECO2_LAYOUT_DIR)
+HANDOFF_GDS        := $(ECO2_GDS)
+HANDOFF_DEF        := $(ECO2_FINAL_DEF)
+HANDOFF_CHAINS     := $(ECO2_CHAINS)
+HANDOFF_CONFIG     := $(ECO2_CONFIG)
+HANDOFF_SDC_FUNC   := $(ECO2_SRC)/constraints/wewak_func.sdc
+HANDOFF_SDC_SHIFT  := $(ECO2_SRC)/constraints/wewak_shift.sdc
+HANDOFF_SDC_CAPTURE := $(ECO2_SRC)/constraints/wewak_capture.sdc
+SIGNOFF_OUT        ?= $(ECO2_SIGNOFF_OUT)
+IDLE_POWER_OUT     ?= $(ECO2_CHECKS_DIR)/idle_power
+HANDOFF_EXTRA      := spares masks
+else ifeq ($(RELEASE),1.1)
+HANDOFF_LAYOUT     := $(ECO_LAYOUT_DIR)
+HANDOFF_GDS        := $(ECO_GDS)
+HANDOFF_DEF        := $(ECO_FINAL_DEF)
+HANDOFF_CHAINS     := $(ECO_CHAINS)
+HANDOFF_CONFIG     := $(ECO_CONFIG)
+HANDOFF_SDC_FUNC   := $(ECO_SRC)/constraints/wewak_func.sdc
+HANDOFF_SDC_SHIFT  := $(ECO_SRC)/constraints/wewak_shift.sdc
+HANDOFF_SDC_CAPTURE := $(ECO_SRC)/constraints/wewak_capture.sdc
+SIGNOFF_OUT        ?= $(ECO_SIGNOFF_OUT)
+IDLE_POWER_OUT     ?= $(ECO_CHECKS_DIR)/idle_power
+else ifeq ($(RELEASE),2.0)
+HANDOFF_LAYOUT     := $(G134_LAYOUT_DIR)
+HANDOFF_GDS        := $(G134_LAYOUT_DIR)/final.gds
+HANDOFF_DEF        := $(G134_LAYOUT_DIR)/final.def
+HANDOFF_CHAINS     := $(G134_LAYOUT_DIR)/scan_chains.tsv
+HANDOFF_CONFIG     := $(G134_CONFIG)
+HANDOFF_SDC_FUNC   := $(G134_SRC)/constraints/wewak_func.sdc
+HANDOFF_SDC_SHIFT  := $(G134_SRC)/constraints/wewak_shift.sdc
+HANDOFF_SDC_CAPTURE := $(G134_SRC)/constraints/wewak_capture.sdc
+SIGNOFF_OUT        ?= $(G134_SIGNOFF_OUT)
+IDLE_POWER_OUT     ?= $(G134_CHECKS_DIR)/idle_power
+HANDOFF_EXTRA      := spares
+else
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 2.0, not $(RELEASE))
+endif
+
+HANDOFF_DIR    ?= $(BUILD)/handoff/$(RELEASE)
+HANDOFF_WORK    = $(HANDOFF_DIR).work
+HANDOFF_SDC_DIR = $(dir $(HANDOFF_SDC_FUNC))
+HANDOFF_SDC     = $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT) $(HANDOFF_SDC_DIR)wewak_common.sdc \
+                  $(HANDOFF_SDC_DIR)wewak_grade.sdc $(HANDOFF_SDC_CAPTURE)
+HANDOFF_PLL     = views/pll/wewak_pll.lef views/pll/wewak_pll_slow.lib views/pll/wewak_pll_typ.lib \
+                  views/pll/wewak_pll_fast.lib views/pll/wewak_pll.cdl views/pll/wewak_pll_stub.v views/pll/wewak_pll_model.sv
+
+# Constraints of the timing models. The board's driving cell is dropped, since the model writer
+# counts it into every port arc. clk_core becomes a clock generated from ref_clk through the PLL's
+# REF to CLK arc at the grade's divider, so that flow_clk and the flow outputs get arcs from a port.
+# The period and the divider stay the grade's variables, which the copied grade file sets.
+HANDOFF_MODEL_SDC = sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' \
+	-e 's/^create_clock -name clk_core -period \$$core_period \(.*\)$$/create_generated_clock -name clk_core -source [get_ports ref_clk] -multiply_by $$pll_divider \1/'
+
+.PHONY: handoff-views handoff-reports handoff-check handoff-check-bad-input
+
+handoff: $(HANDOFF_GDS)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(MAKE) handoff-views handoff-reports
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+handoff-views:
+	mkdir -p $(HANDOFF_DIR)/pll $(HANDOFF_WORK)/sdc
+	$(HANDOFF_MODEL_SDC) $(HANDOFF_SDC_FUNC) > $(HANDOFF_WORK)/sdc/wewak_func.sdc
+	$(HANDOFF_MODEL_SDC) $(HANDOFF_SDC_DIR)wewak_common.sdc > $(HANDOFF_WORK)/sdc/wewak_common.sdc
+	cp $(HANDOFF_SDC_DIR)wewak_grade.sdc $(HANDOFF_WORK)/sdc/
+	grep -q '^create_generated_clock -name clk_core ' $(HANDOFF_WORK)/sdc/wewak_func.sdc \
+		|| { echo "the model constraints define no generated clk_core"; exit 1; }
+	for corner in slow typ fast; do \
+		LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+			HANDOFF_SDC=$(HANDOFF_WORK)/sdc/wewak_func.sdc $(PNR_CMD) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
+	done
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/wewak_chip.gds
+	cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/wewak_chip.v
+	cp $(HANDOFF_LAYOUT)/final.spef $(HANDOFF_DIR)/wewak_chip.spef
+	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/
+	cp $(HANDOFF_PLL) $(HANDOFF_DIR)/pll/
+	python3 scripts/handoff_scan_chains.py --chains $(HANDOFF_CHAINS) --settings flow/settings.tcl \
+		--netlist $(HANDOFF_LAYOUT)/final.v --output $(HANDOFF_DIR)/wewak_scan_chains.txt
+ifneq ($(filter spares,$(HANDOFF_EXTRA)),)
+	python3 scripts/handoff_spares.py --settings flow/settings.tcl --def $(HANDOFF_DEF) --chains $(HANDOFF_CHAINS) \
+		--output $(HANDOFF_DIR)/wewak_spares.tsv
+endif
+ifneq ($(filter masks,$(HANDOFF_EXTRA)),)
+	cp $(ECO2_MASKS) $(HANDOFF_DIR)/wewak_changed_masks.tsv
+endif
+
+handoff-reports:
+	python3 scripts/handoff_reports.py --signoff $(SIGNOFF_OUT) --config $(HANDOFF_CONFIG) \
+		--layout-def $(HANDOFF_DEF) --netlist $(HANDOFF_LAYOUT)/final.v --idle-power $(IDLE_POWER_OUT) \
+		--output $(HANDOFF_DIR)/reports
+
+# Each view read back by another tool than the one that wrote it. The check reads the views as
+# they stand and rebuilds nothing.
+HANDOFF_CHECK = python3 scripts/handoff_check.py --views $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT) \
+                --constraints $(HANDOFF_SDC_DIR)
+
+handoff-check:
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check
+ifneq ($(filter spares,$(HANDOFF_EXTRA)),)
+	python3 scripts/handoff_spares.py --settings flow/settings.tcl --def $(HANDOFF_DEF) --chains $(HANDOFF_CHAINS) \
+		--check $(HANDOFF_DIR)/wewak_spares.tsv
+endif
+ifneq ($(filter masks,$(HANDOFF_EXTRA)),)
+	python3 scripts/gds_layers.py $(SPARES_GDS) $(HANDOFF_DIR)/wewak_chip.gds --threads $(THREADS) \
+		--output $(HANDOFF_WORK)/check/changed_masks.tsv --allow $$(grep -v '^#' $(ECO2_LAYERS))
+	grep -v '^#' $(HANDOFF_WORK)/check/changed_masks.tsv > $(HANDOFF_WORK)/check/changed_masks.body
+	grep -v '^#' $(HANDOFF_DIR)/wewak_changed_masks.tsv | cmp - $(HANDOFF_WORK)/check/changed_masks.body
+endif
+
+# the check must fail on a slow view with one arc moved, with a miss (exit 1) that names the arc
+handoff-check-bad-input:
+	mkdir -p $(HANDOFF_WORK)/bad
+	python3 tests/cases/handoff_moved_arc.py $(HANDOFF_DIR)/wewak_chip_slow.lib $(HANDOFF_WORK)/bad/wewak_chip_slow.lib
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/bad/check --corners slow \
+		--replace wewak_chip_slow.lib=$(HANDOFF_WORK)/bad/wewak_chip_slow.lib > $(HANDOFF_WORK)/bad/check.log; \
+	code=$$?; cat $(HANDOFF_WORK)/bad/check.log; \
+	test $$code -eq 1 || { echo "the hand-off check gave $$code on a moved arc"; exit 1; }; \
+	grep -q '^FAIL  liberty/slow/pix_data\[3\]/setup:' $(HANDOFF_WORK)/bad/check.log \
+		|| { echo "the hand-off check did not name the moved arc"; exit 1; }
