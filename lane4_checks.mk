@@ -122,3 +122,30 @@ $(LANE4_ANTENNA)/antenna_strict.lyrdb: $(LANE4_GDS)
 lane4-antenna-strict: $(LANE4_ANTENNA)/antenna_strict.lyrdb
 	$(ANTENNA_MARKERS) $< --output $(LANE4_ANTENNA)/markers.tsv > $(LANE4_ANTENNA)/markers.txt; \
 	code=$$?; cat $(LANE4_ANTENNA)/markers.txt; exit $$code
+
+# Where each unit of the core landed on the routed die, from a query of the database: cells, cell
+# area, bounding box, the box of the middle 90% and the centroid, and each flow output's register
+# against its pad. Then the core clock's insertion delay and skew and the flow outputs' slack against
+# flow_clk, at the slow and fast corners, on the sign-off run's parasitics.
+.PHONY: lane4-unit-placement lane4-clock-outputs
+
+lane4-unit-placement: $(LANE4_LAYOUT_DIR)/final.odb
+	mkdir -p $(LANE4_CHECKS_DIR)
+	$(LANE4_STAGE_ENV) UNITS_STAGE=final UNITS_OUTPUT=$(LANE4_CHECKS_DIR)/unit_placement.tsv $(PNR_CMD) \
+		flow/unit_placement.tcl > $(LANE4_CHECKS_DIR)/unit_placement.log 2>&1 \
+		|| { tail -20 $(LANE4_CHECKS_DIR)/unit_placement.log; exit 1; }
+	column -t -s '	' $(LANE4_CHECKS_DIR)/unit_placement.tsv
+
+LANE4_CORNER_slow := slow_1p08V_125C
+LANE4_CORNER_fast := fast_1p32V_m40C
+
+lane4-clock-outputs:
+	mkdir -p $(LANE4_CHECKS_DIR)
+	for corner in slow fast; do \
+		case $$corner in slow) name=$(LANE4_CORNER_slow);; fast) name=$(LANE4_CORNER_fast);; esac; \
+		LAYOUT_DIR=$(LANE4_LAYOUT_DIR) LAYOUT_LANES=4 CLOCKS_CORNER=$$corner \
+			CLOCKS_SPEF=$(LANE4_SIGNOFF_OUT)/parasitics/$$name.spef CLOCKS_SDC=$(LANE4_SDC_FUNC) \
+			sta -no_init -no_splash -threads 4 -exit scripts/clock_outputs.tcl > $(LANE4_CHECKS_DIR)/clock_outputs_$$corner.log 2>&1 \
+			|| { grep -v '^Warning' $(LANE4_CHECKS_DIR)/clock_outputs_$$corner.log | tail -20; exit 1; }; \
+		grep -E '^(clk_core|output) ' $(LANE4_CHECKS_DIR)/clock_outputs_$$corner.log; \
+	done
