@@ -14,7 +14,7 @@ LANE4_TIMING     := $(LANE4_SDC_FUNC) $(LANE4_SRC)/constraints/wewak_common.sdc 
 
 LANE4_STAGE_ENV := LAYOUT_DIR=$(LANE4_LAYOUT_DIR) LAYOUT_NETLIST=$(LANE4_NETLIST) LAYOUT_SDC_FUNC=$(LANE4_SDC_FUNC) \
                   LAYOUT_SDC_SHIFT=$(LANE4_SDC_SHIFT) LAYOUT_LANES=4 LAYOUT_CHAIN_FILE=stitch_chains.tsv \
-                  LAYOUT_DETAIL_PLACE_START=7_spares
+                  LAYOUT_DETAIL_PLACE_START=7_spares LAYOUT_STITCH_START=6_guides
 
 .PHONY: lane4-place lane4-cts lane4-global-route lane4-layout lane4-gds
 
@@ -44,7 +44,9 @@ $(eval $(call lane4_stage,3_macros,macros,2_pads))
 $(eval $(call lane4_stage,4_pdn,pdn,3_macros))
 $(eval $(call lane4_stage,5_scan_swap,scan_swap,4_pdn,$(LAYOUT_PLL_LIB)))
 $(eval $(call lane4_stage,6_place,place,5_scan_swap,$(LANE4_TIMING)))
-$(eval $(call lane4_stage,7_scan_stitch,scan_stitch,6_place,$(LAYOUT_PLL_LIB),$(LANE4_LAYOUT_DIR)/stitch_chains.tsv))
+# the clock mux and the flow_clk divider moved to their places in the floorplan before stitching
+$(eval $(call lane4_stage,6_guides,guide_cells,6_place))
+$(eval $(call lane4_stage,7_scan_stitch,scan_stitch,6_guides,$(LAYOUT_PLL_LIB),$(LANE4_LAYOUT_DIR)/stitch_chains.tsv))
 
 # spare cells before the clock tree, by release 1.2's plan: clusters over the stitched registers,
 # their flip-flops stitched into the nearest link of their domain

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-read_stage 6_place
+read_stage [setting_from_env LAYOUT_STITCH_START 6_place]
 read_libraries
 
 set block [ord::get_db_block]

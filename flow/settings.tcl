@@ -122,6 +122,8 @@ set lane_rows {
     {bottom {5 4 3}}
     {top {0 1 2}}
 }
+# cells placed by the floorplan after global placement (flow/guide_cells.tcl): none on six lanes
+set cell_guides {}
 # Four lanes stand in two rows of two east of the PLL, past a column for the clock root. The top row
 # keeps a strip below the core's north edge for the north pads' nets, and the centre channel takes
 # what the two rows and the south band leave.
@@ -134,6 +136,15 @@ if {$lane_count == 4} {
     set clock_root_column 50.0
     set north_strip 35.0
     set centre_channel_min 120.0
+    # The core clock mux stands in the clock-root column level with the PLL's output, and the tree's
+    # root buffer follows it there. The flow_clk divider stands by its pad, so that flow_clk leaves
+    # the core over a wire as short as those of the flow outputs, whose registers the placer already
+    # puts by their pads. Left to the placer, the mux lay 480 um below the PLL's pin and the
+    # divider 650 um from its pad (r28).
+    set cell_guides {
+        {u_core.u_clock_reset.u_core_mux.u_cell pll_pin CLK}
+        {u_core.u_solver.framer.divider* pad pad_flow_clk}
+    }
 }
 set sram_flow_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_gradient_master RM_IHPSG13_1P_512x64_c2_bm_bist
