@@ -47,6 +47,16 @@ check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
 	! python3 scripts/check_floorplan.py --def $(LAYOUT_PLACED_DEF) --settings tests/cases/floorplan_bad_settings.tcl --chains $(LAYOUT_CHAINS)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_keepout.def --settings flow/settings.tcl --chains tests/cases/floorplan_keepout_chains.tsv
 	mkdir -p $(BUILD)/checks/bad_inputs
+	for direction in larger smaller; do \
+		python3 tests/cases/floorplan_outline_step.py $$direction --def $(LAYOUT_PLACED_DEF) \
+			--output $(BUILD)/checks/bad_inputs/outline_$$direction.def || exit 1; \
+		python3 scripts/check_floorplan.py --def $(BUILD)/checks/bad_inputs/outline_$$direction.def --settings flow/settings.tcl \
+			--chains $(LAYOUT_CHAINS) > $(BUILD)/checks/bad_inputs/outline_$$direction.log; \
+		code=$$?; grep '^FAIL: core side' $(BUILD)/checks/bad_inputs/outline_$$direction.log; \
+		test $$code -eq 1 || { echo "the floorplan rule check gave $$code on a core one step $$direction"; exit 1; }; \
+		grep -q '^FAIL: core side .* more than half a core step' $(BUILD)/checks/bad_inputs/outline_$$direction.log \
+			|| { echo "the floorplan rule check did not name the outline one step $$direction"; exit 1; }; \
+	done
 	for fault in cell order; do \
 		python3 tests/cases/pad_list_fault.py $$fault --notes doc/integration.rst --output $(BUILD)/checks/bad_inputs/pad_list_$$fault.rst || exit 1; \
 		python3 scripts/check_floorplan.py --def $(LAYOUT_PLACED_DEF) --settings flow/settings.tcl --chains $(LAYOUT_CHAINS) \

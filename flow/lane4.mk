@@ -100,13 +100,24 @@ LANE4_CHECK_FLOORPLAN = LAYOUT_LANES=4 python3 scripts/check_floorplan.py --sett
 lane4-check-floorplan: $(LANE4_LAYOUT_DIR)/8_detail_place.def $(LANE4_CHAINS)
 	$(LANE4_CHECK_FLOORPLAN) --def $< --chains $(LANE4_CHAINS)
 
-# the derivative's rules and pad centres must fail on release 1.0's placed die
-lane4-check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS)
+# the derivative's rules and pad centres must fail on release 1.0's placed die, and the outline rule on
+# the derivative's own placed die with its core one step larger or smaller
+lane4-check-floorplan-bad: $(LAYOUT_PLACED_DEF) $(LAYOUT_CHAINS) $(LANE4_LAYOUT_DIR)/8_detail_place.def $(LANE4_CHAINS)
 	$(LANE4_CHECK_FLOORPLAN) --def $(LAYOUT_PLACED_DEF) --chains $(LAYOUT_CHAINS) > $(LANE4_LAYOUT_DIR)/check_floorplan_bad.log; \
 	code=$$?; cat $(LANE4_LAYOUT_DIR)/check_floorplan_bad.log; \
 	test $$code -eq 1 || { echo "the floorplan rule check gave $$code on release 1.0's die"; exit 1; }; \
 	grep -q '^FAIL: west pad 1 (pad_pix_data_0) is centred at ' $(LANE4_LAYOUT_DIR)/check_floorplan_bad.log \
 		|| { echo "the floorplan rule check did not name the first pad's centre"; exit 1; }
+	for direction in larger smaller; do \
+		python3 tests/cases/floorplan_outline_step.py $$direction --def $(LANE4_LAYOUT_DIR)/8_detail_place.def \
+			--output $(LANE4_LAYOUT_DIR)/outline_$$direction.def || exit 1; \
+		$(LANE4_CHECK_FLOORPLAN) --def $(LANE4_LAYOUT_DIR)/outline_$$direction.def --chains $(LANE4_CHAINS) \
+			> $(LANE4_LAYOUT_DIR)/outline_$$direction.log; \
+		code=$$?; grep '^FAIL: core side' $(LANE4_LAYOUT_DIR)/outline_$$direction.log; \
+		test $$code -eq 1 || { echo "the floorplan rule check gave $$code on a core one step $$direction"; exit 1; }; \
+		grep -q '^FAIL: core side .* more than half a core step' $(LANE4_LAYOUT_DIR)/outline_$$direction.log \
+			|| { echo "the floorplan rule check did not name the outline one step $$direction"; exit 1; }; \
+	done
 
 lane4-equiv-placed: $(LANE4_LAYOUT_DIR)/8_detail_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_REFERENCE=$(LANE4_SYNTH_DIR) EQUIV_DIR=$(LANE4_SYNTH_DIR)/equiv_placed \

@@ -55,11 +55,10 @@ set thread_count 4
 # floorplan
 set site CoreSite
 set utilization 0.52
-# a placed die lies below the target by the growth allowance (about 2.5 points), and the core step moves
-# it by under 1 point either way
-set utilization_tolerance 4.0
 # clock tree, hold buffers and timing repair, over the scan-swapped cell area
 set growth_allowance 0.15
+# standard cells after synthesis and the scan swap, from which the outline was derived (r01 and r23)
+set derived_cell_area [expr {$lane_count == 4 ? 564859.0 : 690967.0}]
 # side of the core in the plan, to which its coordinates refer
 set plan_core_side [expr {$lane_count == 4 ? 1920.0 : 2250.0}]
 # a whole number of sites and rows, and a die of whole microns for the pad fillers

@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import subprocess
@@ -23,7 +24,7 @@ proc words {value} {
     return "\[[join [lmap word $value {quote $word}] ,]\]"
 }
 set entries {}
-foreach name {utilization utilization_tolerance signal_layers pll_master pll_keepout pll_pin_window_margin
+foreach name {utilization growth_allowance derived_cell_area core_side_step signal_layers pll_master pll_keepout pll_pin_window_margin
               sram_flow_master sram_gradient_master sram_flow_orient sram_gradient_orient lane_band lane_gap
               scan_chain_count lockup_master tech_lef pll_lef lane_count} {
     lappend entries "[quote $name]: [quote [set $name]]"
@@ -57,7 +58,8 @@ def read_settings(path):
         settings = json.loads(result.stdout)
     except json.JSONDecodeError as error:
         raise CheckError(f"settings of {path} not understood: {error}")
-    for name in ("utilization", "utilization_tolerance", "pll_keepout", "pll_pin_window_margin",
+    for name in ("utilization", "growth_allowance", "derived_cell_area", "core_side_step", "pll_keepout",
+                 "pll_pin_window_margin",
                  "lane_band", "lane_gap"):
         settings[name] = float(settings[name])
     settings["scan_chain_count"] = int(settings["scan_chain_count"])
@@ -423,7 +425,12 @@ def check(design, settings, macros, chains_path, chain_spread=1):
     if abs(core_width - core_height) > 0.5:
         faults.append(f"core is {core_width:.2f} by {core_height:.2f} um, not square")
 
-    # utilization of cells and macros, against the target less what the tree and repair still add
+    # The outline against its derivation (Wewak-OFP floorplan plan, Floorplan): the cells after synthesis
+    # and the scan swap, grown by the allowance for the tree, hold buffers and repair, and the macros
+    # fill the target utilization of the exact side, which is then taken to a whole core step. The
+    # core must lie within half a step of that side. Its utilization must lie within what the die's
+    # state allows: no lower than the exact side's target less the growth still to come and half a
+    # step, and no higher than that target and half a step.
     cell_area = macro_area = 0.0
     for name, component in design["components"].items():
         macro = macros.get(component["master"])
@@ -434,13 +441,28 @@ def check(design, settings, macros, chains_path, chain_spread=1):
             cell_area += area
         elif macro["class"].startswith("BLOCK"):
             macro_area += area
+    target = settings["utilization"]
+    growth = settings["growth_allowance"]
+    derived = settings["derived_cell_area"]
+    half_step = settings["core_side_step"] / 2.0
+    exact_side = math.sqrt((derived * (1.0 + growth) + macro_area) / target)
+    side = math.sqrt(core_width * core_height)
+    print(f"core {core_width:.2f} x {core_height:.2f} um against the derived {exact_side:.2f} um "
+          f"(cells {derived:.0f} um2 + {100 * growth:.0f}% and macros {macro_area:.0f} um2 at {100 * target:.0f}%), "
+          f"allowed within {half_step:.2f} um")
+    if abs(side - exact_side) > half_step:
+        faults.append(f"core side {side:.2f} um is {side - exact_side:+.2f} um off the derived {exact_side:.2f} um, "
+                      f"more than half a core step ({half_step:.2f} um)")
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-    target = 100.0 * settings["utilization"]
-    print(f"core {core_width:.2f} x {core_height:.2f} um, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"utilization {utilization:.1f}% (target {target:.0f} +- {settings['utilization_tolerance']:.0f})")
-    if abs(utilization - target) > settings["utilization_tolerance"]:
-        faults.append(f"utilization {utilization:.1f}% is off the target {target:.0f}% "
-                      f"by more than {settings['utilization_tolerance']:.0f} points")
+    final = 100.0 * target * exact_side ** 2 / side ** 2
+    growth_points = 100.0 * target * growth * derived / (derived * (1.0 + growth) + macro_area) * exact_side ** 2 / side ** 2
+    step_points = final * ((side / (side - half_step)) ** 2 - 1.0)
+    low, high = final - growth_points - step_points, final + step_points
+    print(f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), allowed "
+          f"{low:.1f} to {high:.1f}%: the derived {final:.2f}% less the growth allowance {growth_points:.2f} points, "
+          f"and half a step {step_points:.2f} points either way")
+    if not low <= utilization <= high:
+        faults.append(f"utilization {utilization:.1f}% is outside {low:.1f} to {high:.1f}%")
 
     # pll keep-out: no other cell, no other net, routing blockages but for the pin window
     plls = [name for name, c in design["components"].items() if c["master"] == settings["pll_master"]]
