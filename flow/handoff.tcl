@@ -8,6 +8,8 @@ set handoff_dir [setting_from_env HANDOFF_DIR $layout_dir/handoff]
 # The model is written from a copy of the func constraints without the board's
 # driving cell, which the model writer would count into every port arc.
 set model_sdc [setting_from_env HANDOFF_SDC $sdc_func]
+# the flow's own extraction at nominal RC, or the sign-off's parasitics of the corner
+set spef [setting_from_env HANDOFF_SPEF $layout_dir/final.spef]
 file mkdir $handoff_dir
 
 set ::clock_tree_built 1
@@ -28,7 +30,7 @@ read_liberty views/pll/wewak_pll_$corner.lib
 
 # constraints and parasitics
 read_constraints $model_sdc
-read_spef $layout_dir/final.spef
+read_spef $spef
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name wewak_chip_$corner $handoff_dir/wewak_chip_$corner.lib

@@ -2,6 +2,7 @@
 
 import argparse
 import bisect
+import difflib
 import hashlib
 import os
 import re
@@ -29,17 +30,24 @@ COPIES = {
     "pll/wewak_pll_model.sv": "views/pll/wewak_pll_model.sv",
 }
 WRITTEN = ["wewak_chip.lef", "wewak_chip_slow.lib", "wewak_chip_typ.lib", "wewak_chip_fast.lib",
-           "wewak_scan_chains.txt"]
+           "wewak_scan_chains.txt", "model/wewak_func.sdc", "model/wewak_common.sdc", "model/wewak_grade.sdc"]
 MODE_SDC = ("wewak_func.sdc", "wewak_shift.sdc", "wewak_capture.sdc")
+MODEL_SDC = ("wewak_func.sdc", "wewak_common.sdc", "wewak_grade.sdc")
+# the sign-off's name of each corner, for sets that carry its parasitics
+PARASITIC_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SENSOR_INPUTS = [f"pix_data[{bit}]" for bit in range(10)] + ["pix_lval", "pix_fval"]
 FLOW_OUTPUTS = [f"flow_data[{bit}]" for bit in range(8)] + ["flow_valid", "flow_sof"]
 # The model and the flat timing come from one netlist, one SPEF and the same tables, read at a point
 # of the model's own index; what differs is the model writer's rounding and its merging of the
 # rise and fall paths of each port.
 TOLERANCE_NS = 0.015
-# clk_core as the model's constraints have it
-CORE_CLOCK = re.compile(r"^create_clock -name clk_core -period \$core_period (.*)$", re.MULTILINE)
+# The two changes allowed between a release's constraints and the model's (Wewak-OFP integration
+# notes, Hand-off views): the board's driving cell dropped, and clk_core generated from ref_clk.
+DRIVING_CELL = re.compile(r"^\s*set_driving_cell\s")
+CORE_CLOCK = re.compile(r"^create_clock -name clk_core -period \$core_period (.*)$")
 MODEL_CORE_CLOCK = r"create_generated_clock -name clk_core -source [get_ports ref_clk] -multiply_by $pll_divider \1"
+GENERATED_CORE_CLOCK = re.compile(r"^create_generated_clock -name clk_core -source \[get_ports ref_clk\] "
+                                  r"-multiply_by \$pll_divider \S")
 BOARD_LOAD_PF = 10.0
 PAD_MASTERS = re.compile(r"^(sg13g2_IOPad\w+|bondpad_\w+)$")
 TIMEOUT_S = 1800
@@ -252,40 +260,77 @@ def read_path(path):
     return found
 
 
-def compare_corner(results, corner, views, work):
+def spef_name(corner, parasitics):
+    return f"wewak_chip_{corner}.spef" if parasitics else "wewak_chip.spef"
+
+
+def check_model_constraints(results, views, constraints):
+    with open(os.path.join(views, "model", "wewak_func.sdc")) as handle:
+        lines = handle.read().splitlines()
+    generated = [number for number, line in enumerate(lines, 1) if GENERATED_CORE_CLOCK.match(line)]
+    created = [number for number, line in enumerate(lines, 1) if re.match(r"\s*create_clock\s.*-name clk_core\s", line)]
+    if len(generated) == 1 and not created:
+        text = f"line {generated[0]} of model/wewak_func.sdc generates clk_core from ref_clk at $pll_divider"
+    else:
+        text = (f"model/wewak_func.sdc generates clk_core from ref_clk on {len(generated)} lines and creates it "
+                f"on {len(created)}, where one line must generate it")
+    results.item(len(generated) == 1 and not created, "model/clk_core", text)
+
+    # each file against the release's own, with the two allowed changes made to the latter
+    for name in MODEL_SDC:
+        with open(os.path.join(constraints, name)) as handle:
+            release = handle.read().splitlines()
+        with open(os.path.join(views, "model", name)) as handle:
+            model = handle.read().splitlines()
+        expected = []
+        dropped = generated = 0
+        for line in release:
+            if DRIVING_CELL.match(line):
+                dropped += 1
+                continue
+            changed, count = CORE_CLOCK.subn(MODEL_CORE_CLOCK, line)
+            generated += count
+            expected.append(changed)
+        matcher = difflib.SequenceMatcher(None, expected, model, autojunk=False)
+        differing = [opcode[1:] for opcode in matcher.get_opcodes() if opcode[0] != "equal"]
+        if differing:
+            first, last, model_first, model_last = differing[0]
+            shown = f"'{model[model_first]}'" if model_first < model_last else "nothing"
+            wanted = f"'{expected[first]}'" if first < last else "nothing"
+            text = (f"differs from the release's {name} beyond the allowed changes in {len(differing)} "
+                    f"place{'' if len(differing) == 1 else 's'}, first at line {model_first + 1}: {shown} "
+                    f"where the release's file gives {wanted}")
+        else:
+            text = (f"the release's {name} less {dropped} set_driving_cell line{'' if dropped == 1 else 's'}, "
+                    f"with {generated} create_clock of clk_core made generated, and no other change")
+        results.item(not differing, f"model/{name}", text)
+
+
+def compare_corner(results, corner, views, work, parasitics):
     model_path = os.path.join(views, f"wewak_chip_{corner}.lib")
     cell, arcs = model_arcs(model_path)
     if cell != "wewak_chip":
         raise CheckError(f"{model_path} models {cell}")
     load = model_load(arcs)
 
-    # The flat timing reads the model's own constraints, without the board's driving cell and with
-    # clk_core generated from ref_clk through the PLL. Timed from the PLL's output instead, the flow
-    # paths would lack the early and late spread of ref_clk's tree and the PLL arc, which the model's
-    # data and flow_clk arcs each carry.
-    sdc_dir = os.path.join(work, "sdc")
-    os.makedirs(sdc_dir, exist_ok=True)
-    for name in ("wewak_func.sdc", "wewak_common.sdc", "wewak_grade.sdc"):
-        with open(os.path.join(views, name)) as source:
-            text = "".join(line for line in source if not re.match(r"\s*set_driving_cell\s", line))
-        if name == "wewak_func.sdc":
-            text, count = CORE_CLOCK.subn(MODEL_CORE_CLOCK, text)
-            if count != 1:
-                raise CheckError(f"{name} has {count} lines that create clk_core at $core_period, not one")
-        with open(os.path.join(sdc_dir, name), "w") as target:
-            target.write(text)
+    # The flat timing reads the constraints that the models were written with, which the set carries.
+    # Timed from the PLL's output instead, as the release's own constraints have it, the flow paths
+    # would lack the early and late spread of ref_clk's tree and the PLL arc, which the model's data
+    # and flow_clk arcs each carry.
+    spef = os.path.join(views, spef_name(corner, parasitics))
     reports = os.path.join(work, corner)
     os.makedirs(reports, exist_ok=True)
     lines = run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", "scripts/handoff_check_timing.tcl"],
                 os.path.join(work, f"timing_{corner}.log"),
                 {"CHECK_STEP": "timing", "CHECK_CORNER": corner, "CHECK_VIEWS": views, "CHECK_WORK": reports,
-                 "CHECK_SDC": os.path.join(sdc_dir, "wewak_func.sdc"), "CHECK_LOAD": f"{load:.7f}",
+                 "CHECK_SDC": os.path.join(views, "model", "wewak_func.sdc"), "CHECK_SPEF": spef,
+                 "CHECK_LOAD": f"{load:.7f}",
                  "CHECK_MODEL": model_path, "CHECK_INPUTS": " ".join(SENSOR_INPUTS),
                  "CHECK_OUTPUTS": " ".join(FLOW_OUTPUTS)})
     floating = [line.split()[1] for line in lines if line.startswith("CHECK-SPEF")]
     results.item(bool(floating), f"spef/{corner}",
-                 f"every driven net with a load has parasitics; {floating[0] if floating else '?'} drivers "
-                 f"without a load have none")
+                 f"every driven net with a load has parasitics in {os.path.basename(spef)}; "
+                 f"{floating[0] if floating else '?'} drivers without a load have none")
 
     def report(port, delay):
         return read_path(os.path.join(reports, f"{corner}.{port}.{delay}.rpt"))
@@ -486,26 +531,34 @@ def main():
     parser.add_argument("--replace", action="append", default=[], metavar="VIEW=PATH",
                         help="read PATH in place of one view")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
+    parser.add_argument("--parasitics", help="the sign-off run's parasitics, when the set carries a SPEF per corner")
     args = parser.parse_args()
+
+    copies = dict(COPIES)
+    if args.parasitics:
+        del copies["wewak_chip.spef"]
+        for corner, name in PARASITIC_CORNERS.items():
+            copies[spef_name(corner, True)] = os.path.join(args.parasitics, f"{name}.spef")
 
     results = Results()
     try:
         # the views as read: links to the hand-off folder, with any replacement
         replaced = dict(item.split("=", 1) for item in args.replace)
-        unknown = set(replaced) - set(COPIES) - set(WRITTEN)
+        unknown = set(replaced) - set(copies) - set(WRITTEN)
         if unknown:
             raise CheckError(f"no view {sorted(unknown)}")
         if os.path.isdir(args.work):
             shutil.rmtree(args.work)
         views = os.path.join(args.work, "views")
         os.makedirs(os.path.join(views, "pll"))
-        for name in list(COPIES) + WRITTEN:
+        os.makedirs(os.path.join(views, "model"))
+        for name in list(copies) + WRITTEN:
             source = os.path.abspath(replaced.get(name, os.path.join(args.views, name)))
             if not os.path.isfile(source):
                 raise CheckError(f"no view {source}")
             os.symlink(source, os.path.join(views, name))
 
-        for name, original in COPIES.items():
+        for name, original in copies.items():
             original = os.path.normpath(original.format(layout=args.layout, constraints=args.constraints))
             if not os.path.isfile(original):
                 raise CheckError(f"no {original}")
@@ -515,8 +568,9 @@ def main():
         lef_pins = check_abstract(results, views, args.work, def_info)
         check_netlist(results, views, args.work, lef_pins, chain_lengths(os.path.join(args.layout, "scan_chains.tsv")))
         check_constraints(results, views, args.work)
+        check_model_constraints(results, views, args.constraints)
         for corner in args.corners:
-            load = compare_corner(results, corner, views, args.work)
+            load = compare_corner(results, corner, views, args.work, args.parasitics)
             print(f"note: {corner} outputs compared at {load:.3f} pF, the model's load point nearest "
                   f"{BOARD_LOAD_PF:.0f} pF", flush=True)
         check_gds(results, views, def_info)

@@ -63,7 +63,7 @@ run_checked "reading $model" [list read_liberty $model]
 
 # parasitics of the routed netlist
 sta::redirect_string_begin
-set failed [catch {read_spef $views/wewak_chip.spef} message]
+set failed [catch {read_spef $::env(CHECK_SPEF)} message]
 set output [sta::redirect_string_end]
 if {$failed} {
     give_up "reading the SPEF: $message"
