@@ -30,6 +30,15 @@ which reaches 7. Where the board or the PLL must give something else for
 2.0, these notes say so beside 1.3. Its layout figures come from its own
 sign-off and are not given here.
 
+Release 3.0 is a derivative with the function and clocks of release 1.3
+on four lanes and eight SRAMs instead of six and twelve, on a smaller die
+of its own. It keeps the 64 pads with their sides, order and cells, and
+the timing at the pins of release 1.3 but for the longer solve (Wewak-OFP
+interface document, Release 3.0). To the board it differs in its outline
+and pad centres, and its PLL, scan chains and spare cells have places of
+their own. `Release 3.0 die`_ gives these with the figures of its
+signed-off die in run r25.
+
 Pads
 ----
 
@@ -261,7 +270,9 @@ each position's pad centre along its side, from the die's west edge on the
 north and south sides and from its south edge on the west and east sides.
 The floorplan rule check holds the derivative's DEF to it
 (``make lane4-check-floorplan``), and it fails on release 1.0's placed die
-(``make lane4-check-floorplan-bad``).
+(``make lane4-check-floorplan-bad``). The hand-off set's pad list gives
+each pad's centre on the routed die, and ``make handoff-check`` holds it
+to this table as well.
 
 .. list-table:: Pad centres, release 3.0
    :header-rows: 1
@@ -824,6 +835,170 @@ routed on Metal1 to Metal5 with every other wire held (flow/hold_route.tcl,
 scripts/hold_route.py), and release 1.2's fill is kept on every layer that
 the route leaves as it was.
 
+Release 3.0 die
+---------------
+
+The four-lane die is sized from its own synthesis by the method of
+release 1.0 (Wewak-OFP specification, Four-lane derivative of release
+3.0). Its die side is the core side plus twice the 55 um gap, the 180 um
+pad, the 70 um bond pad and the 70 um seal ring, taken up to whole
+microns. A pad's centre therefore lies 230 um in from its own die edge
+(seal ring, bond pad and half the pad), and the pads stand 126 um apart
+along each side, at the centres of the table `Pads`_ gives for release
+3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - value
+   * - core side
+     - 1,905.12 um, 504 rows of 3.78 um and 3,969 sites of 0.48 um
+   * - core's lower-left corner
+     - (375.36, 374.22) um from the die's lower-left corner
+   * - die side
+     - 2,656 um
+   * - die area
+     - 7,054,336 um2
+   * - pad centre across its side
+     - 230 um from the die edge
+   * - pad pitch along a side
+     - 126 um, from 383 um to 2,273 um
+
+The PLL instance ``u_core.u_clock_reset.u_pll.u_pll`` is placed at
+(435.36, 1,969.38) um from the die's lower-left corner in orientation N,
+as on the six-lane dies, so it covers x 435.36 to 685.36 um and y
+1,969.38 to 2,219.38 um with its pins on the east edge. That is 60 um in
+from the core's west edge and 59.96 um below its north edge, with the
+40 um keep-out on every side. The analog pads VDDA and VSSA (north
+positions 2 and 3, centred at x 509 and 635 um) stand above it. The clock
+root lies in a column east of the keep-out, and the lanes east of that.
+
+The four scan chains are stitched as in release 2.0, and the spare
+flip-flops join them before the clock tree (run r25):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 12 12 12 14 14
+
+   * - chain
+     - scan in
+     - flip-flops
+     - clk_pix
+     - clk_ring
+     - clk_core
+     - of them spares
+     - lockup latches
+   * - 0
+     - pix_data[0]
+     - 1,521
+     - 323
+     - 58
+     - 1,140
+     - 18
+     - 2
+   * - 1
+     - pix_data[1]
+     - 1,522
+     - 327
+     - 59
+     - 1,136
+     - 19
+     - 2
+   * - 2
+     - pix_data[2]
+     - 1,516
+     - 322
+     - 58
+     - 1,136
+     - 14
+     - 2
+   * - 3
+     - pix_data[3]
+     - 1,519
+     - 325
+     - 57
+     - 1,137
+     - 17
+     - 2
+
+Chain i ends at flow_data[i] as on the other dies. A full load takes 1,522
+shift cycles, 79.27 us at 19.2 MHz.
+
+The spare cells follow the plan of release 2.0 on the stitched registers,
+with every spare flip-flop on a live reset of its own domain. The plan
+reaches every register from a spare flip-flop of its domain within 270 um,
+so that the spare check's 300 um still holds after the later stages have
+moved registers. The die holds 34 clusters of the 16 cells listed under
+`Spare cells`_, 544 cells or 1.6% of its 33,846 placed cells. On the
+routed die every register lies within 189.1 um of a cluster's centre and
+within 211.6 um of a spare flip-flop of its own domain (run r25):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 18 32
+
+   * - domain
+     - registers
+     - spare flip-flops
+     - clusters holding them
+     - farthest register from one
+   * - clk_core
+     - 4,496
+     - 53
+     - 28
+     - 211.6 um
+   * - clk_pix
+     - 1,283
+     - 14
+     - 8
+     - 193.5 um
+   * - clk_ring
+     - 231
+     - 1
+     - 1
+     - 209.3 um
+
+The hand-off set's spare list gives every cell with its cluster and place.
+
+The board gives release 3.0 what it gives release 1.3: the supplies of
+`Supplies`_, ref_clk at 19.2 MHz, pix_clk and ring_clk as under
+`Clocks`_, test_mode and scan_en tied low, and the 10 pF load on each
+output. The PLL starts at DIV 6 from reset, and the board's flow receiver
+takes flow_clk at 28.8 MHz alone. The static IR drop is 0.09% on VDD,
+0.12% on VSS, 1.01% on VDDA and 0.88% on VSSA (run r25). The flow outputs
+keep the output delays of 1.3 against flow_clk, at most 15 ns and at
+least 0 ns, with this slack in the sign-off (``clk_flow`` path group):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - corner
+     - setup, 1.3 (r22)
+     - setup, 3.0 (r25)
+     - hold, 1.3 (r22)
+     - hold, 3.0 (r25)
+   * - slow_1p08V_125C
+     - +9.454 ns
+     - +9.296 ns
+     - +7.134 ns
+     - +7.315 ns
+   * - typ_1p20V_25C
+     - +9.618 ns
+     - +9.569 ns
+     - +7.583 ns
+     - +7.659 ns
+   * - fast_1p32V_m40C
+     - +9.703 ns
+     - +9.710 ns
+     - +7.866 ns
+     - +7.904 ns
+
+The sensor inputs keep their budgets of 2 to 12 ns after pix_clk, with a
+setup slack of +10.271 ns and a hold slack of +3.014 ns at slow (run r25).
+
 Hand-off views
 --------------
 
@@ -836,8 +1011,11 @@ and build/signoff/wewak-eco2. ``RELEASE=1.2`` writes those of release 1.2 from
 build/spares/layout and build/signoff/wewak-spares, ``RELEASE=1.1`` those
 of release 1.1 from build/eco1/layout and build/signoff/wewak-eco1, and
 ``RELEASE=1.0`` those of release 1.0 from build/layout and
-build/signoff/wewak, each into build/handoff/RELEASE. Nothing in the
-folder is edited by hand. SHA256SUMS lists a checksum of every file.
+build/signoff/wewak, each into build/handoff/RELEASE. ``RELEASE=3.0``
+writes those of release 3.0 from build/lane4/layout and
+build/signoff/wewak-4lane, with its spare list, a pad list and the
+sign-off run's parasitics of each corner. Nothing in the folder is edited
+by hand. SHA256SUMS lists a checksum of every file.
 
 .. list-table::
    :header-rows: 1
@@ -850,8 +1028,8 @@ folder is edited by hand. SHA256SUMS lists a checksum of every file.
        pads and SRAMs merged in and the PLL as a black box of its outline
        and pins
    * - ``wewak_chip.lef``
-     - abstract of the die, 3,018 um square, with the 34 signal pins and
-       the six supply pins on the bond pads
+     - abstract of the die, 3,018 um square (2,656 um in release 3.0),
+       with the 34 signal pins and the six supply pins on the bond pads
    * - ``wewak_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the die at slow_1p08V_125C, typ_1p20V_25C and
        fast_1p32V_m40C, each written in a session with only its own corner
@@ -861,13 +1039,22 @@ folder is edited by hand. SHA256SUMS lists a checksum of every file.
      - the routed Verilog netlist of ``wewak_chip``, with scan chains, as
        the sign-off reads it (no corner cells, bond pads or fillers)
    * - ``wewak_chip.spef``
-     - parasitics of the routed die, as the flow extracts them at nominal
-       RC, one file for every corner
+     - releases 1.0 to 2.0: parasitics of the routed die, as the flow
+       extracts them at nominal RC, one file for every corner
+   * - ``wewak_chip_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - release 3.0: the sign-off run's parasitics of the routed die at
+       slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, one extraction
+       whose capacitance the file's C_UNIT scales by 1.12, 1 and 0.88. Each
+       corner's timing model is written from its own file.
    * - ``wewak_func.sdc``, ``wewak_shift.sdc``, ``wewak_common.sdc``
      - constraints of the ``func`` and ``shift`` modes
    * - ``wewak_grade.sdc``
      - the speed grade's core period, PLL divider and setup uncertainties,
        which the func constraints read
+   * - ``model/``
+     - ``wewak_func.sdc``, ``wewak_common.sdc`` and ``wewak_grade.sdc`` as
+       the timing models were written with them (see below), in the set of
+       every release that ``make handoff`` now writes
    * - ``wewak_capture.sdc``
      - constraints of the scan capture cycles, which ``make capture-timing``
        times
@@ -875,9 +1062,13 @@ folder is edited by hand. SHA256SUMS lists a checksum of every file.
      - the four scan chains: for each its length, its scan-in and scan-out
        pads, and its cells in shift order with their clock domains
    * - ``wewak_spares.tsv``
-     - releases 1.2 and 1.3: every spare cell with its cell, clock domain,
-       cluster and place, read back against the DEF by ``make
-       handoff-check``
+     - releases 1.2, 1.3, 2.0 and 3.0: every spare cell with its cell,
+       clock domain, cluster and place, read back against the DEF by
+       ``make handoff-check``
+   * - ``wewak_pads.tsv``
+     - release 3.0: every pad with its cell, side, position along the
+       side, port or supply net, and centre in um from the die's
+       lower-left corner, written from the final DEF
    * - ``wewak_changed_masks.tsv``
      - release 1.3: each GDS layer with whether it differs from release
        1.2, from a layer-by-layer comparison of the two GDS files, which
@@ -888,23 +1079,25 @@ folder is edited by hand. SHA256SUMS lists a checksum of every file.
      - the sign-off run's reports, listed below
 
 The timing models are written from a copy of the func constraints that
-differs in two places. The board's driving cell is left out, because the
-model writer would count it into every port arc. clk_core is a clock
-generated from ref_clk at the grade's divider times its frequency (6 in
-releases 1.x, 7 in release 2.0, pll_divider in wewak_grade.sdc) on the PLL's CLK pin,
-where the func constraints create it as a clock of its own. The PLL view's
-arc from REF to CLK then carries ref_clk into the core, and flow_clk and the
-flow outputs get arcs from ref_clk, which they would otherwise lack. The
-time of a flow output after flow_clk is the difference of the two arcs. The
-arcs themselves hold the PLL view's placeholder delay from REF to CLK, and
-give no phase of the real PLL.
+differs in two places, and the set carries that copy in ``model/``. The
+board's driving cell is left out, because the model writer would count it
+into every port arc. clk_core is a clock generated from ref_clk at the
+grade's divider times its frequency (6 in releases 1.x and 3.0, 7 in
+release 2.0, pll_divider in wewak_grade.sdc) on the PLL's CLK pin, where
+the func constraints create it as a clock of its own. No other line may
+differ. The PLL view's arc from REF to CLK then carries ref_clk into the
+core, and flow_clk and the flow outputs get arcs from ref_clk, which they
+would otherwise lack. The time of a flow output after flow_clk is the
+difference of the two arcs. The arcs themselves hold the PLL view's
+placeholder delay from REF to CLK, and give no phase of the real PLL.
 
 Both arcs of that difference run through ref_clk's tree and the PLL arc,
 whose early and late delays differ by about 8 ps at the slow corner. A
 timer that reads the model takes the late data arc against the early clock
 arc and cannot remove that shared spread, so a flow output reads up to
 about 8 ps later after flow_clk, and its hold about 8 ps worse, than on
-the flat die (run r26). The error is on the safe side.
+the flat die (run r26). The error is on the safe side. On release 3.0's
+die every compared arc lies within 5.9 ps of flat timing (run r25).
 
 The models carry no clock uncertainty. Their setup and hold checks at the
 inputs include the func mode's timing derates, and their output arcs do
@@ -968,15 +1161,24 @@ that wrote it, and fails when one disagrees with the routed die.
      - OpenSTA
      - each mode's file reads on the netlist without a name that matches
        nothing
+   * - model constraints
+     - line by line
+     - the release's file with the board's driving cell dropped and
+       clk_core generated from ref_clk at pll_divider, and no other change
    * - timing models
      - OpenSTA
      - flat timing of the netlist with the SPEF at the same corner, with
-       the model's own constraints: setup and hold of the sensor inputs
+       the constraints in ``model/``: setup and hold of the sensor inputs
        against pix_clk, and the early and late time of each flow output
        after flow_clk, within 15 ps
    * - SPEF
      - OpenSTA
-     - every driven net with a load has parasitics
+     - every driven net with a load has parasitics, in each corner's file
+       for release 3.0
+   * - pad list
+     - line by line
+     - the DEF's pads, the pad tables and the pad centres of release 3.0
+       under `Pads`_
    * - GDS
      - KLayout
      - the DEF's design name as the only top cell, the die outline, and the
@@ -984,3 +1186,9 @@ that wrote it, and fails when one disagrees with the routed die.
    * - copies
      - checksum
      - the file that each copy is made from
+
+``make handoff-check-bad-input`` gives the check three bad inputs, on
+which it must fail and name the fault: a slow model with the setup arc of
+pix_data[3] moved by 0.1 ns, the model's func constraints with the
+sensor's maximum input delay raised from 12 to 12.5 ns, and for release 3.0
+a pad list with flow_clk's pad one pitch south.
