@@ -210,6 +210,36 @@ foreach found [lsort [dict keys $figures]] {
         [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# the cells that the floorplan places: the core clock mux, the loads of its output (the tree's root
+# buffers), the flow_clk divider's registers and the PLL's clock pin
+proc core_point {x y} {
+    global core_x core_y
+    return [format "%.0f\t%.0f" [dbu_to_micron [expr {$x - $core_x}]] [dbu_to_micron [expr {$y - $core_y}]]]
+}
+puts $handle "# cell\tmaster\tx\ty"
+set mux [$block findInst u_core.u_clock_reset.u_core_mux.u_cell]
+set pll [$block findInst u_core.u_clock_reset.u_pll.u_pll]
+if {$mux eq "NULL" || $pll eq "NULL"} {
+    stop_flow "no core clock mux or PLL"
+}
+lassign [[$pll findITerm CLK] getAvgXY] found x y
+puts $handle "PLL/CLK\t[[$pll getMaster] getName]\t[core_point $x $y]"
+set key [list $mux]
+foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend key [$iterm getInst]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match {u_core.u_solver.framer.divider*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend key $inst
+    }
+}
+foreach inst $key {
+    set box [$inst getBBox]
+    puts $handle "[$inst getName]\t[[$inst getMaster] getName]\t[core_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]"
+}
+
 # the flow outputs: their registers, the pads they drive and the wire between
 puts $handle "# output\tregister_x\tregister_y\tpad_x\tpad_y\tmanhattan_um"
 foreach port {flow_data[0] flow_data[1] flow_data[2] flow_data[3] flow_data[4] flow_data[5] flow_data[6] flow_data[7] \
