@@ -637,17 +637,46 @@ core:
 region           place                                contents
 ===============  ===================================  =================================================
 PLL              x 60 to 310, y 1,595 to 1,845        PLL macro, pins east, 40 um keep-out on every side
-clock root       x 350 to 400                         core clock test mux, root buffers, the PLL's
-                                                      control and lock nets
-west strip       x 0 to 350, below the keep-out       capture binning and FIFO write side, by the
-                                                      sensor pads
+clock root       x 350 to 400, level with the PLL's   core clock test mux and the clock tree's root
+                 CLK pin (y 1,733)                    buffer, the PLL's control and lock nets
+west strip       x 0 to 350, below the keep-out       capture binning, the whole FIFO, the ring, the
+                                                      status unit, the pixel and ring clock muxes and
+                                                      the reset synchronizers, by the sensor pads
 top lane row     x 400 to 1,662, y 1,086 to 1,870     lanes 0 and 1 from west to east
 north strip      y 1,870 to 1,905                     nets from the north pads to the clock root
-centre channel   y 923 to 1,086                       sequencer, FIFO read side, clock trunk
+centre channel   y 923 to 1,086                       sequencer, the framer's read side, clock trunk,
+                                                      buffers of the vertical ring hops
 bottom lane row  x 400 to 1,662, y 139 to 923         lanes 3 and 2 from west to east
-east strip       x 1,662 to 1,905                     framer and flow_clk divider, by the output pads
-south band       y 0 to 139                           ring and test logic, by the south pads
+east strip       x 1,662 to 1,905                     the framer's output registers, each by its pad,
+                                                      and the flow_clk divider by its pad
+south band       y 0 to 139                           nets and buffers of the ring and test pads,
+                                                      spare cells
 ===============  ===================================  =================================================
+
+Where the units landed was read from the routed database (``make
+lane4-unit-placement``, runs r28 and r29), and the table follows it. Two
+cells are placed by the flow after global placement and before the scan
+chains are stitched: the core clock mux, in the clock-root column level
+with the PLL's output, where the tree builder then puts the root buffer
+beside it, and the two registers of the flow_clk divider, just inside the
+core edge level with the flow_clk pad. Left to the placer, the mux lay
+480 um below the PLL's pin, toward the tree's sinks, and the divider
+650 um from its pad in the centre channel, so that flow_clk left the core
+over a wire four times as long as those of the flow outputs. The rest
+follows the placer, where the report gives it the better reason:
+
+* The framer's read side (its row, column, lane and address counters and
+  the saved byte, 292 cells) lies in the centre channel, centred at
+  (1,027, 979) um, because it addresses and reads the flow SRAMs of all
+  four lanes, whose read paths are the die's worst. Its output registers
+  lie by their pads, 150 to 280 um from each pad's centre, with no guide.
+* The FIFO lies whole in the west strip, centred at (275, 806) um,
+  between the capture that writes it and the sequencer's west end that
+  reads it, so its read side needs no place in the channel.
+* The ring (1,026 cells) lies in the west strip, centred at (228, 1,077)
+  um, beside the capture, status and clock-reset cells with which it
+  shares its settings, status and reset nets, rather than by its five
+  south pads, whose nets have over 35 ns of slack on ring_clk.
 
 The flow places the macros from the outline and from queries of the
 database, with no coordinate taken from the six-lane die: the lanes start

@@ -38,6 +38,8 @@ r24  6c0138d   3.0 placement         +0.37       0         n/a       n/a       n
 r25  a0ab4e0   3.0 sign-off, PASS    +1.20       0         +0.093    1 [2]     0         53.0%  0.658 mm2      `r25_lane4_first_pass.rst`_
 r26  6951b7a   hand-off check        n/a         n/a       n/a       n/a       n/a       n/a    n/a            `r26_handoff_model.rst`_
 r27  cc64464   make signoff, 3 PASS  +1.20 [4]   0         +0.093    n/a       0         53.0%  0.658 mm2      `r27_make_signoff_three_levels.rst`_
+r28  d1a8e7d   3.0 unit placement    +1.20       0         +0.093    n/a       0         53.0%  0.658 mm2      `r28_lane4_unit_placement.rst`_
+r29  43961e1   3.0 sign-off, PASS    +1.17       0         +0.096    3 [2]     0         53.0%  0.659 mm2      `r29_lane4_guided_layout.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
@@ -46,8 +48,8 @@ The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
 [1] Synthesis's own estimate with ideal clocks before any repair. The timer
 reads +1.33 ns on the same netlist without wires.
 
-[2] Gcell edges one track short after global routing (three in r06 and
-r08, one in r25), absorbed by detailed routing. The router DRC column counts the detailed router's
+[2] Gcell edges one track short after global routing (three in r06,
+r08 and r29, one in r25), absorbed by detailed routing. The router DRC column counts the detailed router's
 markers; the kit DRC results are in the records.
 
 [3] Synthesis's estimate of the layout, on the path from the rst_n pad
@@ -83,3 +85,5 @@ figures in the same run.
 .. _r25_lane4_first_pass.rst: r25_lane4_first_pass.rst
 .. _r26_handoff_model.rst: r26_handoff_model.rst
 .. _r27_make_signoff_three_levels.rst: r27_make_signoff_three_levels.rst
+.. _r28_lane4_unit_placement.rst: r28_lane4_unit_placement.rst
+.. _r29_lane4_guided_layout.rst: r29_lane4_guided_layout.rst
