@@ -90,9 +90,10 @@ signoff-1.2: $(SPARES_GDS)
 	$(MAKE) -j 10 spares-own-checks spares-signoff-run
 	$(MAKE) spares-worst-paths
 
-# the final DEFs of releases 1.0 to 1.3 and 2.0 against the sums of their release runs
+# the final DEFs of releases 1.0 to 1.3, 2.0 and 3.0 against the sums of their release runs
 # (runs/final_defs.sha256)
-RELEASE_DEFS := $(LAYOUT_FINAL_DEF) $(ECO_FINAL_DEF) $(SPARES_FINAL_DEF) $(ECO2_FINAL_DEF) $(G134_FINAL_DEF)
+RELEASE_DEFS := $(LAYOUT_FINAL_DEF) $(ECO_FINAL_DEF) $(SPARES_FINAL_DEF) $(ECO2_FINAL_DEF) $(G134_FINAL_DEF) \
+                $(LANE4_FINAL_DEF)
 
 check-release-defs: $(RELEASE_DEFS)
 	sha256sum --strict -c runs/final_defs.sha256
