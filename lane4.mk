@@ -46,3 +46,4 @@ lane4-signoff-ci: $(LANE4_SRC)/design.json
 include flow/lane4.mk
 -include lane4_checks.mk
 -include lane4_bench.mk
+-include lane4_density.mk
