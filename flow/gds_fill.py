@@ -35,6 +35,13 @@ WIDE_FRONT_TILES = [
     ((2.0, 2.0), (1.6, 2.4), (3.0, 3.2)),
 ]
 SHORT_BAR = (1.0, 1.6)
+# A bar's clearances are kept by its footprint, which stands inside the open region, so by default
+# they come to 0.72 um from metal and 0.9 from fill. With clearance=bar they are taken from the bar
+# itself, and a bar fits between two routes 1.84 um apart, where it needed 2.44 um.
+BAR_INSETS = {"": 0.0, "bar": METAL_SPACE / 2}
+# With front_area=seal the Activ and GatPoly tiles also stand between the pad ring and the seal ring,
+# as far from the seal ring as its own Activ must be (4.9 um).
+SEAL_CLEARANCE = 5.0
 # the footprint's inset of 0.4 or more makes this at least 1.1 from a cell's outline
 CELL_CLEARANCE = 0.8
 TRANS_CLEARANCE = 1.1
@@ -92,6 +99,12 @@ short_bar_layers = globals().get("short_bars", "").split(",") if globals().get("
 for name in short_bar_layers:
     if name not in METALS:
         fail(f"short bars on {name}, which is no metal of the fill")
+bar_inset = BAR_INSETS.get(globals().get("clearance", ""))
+if bar_inset is None:
+    fail(f"no clearance named {clearance}")  # noqa: F821 (given with -rd)
+front_area = globals().get("front_area", "")
+if front_area not in ("", "seal"):
+    fail(f"no front area named {front_area}")
 layout = db.Layout()
 layout.read(input)  # noqa: F821 (given with -rd)
 top = layout.cell(views["design"][0])
@@ -136,7 +149,12 @@ def shapes_of_small_cells(layer, datatype):
     return db.Region(shapes)
 
 
-open_front = inside - cells.sized(microns(CELL_CLEARANCE)) - keepout - trans
+front_inside = inside
+if front_area == "seal":
+    front_inside = shapes_of(*EDGE_SEAL).holes().sized(-microns(SEAL_CLEARANCE))
+    if front_inside.is_empty():
+        fail("the seal ring encloses no area")
+open_front = front_inside - cells.sized(microns(CELL_CLEARANCE)) - keepout - trans
 for number, (activ_size, gatpoly_size, footprint) in enumerate(front_tiles):
     shapes = []
     for (layer, (width, height)) in ((ACTIV, activ_size), (GATPOLY, gatpoly_size)):
@@ -158,7 +176,8 @@ for name, (layer, direction) in METALS.items():
     for cell_index, boxes in large.items():
         if index is not None and not layout.cell(cell_index).bbox_per_layer(index).empty():
             metal.insert(boxes)
-    blocked = (metal.sized(microns(METAL_CLEARANCE)) + shapes_of(layer, FILL).sized(microns(METAL_SPACE))
+    blocked = (metal.sized(microns(METAL_CLEARANCE - bar_inset))
+               + shapes_of(layer, FILL).sized(microns(METAL_SPACE - bar_inset))
                + shapes_of(layer, NO_FILL) + no_metal + trans)
     open_metal = inside - blocked
     sizes = [("", METAL_BAR)] + ([("_short", SHORT_BAR)] if name in short_bar_layers else [])

@@ -82,7 +82,11 @@ $(eval $(call lane4_stage,final,final,13_fill,$(LANE4_TIMING),$(LANE4_LAYOUT_DIR
 
 # On the smaller die the standard cells' share of an 800 um window is larger, and the first pass
 # gave GatPoly 14.2% of the die against 15% and one window of Metal2 at 23.7% against 25% (r25).
-LANE4_FILL_OPTIONS := -rd tiles=wide -rd short_bars=Metal2
+# Wide tiles and short Metal2 bars then left Activ at 35.4% of the die against 35%, and the window
+# (400,800)-(1200,1600), whose dense logic flanks the lane 3 flow memory, at 25.4% of Metal2 and 25.5%
+# of Metal3 against 25%. Bars that keep their clearances from themselves, short bars on Metal3 too and
+# Activ tiles out to the seal ring take these to 41.0%, 28.6% and 31.4% on r25's layout.
+LANE4_FILL_OPTIONS := -rd tiles=wide -rd short_bars=Metal2,Metal3 -rd clearance=bar -rd front_area=seal
 
 $(LANE4_GDS): $(LANE4_FINAL_DEF) $(LANE4_LAYOUT_DIR)/final.views flow/gds.py flow/gds_fill.py
 	$(call gds_steps,$(LANE4_LAYOUT_DIR),$(LANE4_FILL_OPTIONS))
