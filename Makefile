@@ -80,11 +80,14 @@ equiv-placed: $(LAYOUT_PLACED_NETLIST)
 
 signoff: $(ECO2_GDS) $(ECO2_MASKS) $(G134_GDS) $(LANE4_GDS)
 	$(MAKE) check-release-defs
-	$(MAKE) -j 12 eco2-own-checks eco2-signoff-run g134-own-checks g134-signoff-run lane4-own-checks
+	$(MAKE) -j 12 eco2-own-checks eco2-signoff-run g134-own-checks g134-signoff-run lane4-own-checks \
+		lane4-density-margins lane4-density-margins-bad
 	$(MAKE) lane4-signoff-run
 	$(MAKE) eco2-worst-paths
 	$(MAKE) g134-worst-paths
 	$(MAKE) lane4-worst-paths
+	$(MAKE) lane4-clock-outputs
+	$(MAKE) lane4-unit-placement
 
 signoff-1.2: $(SPARES_GDS)
 	$(MAKE) -j 10 spares-own-checks spares-signoff-run
