@@ -37,7 +37,7 @@ the timing at the pins of release 1.3 but for the longer solve (Wewak-OFP
 interface document, Release 3.0). To the board it differs in its outline
 and pad centres, and its PLL, scan chains and spare cells have places of
 their own. `Release 3.0 die`_ gives these with the figures of its
-signed-off die in run r25.
+signed-off die in run r29.
 
 Pads
 ----
@@ -875,8 +875,51 @@ from the core's west edge and 59.96 um below its north edge, with the
 positions 2 and 3, centred at x 509 and 635 um) stand above it. The clock
 root lies in a column east of the keep-out, and the lanes east of that.
 
+After global placement the flow places the core clock mux in the
+clock-root column level with the PLL's CLK pin, and the clock tree builder
+then puts the tree's root buffer beside it. In the same step the two
+registers of the flow_clk divider are placed just inside the core's east
+edge, level with the flow_clk pad. In run r29 these cells lie at the
+following places, in um from the core's lower-left corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - instance
+     - cell
+     - place
+   * - ``u_core.u_clock_reset.u_pll.u_pll`` (pin CLK)
+     - wewak_pll
+     - (310, 1,733)
+   * - ``u_core.u_clock_reset.u_core_mux.u_cell``
+     - sg13g2_mux2_2
+     - (364, 1,733)
+   * - ``clkbuf_0__00608_``
+     - sg13g2_buf_16
+     - (356, 1,748)
+   * - ``u_core.u_solver.framer.divider[0]$_DFF_PN0_``
+     - sg13g2_sdfrbpq_1
+     - (1,894, 1,646)
+   * - ``u_core.u_solver.framer.divider[1]$_DFF_PN0_``
+     - sg13g2_sdfrbpq_1
+     - (1,875, 1,646)
+   * - flow_clk pad centre
+     -
+     - (2,051, 1,647)
+
+The divider register that drives flow_clk lies 176 um from the pad's
+centre, as the flow output registers lie 149 to 280 um from theirs, where
+it lay 941 um from the pad in run r25. The gates that the divider
+registers feed, their next-state logic among them, are not moved with the
+registers and stay near (1,764, 1,000) um. The buffer that the timing
+repair put before the flow_clk pad (``rebuffer3945``) lies between the two,
+at (1,880, 1,242) um. The routed flow_clk therefore runs 407 um south from
+the register to that buffer and 484 um from the buffer to the pad, 891 um
+of wire in all.
+
 The four scan chains are stitched as in release 2.0, and the spare
-flip-flops join them before the clock tree (run r25):
+flip-flops join them before the clock tree (run r29):
 
 .. list-table::
    :header-rows: 1
@@ -900,40 +943,40 @@ flip-flops join them before the clock tree (run r25):
      - 2
    * - 1
      - pix_data[1]
-     - 1,522
-     - 327
-     - 59
+     - 1,521
+     - 325
+     - 60
      - 1,136
-     - 19
+     - 18
      - 2
    * - 2
      - pix_data[2]
-     - 1,516
-     - 322
+     - 1,514
+     - 324
      - 58
-     - 1,136
-     - 14
+     - 1,132
+     - 12
      - 2
    * - 3
      - pix_data[3]
-     - 1,519
-     - 325
+     - 1,520
+     - 324
      - 57
-     - 1,137
-     - 17
+     - 1,139
+     - 18
      - 2
 
-Chain i ends at flow_data[i] as on the other dies. A full load takes 1,522
-shift cycles, 79.27 us at 19.2 MHz.
+Chain i ends at flow_data[i] as on the other dies. A full load takes 1,521
+shift cycles, 79.22 us at 19.2 MHz.
 
 The spare cells follow the plan of release 2.0 on the stitched registers,
 with every spare flip-flop on a live reset of its own domain. The plan
 reaches every register from a spare flip-flop of its domain within 270 um,
 so that the spare check's 300 um still holds after the later stages have
-moved registers. The die holds 34 clusters of the 16 cells listed under
-`Spare cells`_, 544 cells or 1.6% of its 33,846 placed cells. On the
-routed die every register lies within 189.1 um of a cluster's centre and
-within 211.6 um of a spare flip-flop of its own domain (run r25):
+moved registers. The die holds 33 clusters of the 16 cells listed under
+`Spare cells`_, 528 cells or 1.6% of its 33,954 placed cells. On the
+routed die every register lies within 186.0 um of a cluster's centre and
+within 255.4 um of a spare flip-flop of its own domain (run r29):
 
 .. list-table::
    :header-rows: 1
@@ -946,19 +989,19 @@ within 211.6 um of a spare flip-flop of its own domain (run r25):
      - farthest register from one
    * - clk_core
      - 4,496
-     - 53
-     - 28
-     - 211.6 um
+     - 51
+     - 26
+     - 255.4 um
    * - clk_pix
      - 1,283
-     - 14
-     - 8
-     - 193.5 um
+     - 13
+     - 7
+     - 182.0 um
    * - clk_ring
      - 231
+     - 2
      - 1
-     - 1
-     - 209.3 um
+     - 204.2 um
 
 The hand-off set's spare list gives every cell with its cluster and place.
 
@@ -966,8 +1009,8 @@ The board gives release 3.0 what it gives release 1.3: the supplies of
 `Supplies`_, ref_clk at 19.2 MHz, pix_clk and ring_clk as under
 `Clocks`_, test_mode and scan_en tied low, and the 10 pF load on each
 output. The PLL starts at DIV 6 from reset, and the board's flow receiver
-takes flow_clk at 28.8 MHz alone. The static IR drop is 0.09% on VDD,
-0.12% on VSS, 1.01% on VDDA and 0.88% on VSSA (run r25). The flow outputs
+takes flow_clk at 28.8 MHz alone. The static IR drop is 0.13% on VDD,
+0.14% on VSS, 1.01% on VDDA and 0.88% on VSSA (run r29). The flow outputs
 keep the output delays of 1.3 against flow_clk, at most 15 ns and at
 least 0 ns, with this slack in the sign-off (``clk_flow`` path group):
 
@@ -977,27 +1020,27 @@ least 0 ns, with this slack in the sign-off (``clk_flow`` path group):
 
    * - corner
      - setup, 1.3 (r22)
-     - setup, 3.0 (r25)
+     - setup, 3.0 (r29)
      - hold, 1.3 (r22)
-     - hold, 3.0 (r25)
+     - hold, 3.0 (r29)
    * - slow_1p08V_125C
      - +9.454 ns
-     - +9.296 ns
+     - +9.821 ns
      - +7.134 ns
-     - +7.315 ns
+     - +7.021 ns
    * - typ_1p20V_25C
      - +9.618 ns
-     - +9.569 ns
+     - +9.870 ns
      - +7.583 ns
-     - +7.659 ns
+     - +7.470 ns
    * - fast_1p32V_m40C
      - +9.703 ns
-     - +9.710 ns
+     - +9.885 ns
      - +7.866 ns
-     - +7.904 ns
+     - +7.788 ns
 
 The sensor inputs keep their budgets of 2 to 12 ns after pix_clk, with a
-setup slack of +10.271 ns and a hold slack of +3.014 ns at slow (run r25).
+setup slack of +9.603 ns and a hold slack of +3.141 ns at slow (run r29).
 
 Hand-off views
 --------------
