@@ -68,13 +68,44 @@ proc target_of {kind name} {
     }
 }
 
+# The gates and buffers on a guided register's data input and output (its next state, the decode of
+# its output and the buffer to a pad), so that they and their wires move with it; nets of more than
+# eight pins are left out.
+proc data_logic {registers} {
+    set found {}
+    foreach register $registers {
+        foreach iterm [$register getITerms] {
+            set net [$iterm getNet]
+            if {[[$iterm getMTerm] getName] ni {D Q} || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                    || [llength [$net getITerms]] > 8} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                set master [$inst getMaster]
+                if {$inst in $registers || $inst in $found || [$master isSequential] || [$master isBlock]
+                        || [$master isPad]} {
+                    continue
+                }
+                lappend found $inst
+            }
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
 set moved {}
 foreach guide $cell_guides {
-    lassign $guide pattern kind name
+    lassign $guide pattern kind name with
     set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
         [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]]
     if {[llength $insts] == 0} {
         stop_flow "no cell matches $pattern"
+    }
+    if {$with eq "data_logic"} {
+        set insts [concat $insts [data_logic $insts]]
+    } elseif {$with ne ""} {
+        stop_flow "cell guide option $with is data_logic or nothing"
     }
     lassign [target_of $kind $name] x y
     # side by side from the target, each cell's lower-left corner placed so that the row starts at it

@@ -136,13 +136,15 @@ if {$lane_count == 4} {
     set north_strip 35.0
     set centre_channel_min 120.0
     # The core clock mux stands in the clock-root column level with the PLL's output, and the tree's
-    # root buffer follows it there. The flow_clk divider stands by its pad, so that flow_clk leaves
-    # the core over a wire as short as those of the flow outputs, whose registers the placer already
-    # puts by their pads. Left to the placer, the mux lay 480 um below the PLL's pin and the
-    # divider 650 um from its pad (r28).
+    # root buffer follows it there. The flow_clk divider stands by its pad with its next-state gates,
+    # its decode and the buffer to the pad, so that flow_clk leaves the core over a wire as short as
+    # those of the flow outputs, whose registers the placer already puts by their pads. Left to the
+    # placer, the mux lay 480 um below the PLL's pin and the divider 650 um from its pad (r28);
+    # with its registers alone by the pad, the pad's buffer stayed between, and flow_clk still ran
+    # 891 um (r29).
     set cell_guides {
         {u_core.u_clock_reset.u_core_mux.u_cell pll_pin CLK}
-        {u_core.u_solver.framer.divider* pad pad_flow_clk}
+        {u_core.u_solver.framer.divider* pad pad_flow_clk data_logic}
     }
 }
 set sram_flow_master RM_IHPSG13_2P_512x32_c2_bm_bist
