@@ -240,8 +240,10 @@ foreach inst $key {
     puts $handle "[$inst getName]\t[[$inst getMaster] getName]\t[core_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]"
 }
 
-# the flow outputs: their registers, the pads they drive and the wire between
-puts $handle "# output\tregister_x\tregister_y\tpad_x\tpad_y\tmanhattan_um"
+# the flow outputs: their registers, the pads they drive, the distance between, and the net into the
+# pad from its driver, a register or a buffer: its pins and its routed wire, every branch (0 before
+# routing)
+puts $handle "# output\tregister_x\tregister_y\tpad_x\tpad_y\tmanhattan_um\tpad_net_pins\tpad_net_routed_um"
 foreach port {flow_data[0] flow_data[1] flow_data[2] flow_data[3] flow_data[4] flow_data[5] flow_data[6] flow_data[7] \
         flow_valid flow_sof flow_clk} {
     regsub -all {[][]} $port {} bare
@@ -255,7 +257,10 @@ foreach port {flow_data[0] flow_data[1] flow_data[2] flow_data[3] flow_data[4] f
     if {$net eq "NULL"} {
         stop_flow "no core net into the pad of $port"
     }
-    # back through buffers to the register or the divider's cell
+    # the routed wire into the pad, and back through buffers to the register or the divider's cell
+    set wire [$net getWire]
+    set routed [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    set pins [llength [$net getITerms]]
     set driver ""
     set hops 0
     while {$hops < 20} {
@@ -289,7 +294,8 @@ foreach port {flow_data[0] flow_data[1] flow_data[2] flow_data[3] flow_data[4] f
     set ay [expr {[dbu_to_micron [expr {[$a yMin] + [$a yMax] - 2 * $core_y}]] / 2.0}]
     set bx [expr {[dbu_to_micron [expr {[$b xMin] + [$b xMax] - 2 * $core_x}]] / 2.0}]
     set by [expr {[dbu_to_micron [expr {[$b yMin] + [$b yMax] - 2 * $core_y}]] / 2.0}]
-    puts $handle [format "%s\t%.0f\t%.0f\t%.0f\t%.0f\t%.0f" $port $ax $ay $bx $by [expr {abs($ax - $bx) + abs($ay - $by)}]]
+    puts $handle [format "%s\t%.0f\t%.0f\t%.0f\t%.0f\t%.0f\t%d\t%.0f" $port $ax $ay $bx $by [expr {abs($ax - $bx) + abs($ay - $by)}] \
+        $pins [dbu_to_micron $routed]]
 }
 close $handle
 puts "unit placement: $total cells and macros in [dict size $figures] units, written to $output"
