@@ -591,7 +591,8 @@ the plan, the trial synthesis at four lanes and the six-lane
 specification. It found the cases D1 to D5. The table also holds T2, a
 record of what the derivative's testbench patch changes, and Q1, a
 figure of the six-lane specification that the measurement for D5 showed
-to be wrong.
+to be wrong, and F1 to F4, found by a read of the first pass (runs r23 to
+r27) against the plan and the rules.
 
 .. list-table::
    :header-rows: 1
@@ -690,6 +691,72 @@ to be wrong.
        write. The documents now say so. The clamp at three rows was right.
      - ``make port-distance`` on release 1.3's sources, with a bad input
        that moves the write late (``make port-distance-hazard-bad``)
+   * - F1
+     - The region table put the framer and the flow_clk divider in the
+       east strip by the output pads, and the core clock mux with the
+       root buffers in the clock-root column. The routed die of r25 had
+       the mux 476 um below the PLL's CLK pin, with the tree's root
+       buffer beside it, the divider 650 um from its pad, and flow_clk
+       leaving the core over 941 um of wire against 149 to 163 um for the
+       flow outputs.
+     - minor
+     - The flow places the mux in the column level with the PLL's pin, and
+       the divider's registers with the gates and buffer on their data
+       input and output by their pad, after global placement and before
+       stitching (flow/guide_cells.tcl). The table now follows the
+       report where the placer's choice is the better one: the framer's
+       read side, which reads the flow SRAMs of all four lanes, in the
+       centre channel, the FIFO whole in the west strip, and the ring in
+       the west strip beside the units it shares nets with.
+     - ``make lane4-unit-placement`` and ``make lane4-clock-outputs`` on
+       r25's die (run r28), on the die with the divider's registers alone
+       by the pad (run r29), whose pad buffer stayed behind with 891 um of
+       flow_clk wire, and on the released die (run r31): the mux at
+       (364, 1,733) um with the root buffer beside it, 103 um of wire into
+       the flow_clk pad against 840 um, and clk_core's insertion unchanged
+   * - F2
+     - The kit's densities passed with little to spare on the four-lane die
+       (r25): Activ 35.40% of the die against 35%, and the window
+       (400,800)-(1200,1600) around lane 3's flow SRAM at 25.38% of Metal2
+       and 25.47% of Metal3 against 25%. A metal-only ECO would fail them.
+     - minor
+     - Activ and GatPoly tiles fill the band between the pads and the seal
+       ring as well, fill bars keep their clearances from themselves
+       rather than from their footprints, and Metal3 takes short bars as
+       Metal2 does; four-lane options only, the six-lane fill unchanged.
+       Every minimum-density rule keeps at least 3.6 points (Activ 40.97%,
+       thinnest Metal2 window 28.63%), and the nearest maximum is 55.38%
+       of Metal3 against 75%.
+     - ``make lane4-density-margins``, which fails where a minimum keeps
+       less than a point, and its bad input ``make
+       lane4-density-margins-bad`` (runs r30 and r31); the whole sign-off
+       DRC of the refilled die (r30, r31)
+   * - F3
+     - The floorplan rule check accepted a utilization within 4 points of
+       52%, so a core a whole step of 30.24 um too large or too small
+       passed it.
+     - minor
+     - The check derives the core side from the cell area after synthesis
+       and the scan swap, the 15% growth allowance and the macros at 52%,
+       and holds the die's side to within half a step of it (15.12 um),
+       and its utilization to between that side's figure less the growth
+       allowance and half a step and the same figure plus half a step.
+     - ``make check-floorplan-bad`` and ``make lane4-check-floorplan-bad``
+       on 1.0's and 3.0's placed dies with the core one step larger and
+       one step smaller, which fail on the side; 1.0, 2.0 and 3.0 pass
+       placed and routed (r29, and the make signoff of r31)
+   * - F4
+     - The hand-off check wrote its own copy of the model's constraints,
+       so a change of the hand-off recipe beyond the create_clock line of
+       clk_core would not be seen.
+     - minor
+     - The set holds the constraints that the models were written with
+       (model/), and the check times the flat netlist with them and holds
+       each against the release's file, allowing only the two documented
+       changes.
+     - ``make handoff-check-bad-input``: a model constraint file with one
+       input delay changed fails and is named, and the moved arc still
+       fails; ``make handoff-check`` for 2.0 and 3.0 (run r31)
 
 The review also worked through these and found them to hold: the solve of
 110,592 cycles (959.9 us) and a latency of about 1,146 us against 1,250 us,

@@ -654,22 +654,25 @@ south band       y 0 to 139                           nets and buffers of the ri
 ===============  ===================================  =================================================
 
 Where the units landed was read from the routed database (``make
-lane4-unit-placement``, runs r28 and r29), and the table follows it. Two
+lane4-unit-placement``, runs r28, r29 and r31), and the table follows it. Two
 cells are placed by the flow after global placement and before the scan
 chains are stitched: the core clock mux, in the clock-root column level
 with the PLL's output, where the tree builder then puts the root buffer
-beside it, and the two registers of the flow_clk divider, just inside the
-core edge level with the flow_clk pad. Left to the placer, the mux lay
-480 um below the PLL's pin, toward the tree's sinks, and the divider
-650 um from its pad in the centre channel, so that flow_clk left the core
-over a wire four times as long as those of the flow outputs. The rest
-follows the placer, where the report gives it the better reason:
+beside it, and the flow_clk divider, its two registers with the gates and
+the buffer on their data input and output, just inside the core edge
+level with the flow_clk pad. Left to the placer, the mux lay 480 um below
+the PLL's pin, toward the tree's sinks, and the divider 650 um from its
+pad in the centre channel, with 840 um of routed wire from the pad's
+buffer into the pad (run r28); moved without its gates, the divider left
+that buffer behind (run r29). By the pad the net into it is 103 um (run
+r31). The rest follows the placer, where the report gives it the better
+reason:
 
 * The framer's read side (its row, column, lane and address counters and
   the saved byte, 292 cells) lies in the centre channel, centred at
   (1,027, 979) um, because it addresses and reads the flow SRAMs of all
   four lanes, whose read paths are the die's worst. Its output registers
-  lie by their pads, 150 to 280 um from each pad's centre, with no guide.
+  lie by their pads, 149 to 164 um from each pad's centre, with no guide.
 * The FIFO lies whole in the west strip, centred at (275, 806) um,
   between the capture that writes it and the sequencer's west end that
   reads it, so its read side needs no place in the channel.

@@ -1,5 +1,5 @@
 r29: the four-lane die with the clock mux and divider placed by the plan
-=======================================================================
+========================================================================
 
 The layout of release 3.0 was rebuilt with the guide stage of r28's
 decision (commit 2731ee6): after global placement the core clock mux goes
@@ -35,8 +35,9 @@ clk_core root buffer           (311, 1,238),       (356, 1,748),
                                sg13g2_buf_8        sg13g2_buf_16
 flow_clk divider registers     (1,752, 992),       (1,894, 1,646),
                                (1,760, 996)        (1,875, 1,646)
-flow_clk, register to pad      941 um              176 um
-flow outputs, register to pad  149 to 163 um       149 to 280 um
+flow_clk register to pad       941 um apart        176 um apart
+output registers to pads       149 to 163 um       149 to 280 um
+                               apart               apart
 =============================  ==================  ==================
 
 Every other unit lies where r28 found it, within a few microns of its
@@ -65,9 +66,16 @@ worst ring link                       +1.901 ns             +1.800 ns
 worst other                           +2.146 ns             +2.067 ns
 ====================================  ====================  ====================
 
-flow_clk now leaves the core about as late as the data, so the outputs'
-setup rises by about 0.3 ns and their hold falls by as much, and the ten
-outputs lie within 281 ps of each other. The core clock keeps its
+With the divider by its pad the outputs' setup rises by about 0.3 ns and
+their hold falls by as much, and the ten outputs lie within 281 ps of each
+other. The distances above are the registers' to their pads, not the
+wires. A read of the routed DEF afterwards found that the buffer which
+drives the flow_clk pad, rebuffer3945, had stayed behind with the
+divider's gates near the old place and was put at (1,880, 1,242) um, so
+flow_clk still ran 407 um from the register to that buffer and 484 um
+from it to the pad, 891 um in all, with 124 fF and a 0.78 ns slew on the
+register's output. The guide then took the divider's gates and the pad's
+buffer along (r31). The core clock keeps its
 insertion delay; the slow skew over all clock pins (SRAMs included) falls
 8 ps and the fast one rises 42 ps, both far inside the hold margin.
 
