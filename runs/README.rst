@@ -40,6 +40,8 @@ r26  6951b7a   hand-off check        n/a         n/a       n/a       n/a       n
 r27  cc64464   make signoff, 3 PASS  +1.20 [4]   0         +0.093    n/a       0         53.0%  0.658 mm2      `r27_make_signoff_three_levels.rst`_
 r28  d1a8e7d   3.0 unit placement    +1.20       0         +0.093    n/a       0         53.0%  0.658 mm2      `r28_lane4_unit_placement.rst`_
 r29  43961e1   3.0 sign-off, PASS    +1.17       0         +0.096    3 [2]     0         53.0%  0.659 mm2      `r29_lane4_guided_layout.rst`_
+r30  b92f49a   3.0 fill margins      n/a         n/a       n/a       n/a       n/a       53.0%  0.659 mm2      `r30_lane4_fill_margins.rst`_
+r31  96716c8   release 3.0, PASS     +1.20       0         +0.093    n/a       0         53.0%  0.658 mm2      `r31_release_3_0.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
@@ -87,3 +89,5 @@ figures in the same run.
 .. _r27_make_signoff_three_levels.rst: r27_make_signoff_three_levels.rst
 .. _r28_lane4_unit_placement.rst: r28_lane4_unit_placement.rst
 .. _r29_lane4_guided_layout.rst: r29_lane4_guided_layout.rst
+.. _r30_lane4_fill_margins.rst: r30_lane4_fill_margins.rst
+.. _r31_release_3_0.rst: r31_release_3_0.rst
