@@ -713,7 +713,8 @@ r27) against the plan and the rules.
        by the pad (run r29), whose pad buffer stayed behind with 891 um of
        flow_clk wire, and on the released die (run r31): the mux at
        (364, 1,733) um with the root buffer beside it, 103 um of wire into
-       the flow_clk pad against 840 um, and clk_core's insertion unchanged
+       the flow_clk pad against 840 um, and clk_core reaching its pins at
+       1.61 to 2.04 ns at slow against 1.49 to 1.84, inside the hold margin
    * - F2
      - The kit's densities passed with little to spare on the four-lane die
        (r25): Activ 35.40% of the die against 35%, and the window
