@@ -37,7 +37,7 @@ the timing at the pins of release 1.3 but for the longer solve (Wewak-OFP
 interface document, Release 3.0). To the board it differs in its outline
 and pad centres, and its PLL, scan chains and spare cells have places of
 their own. `Release 3.0 die`_ gives these with the figures of its
-signed-off die in run r29.
+signed-off die in run r31.
 
 Pads
 ----
@@ -879,8 +879,9 @@ After global placement the flow places the core clock mux in the
 clock-root column level with the PLL's CLK pin, and the clock tree builder
 then puts the tree's root buffer beside it. In the same step the two
 registers of the flow_clk divider are placed just inside the core's east
-edge, level with the flow_clk pad. In run r29 these cells lie at the
-following places, in um from the core's lower-left corner:
+edge, level with the flow_clk pad, together with the gates on their data
+input and output. In run r31 these cells lie at the following places, in
+um from the core's lower-left corner:
 
 .. list-table::
    :header-rows: 1
@@ -897,29 +898,39 @@ following places, in um from the core's lower-left corner:
      - (364, 1,733)
    * - ``clkbuf_0__00608_``
      - sg13g2_buf_16
-     - (356, 1,748)
+     - (363, 1,786)
    * - ``u_core.u_solver.framer.divider[0]$_DFF_PN0_``
      - sg13g2_sdfrbpq_1
      - (1,894, 1,646)
    * - ``u_core.u_solver.framer.divider[1]$_DFF_PN0_``
      - sg13g2_sdfrbpq_1
      - (1,875, 1,646)
+   * - ``_25554_``, next state
+     - sg13g2_inv_1
+     - (1,866, 1,646)
+   * - ``_38552_``, next state
+     - sg13g2_o21ai_1
+     - (1,862, 1,646)
+   * - ``remap8362``, decode
+     - sg13g2_nor2b_1
+     - (1,864, 1,646)
+   * - ``rebuffer3945``, flow_clk pad buffer
+     - sg13g2_buf_2
+     - (1,859, 1,646)
    * - flow_clk pad centre
      -
      - (2,051, 1,647)
 
 The divider register that drives flow_clk lies 176 um from the pad's
-centre, as the flow output registers lie 149 to 280 um from theirs, where
-it lay 941 um from the pad in run r25. The gates that the divider
-registers feed, their next-state logic among them, are not moved with the
-registers and stay near (1,764, 1,000) um. The buffer that the timing
-repair put before the flow_clk pad (``rebuffer3945``) lies between the two,
-at (1,880, 1,242) um. The routed flow_clk therefore runs 407 um south from
-the register to that buffer and 484 um from the buffer to the pad, 891 um
-of wire in all.
+centre, as the flow output registers lie 149 to 164 um from theirs, where
+it lay 941 um from the pad in run r25. The decode is ``_25555_`` (an
+sg13g2_and2_1) when placed, and the clock tree stage remaps it into
+``remap8362`` on the same site. The net into the flow_clk pad has 2 pins
+and 103 um of routed wire, where run r29 left the pad's buffer behind with
+891 um (840 um in run r25).
 
 The four scan chains are stitched as in release 2.0, and the spare
-flip-flops join them before the clock tree (run r29):
+flip-flops join them before the clock tree (run r31):
 
 .. list-table::
    :header-rows: 1
@@ -974,9 +985,9 @@ with every spare flip-flop on a live reset of its own domain. The plan
 reaches every register from a spare flip-flop of its domain within 270 um,
 so that the spare check's 300 um still holds after the later stages have
 moved registers. The die holds 33 clusters of the 16 cells listed under
-`Spare cells`_, 528 cells or 1.6% of its 33,954 placed cells. On the
+`Spare cells`_, 528 cells or 1.6% of its 33,864 placed cells. On the
 routed die every register lies within 186.0 um of a cluster's centre and
-within 255.4 um of a spare flip-flop of its own domain (run r29):
+within 255.4 um of a spare flip-flop of its own domain (run r31):
 
 .. list-table::
    :header-rows: 1
@@ -996,7 +1007,7 @@ within 255.4 um of a spare flip-flop of its own domain (run r29):
      - 1,283
      - 13
      - 7
-     - 182.0 um
+     - 184.5 um
    * - clk_ring
      - 231
      - 2
@@ -1009,8 +1020,8 @@ The board gives release 3.0 what it gives release 1.3: the supplies of
 `Supplies`_, ref_clk at 19.2 MHz, pix_clk and ring_clk as under
 `Clocks`_, test_mode and scan_en tied low, and the 10 pF load on each
 output. The PLL starts at DIV 6 from reset, and the board's flow receiver
-takes flow_clk at 28.8 MHz alone. The static IR drop is 0.13% on VDD,
-0.14% on VSS, 1.01% on VDDA and 0.88% on VSSA (run r29). The flow outputs
+takes flow_clk at 28.8 MHz alone. The static IR drop is 0.11% on VDD,
+0.12% on VSS, 1.01% on VDDA and 0.88% on VSSA (run r31). The flow outputs
 keep the output delays of 1.3 against flow_clk, at most 15 ns and at
 least 0 ns, with this slack in the sign-off (``clk_flow`` path group):
 
@@ -1020,27 +1031,27 @@ least 0 ns, with this slack in the sign-off (``clk_flow`` path group):
 
    * - corner
      - setup, 1.3 (r22)
-     - setup, 3.0 (r29)
+     - setup, 3.0 (r31)
      - hold, 1.3 (r22)
-     - hold, 3.0 (r29)
+     - hold, 3.0 (r31)
    * - slow_1p08V_125C
      - +9.454 ns
-     - +9.821 ns
+     - +9.105 ns
      - +7.134 ns
-     - +7.021 ns
+     - +7.558 ns
    * - typ_1p20V_25C
      - +9.618 ns
-     - +9.870 ns
+     - +9.450 ns
      - +7.583 ns
-     - +7.470 ns
+     - +7.798 ns
    * - fast_1p32V_m40C
      - +9.703 ns
-     - +9.885 ns
+     - +9.637 ns
      - +7.866 ns
-     - +7.788 ns
+     - +7.979 ns
 
 The sensor inputs keep their budgets of 2 to 12 ns after pix_clk, with a
-setup slack of +9.603 ns and a hold slack of +3.141 ns at slow (run r29).
+setup slack of +9.513 ns and a hold slack of +3.221 ns at slow (run r31).
 
 Hand-off views
 --------------
@@ -1140,7 +1151,7 @@ timer that reads the model takes the late data arc against the early clock
 arc and cannot remove that shared spread, so a flow output reads up to
 about 8 ps later after flow_clk, and its hold about 8 ps worse, than on
 the flat die (run r26). The error is on the safe side. On release 3.0's
-die every compared arc lies within 5.9 ps of flat timing (run r25).
+die every compared arc lies within 3.8 ps of flat timing (run r31).
 
 The models carry no clock uncertainty. Their setup and hold checks at the
 inputs include the func mode's timing derates, and their output arcs do
