@@ -725,8 +725,8 @@ r27) against the plan and the rules.
        ring as well, fill bars keep their clearances from themselves
        rather than from their footprints, and Metal3 takes short bars as
        Metal2 does; four-lane options only, the six-lane fill unchanged.
-       Every minimum-density rule keeps at least 3.6 points (Activ 40.97%,
-       thinnest Metal2 window 28.63%), and the nearest maximum is 55.38%
+       Every minimum-density rule keeps at least 3.5 points (Activ 40.97%,
+       thinnest Metal2 window 28.59% in r31), and the nearest maximum is 55.38%
        of Metal3 against 75%.
      - ``make lane4-density-margins``, which fails where a minimum keeps
        less than a point, and its bad input ``make
