@@ -697,6 +697,88 @@ the centre channel. Power grid, PLL supply route, spare cells (placed
 before the clock tree, each spare flip-flop on a live reset) and the four
 scan chains follow release 2.0.
 
+Power recovery of release 1.4
+-----------------------------
+
+Release 1.4 is release 1.3's function at 115.2 MHz with less power over the
+testbench's workload. Its sign-off level is ``wewak-lp``, with the goal
+``power_mw`` at most 36.1 mW, 90% of 1.3's 40.13 mW (run r18; 40.13 mW again
+in r31). The ports, registers, pads, clocks, modes, constraints and floorplan
+method are 1.3's, and the spare cells follow release 2.0. The source changes
+are patches in eco/lp/, applied after ECO 2's.
+
+Where the power goes. The sign-off figure is the workload's activity on the
+routed netlist at typ_1p20V_25C, from a table of every instance. Run r32
+breaks 1.3's figure down by unit and group, for the capturing and solve
+windows and the whole workload, at the typical and slow corners. Over the
+workload (r31's sign-off table, typical):
+
+===========================================  =========  ===========================================
+part                                         mW         note
+===========================================  =========  ===========================================
+analog pads, pin padres                      16.33      unconnected, 15 pF at the analyzer's
+                                                        default activity and 3.3 V; drawn by nothing
+PLL                                          9.60       4.8 mW in its Liberty view and 4.8 mW more
+                                                        from the configuration: counted twice
+output pads                                  3.70       flow_clk into 10 pF: 3.56 mW
+flip-flops                                   6.29       6,998, all sg13g2_sdfrbpq_1
+clock network                                2.34       clk_core above the gates about 0.93
+logic and data buffers                       1.39
+SRAMs                                        0.46       read and write energies weighed by
+                                                        independent enable duties
+===========================================  =========  ===========================================
+
+A flip-flop whose clock runs at 115.2 MHz takes about 4.6 uW in its clock
+pin alone, whether or not it loads a new value. About 380 clk_core
+flip-flops outside the lanes see every edge although most of them hold for
+thousands of cycles: the sequencer (241, 1.12 mW), the status hold
+register (41, 0.20 mW) and the framer (56, 0.29 mW). In each lane the
+gradient write data register (64 bits) loads on every SRAM clock edge
+during a solve, in which the gradient SRAM is never written, and the
+gradient read data register loads on every edge although the SRAM reads in
+even slots only.
+
+Measures. Each group of registers that holds goes behind a clock gate of
+its own (``wewak_clock_gate``), whose enable is the condition under which
+the group loads. Savings are estimated from r31's table, as the share of
+clock edges that each group loses:
+
+====  ====================================================  =======  ============
+id    registers and the enable of their gate                flops    saving, mW
+====  ====================================================  =======  ============
+P1    sequencer: captured frame's settings (frame start),   232      0.95
+      solved frame's settings (frame accepted), counters
+      (their events), writer data (point taken), pass
+      timing (a pass starting or running, or a tap set)
+P2    status hold register (status capture)                 41       0.19
+P3    framer: field position and saved bytes (framer         50       0.21
+      armed or sending, on the flow_clk tick); output
+      registers (the tick)
+P4    capture: frame settings and their copy (frame          71       0.10
+      start, settings arrival)
+P5    each lane: gradient write data (gradient pass or       768      0.41
+      capture write); gradient read data (the edge after
+      a read)
+P6    clock network behind the new gates                    ..       about 0.45
+====  ====================================================  =======  ============
+
+P1 to P6 add up to about 2.3 mW, less about 0.1 mW for the new gates, so
+the figure is expected near 38 mW. The goal asks for 4.03 mW off a figure
+in which 20.9 mW (the analog pads' open pins and the PLL's second count)
+and 3.7 mW (output pads) cannot move, leaving about 10.5 mW of standard
+cells and SRAMs, of which 4.03 mW is 38%. Further attempts, each judged at
+placement with the workload's activity, take the clock network above the
+gates and the size of data buffers. The SRAM accesses were examined: the
+gradient SRAM is already read once per record pair, the flow SRAM reads and
+writes each point once per iteration, and the SRAM clock stops outside
+passes, so no access is skipped.
+
+Every gated group has an assertion bound into the RTL, beside the gate:
+whenever the gate is closed on an edge, the value that the group would
+have loaded equals the value it holds, or the value is not read before the
+group next loads. The testbench runs these assertions on every run, and
+each has a bad input (an enable that misses a load) that must fail.
+
 Resets
 ------
 
