@@ -1246,3 +1246,193 @@ which it must fail and name the fault: a slow model with the setup arc of
 pix_data[3] moved by 0.1 ns, the model's func constraints with the
 sensor's maximum input delay raised from 12 to 12.5 ns, and for release 3.0
 a pad list with flow_clk's pad one pitch south.
+
+Known weaknesses
+----------------
+
+The table lists what is open or known to be weak on the released dies,
+with the run that shows each item where there is one. W1 and W2 are open
+items, and W3 to W12 concern release 3.0.
+
+.. list-table:: Known weaknesses
+   :header-rows: 1
+   :widths: 6 58 12 24
+
+   * - row
+     - weakness
+     - run
+     - described in
+   * - W1
+     - The PLL's description gives no output range and no jitter figure.
+       Lock at 134.4 MHz and a jitter within the 0.2232 ns setup
+       uncertainty are assumptions for the analog team to confirm, and
+       the PLL's 4 mA at divider 7 with them.
+     - none
+     - `PLL`_
+   * - W2
+     - No test patterns (ATPG) exist for 1.3, 2.0 or 3.0. The chains are
+       flushed by ``make scan-shift`` only.
+     - r22
+     - Wewak-OFP design review, ECO 2
+   * - W3
+     - At a release the mutant check of 3.0, on the design's own bench
+       alone, catches 27 of 30 mutants over all modules and 16 of 20 in
+       the control logic (bars 85% and 70%). With the extra benches it
+       catches 29 and 18.
+     - r31
+     - run record r31
+   * - W4
+     - The survivor over all modules there is the missing reset of the
+       ring's settings hold register, which no test can see, since the
+       pixel domain loads that register only on the ring's answer and the
+       ring writes it on the same edge.
+     - r31
+     - run record r31
+   * - W5
+     - The two capture survivors of the control draw are caught only by
+       checks bound inside RTL modules, and are planted by hand in ``make
+       lane4-bench-checks-bad-inputs``.
+     - r31
+     - Wewak-OFP command reference, Release 3.0
+   * - W6
+     - The routed die's utilization, 53.0%, lies 0.24 points over the
+       figure that its outline's derivation gives after the growth
+       allowance, since the tree, hold buffers and repair added 16.6% to
+       the scan-swapped cells against the 15% allowed. It stays within
+       the half step that the floorplan check allows.
+     - r31
+     - Wewak-OFP design review, F3
+   * - W7
+     - Most of the east strip holds no cells, since the placer keeps the
+       framer's read side in the centre channel beside the flow SRAMs it
+       reads.
+     - r28
+     - Wewak-OFP specification, Four-lane derivative of release 3.0
+   * - W8
+     - Six of the flow outputs share their register's output net with a
+       scan link and the framer's feedback, so their pad nets run 202 to
+       636 um. Their slack is over 7.5 ns.
+     - r31
+     - run record r31
+   * - W9
+     - The clk_core spread over all clock pins grew from 346 to 423 ps at
+       slow with the divider by its pad, inside the hold margin.
+     - r31
+     - run record r31
+   * - W10
+     - The workload's frames leave 446 us of vertical blanking, not the
+       sensor's 453 us, which would need lines without blanking.
+     - none
+     - Wewak-OFP design review, Release 3.0
+   * - W11
+     - The idle-power window's rule for a field ahead of the measured
+       frame is exercised only by its bad input, since the workload's
+       measured frame follows a first frame, which sends no field.
+     - r25
+     - Wewak-OFP specification, Idle power
+   * - W12
+     - The density-margin check takes about 35 minutes beside the other
+       runs of ``make signoff``, and is not part of CI.
+     - none
+     - Wewak-OFP command reference, Release 3.0
+   * - W13
+     - The unskewed gradient SRAMs' reads set 2.0's setup slack at +0.108
+       ns, the smallest margin of any release.
+     - r21, r22
+     - run record r21
+   * - W14
+     - The flow-output check of the locked testbench holds the outputs
+       from the falling edge of flow_clk to 0.5 ns after its rising edge,
+       and does not check that they change only in the core cycle after
+       the rise.
+     - r22
+     - Wewak-OFP design review, T1
+   * - W15
+     - At divider 7 only the workload run and part of the pll run go. The
+       other runs of the grade's bench run at divider 6, and the
+       divider-6 workload runs only on the RTL, in the extra bench.
+     - none
+     - Wewak-OFP design review, Release 2.0
+   * - W16
+     - A frame that starts within 48 pixel clocks of the end of the frame
+       before it is given up inside the capture and counts nowhere, not
+       as dropped. Counting it would change the FIFO's entries, far
+       beyond an ECO.
+     - none
+     - Wewak-OFP interface document, Frame outcomes
+   * - W17
+     - In 1.2 and 1.3, whose lanes' datapath registers have no reset, the
+       lanes' spare flip-flops are held out of reset like those
+       registers. A fix there that needs a reset must take a spare
+       flip-flop with a reset up to 1.12 mm away.
+     - r17
+     - `Spare cells`_
+   * - W18
+     - The run lock_lost is in the extra bench, which the sign-off's
+       coverage and mutant checks and CI run, but not in the bench and
+       gate-level checks, since the bench holds at most 12 runs.
+     - r18
+     - run record r18
+   * - W19
+     - The two hand-written mutants of lock_held's reset value cannot be
+       caught by any test, since the first edge after reset overwrites
+       it.
+     - r18
+     - run record r18
+   * - W20
+     - To keep the four chains of 1.1 to 1.3 balanced, three of ECO 1's
+       flip-flops join chains whose nearest link of their clock domain is
+       0.5 to 1.1 mm away. In 2.0 a spare flip-flop's link is at most 320
+       um longer.
+     - r15
+     - run record r15
+   * - W21
+     - One mutant of the draw over all modules and two of the control
+       draw survive, in 1.0's logic. Three of the seven former survivors
+       are caught only by checks bound inside RTL modules, which the
+       mutant check's flattened netlist does not hold.
+     - r10
+     - run record r10
+   * - W22
+     - The idle-power and capture timing checks use the flow's parasitics
+       at nominal RC at every corner. Run once with the sign-off's
+       parasitics of each corner in 1.0, the idle-power ratio was 6.3% as
+       well and the capture hold +0.094 ns at fast.
+     - r13
+     - `Test mode`_
+   * - W23
+     - The PLL's power is an estimate from its description (4 mA at 1.2
+       V).
+     - none
+     - `Supplies`_
+   * - W24
+     - The flow repairs timing against the kit's later revision of the
+       cell Liberty, while the sign-off times with the platform's copy,
+       which reads up to 0.2 ns faster on long paths.
+     - r09
+     - Tools, Repair fault with the platform's Liberty
+   * - W25
+     - The router's repair on extracted wires stops with an internal
+       error on the ECO databases and on 2.0's, so those stages run
+       OpenROAD's repair_design ahead of the router's repair, which then
+       leaves out its own slew and load pass.
+     - r20
+     - Tools, Router hooks
+   * - W26
+     - The flow's timer times the forwarded clock's own port against
+       clk_core, which sign-off does not, and the flow leaves that port
+       out of its figures.
+     - r19
+     - run record r19
+   * - W27
+     - The stricter copy of the kit's antenna deck found no marker on the
+       GDS of 1.0 (r13), 1.1 (r15), 2.0 (r22), 3.0 (r25) and 1.3 (a run
+       outside the records). It is not part of ``make signoff``.
+     - r13, r15, r22, r25
+     - Wewak-OFP command reference, Release 2.0
+   * - W28
+     - Each GDS carries the dates of the run that wrote it, so two builds
+       of one layout are equal only apart from those dates, which
+       scripts/gds_compare.py and scripts/gds_layers.py leave out.
+     - r15
+     - run record r15
