@@ -20,16 +20,18 @@ include spares.mk
 include eco2.mk
 include g134.mk
 include lane4.mk
+include lp.mk
 include port_distance.mk
 
 # checks that run on every landing, the patched copies of ECO 1 and ECO 2 with their synthesis, and
 # ECO 2's extra bench in the simulator; then the copies of release 2.0 and of the four-lane
-# derivative, each with its bench and its layout through placement, with the early sign-off, the
-# floorplan rules and the equivalence of the placed netlist
+# derivative and of release 1.4, each with its bench and its layout through placement, with the early
+# sign-off, the floorplan rules and the equivalence of the placed netlist
 ci: signoff-ci bench-checks-bad-inputs place check-floorplan check-floorplan-bad signoff-early equiv-placed \
 	eco1-signoff-ci eco1-equiv eco2-signoff-ci eco2-equiv eco2-bench-sim \
 	g134-signoff-ci g134-signoff-early g134-check-floorplan g134-equiv-placed \
 	lane4-signoff-ci lane4-signoff-early lane4-check-floorplan lane4-check-floorplan-bad lane4-equiv-placed \
+	lp-signoff-ci lp-signoff-early lp-check-floorplan lp-equiv-placed \
 	port-distance lane4-port-distance lane4-port-distance-bad port-distance-hazard-bad
 
 signoff-ci:

@@ -11,6 +11,8 @@ set design wewak_chip
 set speed_grade [setting_from_env LAYOUT_GRADE 115]
 # lanes: 6 in releases 1.x and 2.0, 4 in the derivative of release 3.0
 set lane_count [setting_from_env LAYOUT_LANES 6]
+# sign-off level, where a setting differs by level: lp for release 1.4, wewak for the others
+set level [setting_from_env LAYOUT_LEVEL wewak]
 set layout_dir [setting_from_env LAYOUT_DIR build/layout]
 set netlist [setting_from_env LAYOUT_NETLIST build/synth/wewak_chip.v]
 set sdc_func [setting_from_env LAYOUT_SDC_FUNC constraints/wewak_func.sdc]
@@ -57,8 +59,9 @@ set site CoreSite
 set utilization 0.52
 # clock tree, hold buffers and timing repair, over the scan-swapped cell area
 set growth_allowance 0.15
-# standard cells after synthesis and the scan swap, from which the outline was derived (r01 and r23)
-set derived_cell_area [expr {$lane_count == 4 ? 564859.0 : 690967.0}]
+# standard cells after synthesis and the scan swap, from which the outline was derived (r01, r23
+# and, for release 1.4, r33)
+set derived_cell_area [expr {$lane_count == 4 ? 564859.0 : ($level eq "lp" ? 688382.0 : 690967.0)}]
 # side of the core in the plan, to which its coordinates refer
 set plan_core_side [expr {$lane_count == 4 ? 1920.0 : 2250.0}]
 # a whole number of sites and rows, and a die of whole microns for the pad fillers
