@@ -775,3 +775,91 @@ one pix_clk edge of line blanking, which leaves 446 us of vertical
 blanking. The sensor's 453 us would need lines with no blanking, which the
 interface does not allow, so the workload runs as close to it as the
 interface lets.
+
+Release 1.4
+-----------
+
+The power recovery of release 1.4 was reviewed on its plan (Wewak-OFP
+specification, Power recovery of release 1.4) before its RTL, by one
+reviewer with no part in the plan, with the requirements, the plan,
+release 1.3's RTL and the sign-off's power table of 1.3 (run r31). It found
+the cases L1 to L7. Measures P7 and P8, added after that review, went to
+a second reviewer, who found L8 onward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - P1 to P6 bring the figure to about 37.9 mW, 1.8 mW above the goal.
+       The clk_core root tree (1.09 mW, about 0.45 mW of it already in P6)
+       and the data buffers (0.35 mW) cannot cover the gap; the rest is
+       in the lanes, 3.55 mW of flip-flops and about 0.6 mW of clock
+       leaves.
+     - serious
+     - Two more attempts, each judged at placement: P7 in the lanes and
+       P8 in the clock trees. The plan states that the three are not
+       expected to reach 36.1 mW, and that the goal then stays open with
+       its best figure.
+     - The placement figures of the three attempts and the routed figure
+       (runs r33 onward)
+   * - L2
+     - P4 counted 71 flip-flops, but only 66 load at a frame start or a
+       settings arrival. Gating ``end_rows`` (loaded at a frame end) with
+       them would mark every frame of other than 36 rows incomplete and
+       drop it, which the 36-row workload would not show.
+     - serious
+     - P4 gates the settings copy (33) and the frame's settings (32) by
+       name; ``end_rows`` stays on every edge.
+     - The gate checks in the runs settings and sizes (other row counts),
+       and the bad inputs frame and settings of ``make
+       lp-bench-bad-inputs``
+   * - L3
+     - A pass lasts an odd number of cycles, so the odd slot flag is 1
+       when a pass ends, and 1.3 clears it an edge later. An enable of
+       "pass starting or running, or a tap set" holds it at 1.
+     - minor
+     - The flag joins the pass counters' enable. The checks compare next
+       and held values, and the write data check counts the loads that a
+       write needs.
+     - The gate checks in every run; the bad input pass (the enable
+       without the flag) fails on the workload
+   * - L4
+     - The plan said that the gradient SRAM is never written during a
+       solve, but capture writes take its odd slots then.
+     - minor
+     - The sentence is corrected; the enable already takes capture
+       writes.
+     - The bad input write_data (the enable without capture writes) fails
+       on the workload
+   * - L5
+     - Figures of the breakdown: 21.13 mW, not 20.9, for the open pads and
+       the PLL's second count; 138 flip-flops are sg13g2_sdfrbpq_2; a
+       holding flip-flop takes about 3.7 uW; the 0.93 mW above the gates
+       is every clock's non-leaf buffers, the clk_core root tree being
+       1.09 mW; the run r32 had no record.
+     - minor
+     - The plan's figures are corrected, and r32 records the breakdown.
+     - runs/r32
+   * - L6
+     - The PLL's second count is the project's setting, not a fixed cost.
+       Taking it out of 1.4's configuration alone would meet the goal with
+       no power saved.
+     - minor
+     - 1.4's configuration keeps 1.3's accounting, and says so; the
+       second count is listed open for every level.
+     - signoff/wewak_lp.toml; the README's open items
+   * - L7
+     - The figure weighs SRAM access energies by the product of the
+       enables' duty cycles, about 0.46 mW against about 6 mW from r11's
+       windows, so no measure can be judged by the SRAM part of the
+       figure.
+     - minor
+     - The plan says so, and r32 gives each SRAM's power from its access
+       counts and the Liberty's energies.
+     - runs/r32

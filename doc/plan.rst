@@ -705,13 +705,12 @@ testbench's workload. Its sign-off level is ``wewak-lp``, with the goal
 ``power_mw`` at most 36.1 mW, 90% of 1.3's 40.13 mW (run r18; 40.13 mW again
 in r31). The ports, registers, pads, clocks, modes, constraints and floorplan
 method are 1.3's, and the spare cells follow release 2.0. The source changes
-are patches in eco/lp/, applied after ECO 2's.
+are patches in eco/lp/, applied after ECO 2's, and the layout runs 1.0's
+scripts with ``LAYOUT_LEVEL=lp``.
 
 Where the power goes. The sign-off figure is the workload's activity on the
-routed netlist at typ_1p20V_25C, from a table of every instance. Run r32
-breaks 1.3's figure down by unit and group, for the capturing and solve
-windows and the whole workload, at the typical and slow corners. Over the
-workload (r31's sign-off table, typical):
+routed netlist at typ_1p20V_25C, from a table of every instance. Over the
+workload of 7.51 ms, r31's table of release 1.3 holds:
 
 ===========================================  =========  ===========================================
 part                                         mW         note
@@ -719,24 +718,41 @@ part                                         mW         note
 analog pads, pin padres                      16.33      unconnected, 15 pF at the analyzer's
                                                         default activity and 3.3 V; drawn by nothing
 PLL                                          9.60       4.8 mW in its Liberty view and 4.8 mW more
-                                                        from the configuration: counted twice
+                                                        from the sign-off configuration
 output pads                                  3.70       flow_clk into 10 pF: 3.56 mW
-flip-flops                                   6.29       6,998, all sg13g2_sdfrbpq_1
-clock network                                2.34       clk_core above the gates about 0.93
+flip-flops                                   6.29       6,998 (138 of them sg13g2_sdfrbpq_2)
+clock network                                2.34       2,252 clock buffers; the clk_core root
+                                                        tree 1.09
 logic and data buffers                       1.39
-SRAMs                                        0.46       read and write energies weighed by
-                                                        independent enable duties
+SRAMs                                        0.46       access energies weighed by enable duties
+                                                        taken as independent
 ===========================================  =========  ===========================================
 
-A flip-flop whose clock runs at 115.2 MHz takes about 4.6 uW in its clock
-pin alone, whether or not it loads a new value. About 380 clk_core
-flip-flops outside the lanes see every edge although most of them hold for
-thousands of cycles: the sequencer (241, 1.12 mW), the status hold
-register (41, 0.20 mW) and the framer (56, 0.29 mW). In each lane the
-gradient write data register (64 bits) loads on every SRAM clock edge
-during a solve, in which the gradient SRAM is never written, and the
-gradient read data register loads on every edge although the SRAM reads in
-even slots only.
+Two of these are not power that the chip draws. The analog pads' padres
+pins are left open by design, and the sign-off's power run gives them the
+analyzer's default activity, so 16.33 mW of the figure belongs to no
+design. The PLL's Liberty view states its 4.8 mW, and the configuration
+adds 4.8 mW a second time. 1.4's configuration keeps 1.3's accounting, so
+that the goal compares with 1.3's figure on the same terms. The SRAM part
+is low by about an order of magnitude, because the access energies are
+weighed by the product of the enables' duty cycles: the windows of r11
+imply about 6 mW averaged over the workload. Run r32 breaks 1.3's power
+down from its own simulation by unit, group and SRAM access kind, for the
+capturing and solve windows and the whole workload, at the typical and
+slow corners.
+
+Of the remaining 10.5 mW, a flip-flop clocked at 115.2 MHz takes about
+3.7 uW while it holds. About 380 clk_core flip-flops outside the lanes see
+every edge although most of them hold for thousands of cycles: the
+sequencer (241, 1.12 mW), the status hold register (41, 0.20 mW) and the
+framer (56, 0.29 mW). In each lane the gradient write data register (64
+bits) loads on every SRAM clock edge of a solve, in which the gradient SRAM
+is written only by single capture writes in odd slots, and the gradient
+read data register loads on every edge although the SRAM reads in even
+slots only. The lanes' delay lines shift 192 flip-flops a lane on every
+edge of a pass to delay one 24-bit word by eight cycles. The clock trees
+hold 2,252 buffers for 7,000 sinks, 263 of them driving one sink and 1,242
+driving two to five.
 
 Measures. Each group of registers that holds goes behind a clock gate of
 its own (``wewak_clock_gate``), whose enable is the condition under which
@@ -746,38 +762,52 @@ clock edges that each group loses:
 ====  ====================================================  =======  ============
 id    registers and the enable of their gate                flops    saving, mW
 ====  ====================================================  =======  ============
-P1    sequencer: captured frame's settings (frame start),   232      0.95
+P1    sequencer: captured frame's settings (frame start),   232      0.96
       solved frame's settings (frame accepted), counters
       (their events), writer data (point taken), pass
-      timing (a pass starting or running, or a tap set)
-P2    status hold register (status capture)                 41       0.19
-P3    framer: field position and saved bytes (framer         50       0.21
-      armed or sending, on the flow_clk tick); output
-      registers (the tick)
-P4    capture: frame settings and their copy (frame          71       0.10
-      start, settings arrival)
-P5    each lane: gradient write data (gradient pass or       768      0.41
+      counters (a pass starting or running, a tap set, or
+      the odd slot flag set)
+P2    status hold register (status capture)                 41       0.20
+P3    framer: field position and saved bytes (flow_clk      50       0.18
+      tick while armed or sending); output registers
+      (the tick)
+P4    capture: the settings copy (its arrival) and the      65       0.11
+      frame's settings (frame start)
+P5    each lane: gradient write data (gradient pass or      768      0.41
       capture write); gradient read data (the edge after
       a read)
-P6    clock network behind the new gates                    ..       about 0.45
+P6    clock network behind the new gates                    ..       about 0.5
+P7    each lane: the first six words of the delay line      864      about 0.4
+      become a store written in turn, each word behind its
+      own gate, so that one word loads a cycle; the last
+      two taps stay registers, so the ring's path is
+      unchanged
+P8    clock trees: leaf clusters filled toward the fanout   ..       about 0.3
+      limit of 8, from the tree's fanout histogram
 ====  ====================================================  =======  ============
 
-P1 to P6 add up to about 2.3 mW, less about 0.1 mW for the new gates, so
-the figure is expected near 38 mW. The goal asks for 4.03 mW off a figure
-in which 20.9 mW (the analog pads' open pins and the PLL's second count)
-and 3.7 mW (output pads) cannot move, leaving about 10.5 mW of standard
-cells and SRAMs, of which 4.03 mW is 38%. Further attempts, each judged at
-placement with the workload's activity, take the clock network above the
-gates and the size of data buffers. The SRAM accesses were examined: the
-gradient SRAM is already read once per record pair, the flow SRAM reads and
-writes each point once per iteration, and the SRAM clock stops outside
-passes, so no access is skipped.
+P1 to P6 (first attempt) add up to about 2.3 mW, less about 0.1 mW for the
+new gates. P7 (second attempt) and P8 (third) add about 0.7 mW, for a
+figure near 37.2 mW. The goal asks for 4.03 mW off a figure of which 21.1
+mW (the open pads and the PLL's second count) and 3.7 mW (output pads)
+cannot move, 38% of the remaining 10.5 mW, so the three attempts are not
+expected to reach it. 10% of the figure without the open pads' 16.33 mW is
+2.38 mW. Each attempt is judged at placement with the workload's activity
+before it is routed, and the one with the lowest figure is routed and
+signed off. The SRAM accesses were examined from the RTL: the gradient SRAM
+is read once per record pair, the flow SRAM reads and writes each point
+once per iteration, and the SRAM clock stops outside passes, so no access
+is skipped.
 
-Every gated group has an assertion bound into the RTL, beside the gate:
-whenever the gate is closed on an edge, the value that the group would
-have loaded equals the value it holds, or the value is not read before the
-group next loads. The testbench runs these assertions on every run, and
-each has a bad input (an enable that misses a load) that must fail.
+Every gated group has a check bound into the RTL beside the gate (the
+bench's gate checks), which runs in every run of the bench. For P1 to P4,
+on every edge on which a gate is closed, the group's next value must equal
+the value it holds. For P5's write data, every record write must follow
+two edges with the gate open and every capture write one. For P5's read
+data, the SRAM's output must equal the held value on every SRAM clock edge
+with the gate closed. For P7, the tap after the store must equal that of a
+shift register of eight taps. Each check has a bad input, an enable that
+misses a load, which must fail.
 
 Resets
 ------
