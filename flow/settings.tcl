@@ -60,8 +60,8 @@ set utilization 0.52
 # clock tree, hold buffers and timing repair, over the scan-swapped cell area
 set growth_allowance 0.15
 # standard cells after synthesis and the scan swap, from which the outline was derived (r01, r23
-# and, for release 1.4, r33)
-set derived_cell_area [expr {$lane_count == 4 ? 564859.0 : ($level eq "lp" ? 688382.0 : 690967.0)}]
+# and, for release 1.4, r34)
+set derived_cell_area [expr {$lane_count == 4 ? 564859.0 : ($level eq "lp" ? 699163.0 : 690967.0)}]
 # side of the core in the plan, to which its coordinates refer
 set plan_core_side [expr {$lane_count == 4 ? 1920.0 : 2250.0}]
 # a whole number of sites and rows, and a die of whole microns for the pad fillers

@@ -171,3 +171,44 @@ bind wewak_lane wewak_write_data_check u_write_data_gate_check (
   .capture_write(capture_write),
   .load         (write_data_load)
 );
+
+// The lane's delay store and its two end registers must give the words that a shift register of COLS
+// taps gives. The store's turn restarts at a reset while a shift register would not, so the words
+// are compared from the COLS-th datapath edge after a reset on.
+module wewak_delay_check #(
+  parameter int TAPS = 8
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input logic [23:0] delay_in,
+  input logic [23:0] early,
+  input logic [23:0] own
+);
+
+  logic [23:0] shift [1:TAPS];
+  int          edges = 0;
+
+  always @(negedge rst_n) edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      if (edges >= TAPS) begin
+        assert (early === shift[TAPS - 1] && own === shift[TAPS])
+        else $error("%m: delay store gives %h and %h where a shift register gives %h and %h",
+                    early, own, shift[TAPS - 1], shift[TAPS]);
+      end
+      if (edges < TAPS) edges = edges + 1;
+    end
+    shift[1] <= delay_in;
+    for (int tap = 2; tap <= TAPS; tap++) shift[tap] <= shift[tap - 1];
+  end
+
+endmodule
+
+bind wewak_lane wewak_delay_check #(.TAPS(COLS)) u_delay_store_check (
+  .clk     (datapath_clk),
+  .rst_n   (rst_n),
+  .delay_in(delay_in),
+  .early   (delay_early),
+  .own     (own)
+);

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/wewak_capture.sv b/rtl/wewak_capture.sv
---- a/rtl/wewak_capture.sv	2026-12-23 09:11:29.455006947 +0000
-+++ b/rtl/wewak_capture.sv	2026-12-23 09:12:21.532991714 +0000
+--- a/rtl/wewak_capture.sv	2026-12-23 09:32:02.809100804 +0000
++++ b/rtl/wewak_capture.sv	2026-12-23 09:32:02.814376248 +0000
 @@ -75,13 +75,11 @@
        settings_pending <= 1'b0;
        settings_want    <= 1'b1;
@@ -118,8 +118,8 @@ diff -ruN a/rtl/wewak_capture.sv b/rtl/wewak_capture.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ruN a/rtl/wewak_core.sv b/rtl/wewak_core.sv
---- a/rtl/wewak_core.sv	2026-12-23 09:11:29.455464564 +0000
-+++ b/rtl/wewak_core.sv	2026-12-23 09:11:58.523915516 +0000
+--- a/rtl/wewak_core.sv	2026-12-23 09:32:02.810307863 +0000
++++ b/rtl/wewak_core.sv	2026-12-23 09:32:02.813783118 +0000
 @@ -166,6 +166,7 @@
      .clk         (clk_core),
      .rst_n       (core_rst_n),
@@ -129,8 +129,8 @@ diff -ruN a/rtl/wewak_core.sv b/rtl/wewak_core.sv
      .frames_done (frames_done),
      .overruns    (overruns),
 diff -ruN a/rtl/wewak_framer.sv b/rtl/wewak_framer.sv
---- a/rtl/wewak_framer.sv	2026-12-23 09:11:29.454912691 +0000
-+++ b/rtl/wewak_framer.sv	2026-12-23 09:12:09.728648809 +0000
+--- a/rtl/wewak_framer.sv	2026-12-23 09:32:02.808822793 +0000
++++ b/rtl/wewak_framer.sv	2026-12-23 09:32:02.814433295 +0000
 @@ -3,6 +3,7 @@
  ) (
    input  logic                clk,
@@ -352,8 +352,8 @@ diff -ruN a/rtl/wewak_framer.sv b/rtl/wewak_framer.sv
 +
  endmodule
 diff -ruN a/rtl/wewak_lane.sv b/rtl/wewak_lane.sv
---- a/rtl/wewak_lane.sv	2026-12-23 09:11:29.455352554 +0000
-+++ b/rtl/wewak_lane.sv	2026-12-23 09:12:26.257572078 +0000
+--- a/rtl/wewak_lane.sv	2026-12-23 09:32:02.810001840 +0000
++++ b/rtl/wewak_lane.sv	2026-12-23 09:32:02.813638868 +0000
 @@ -134,9 +134,22 @@
      high_pixel_mask <= record_write | (capture_write & capture_high);
    end
@@ -389,9 +389,78 @@ diff -ruN a/rtl/wewak_lane.sv b/rtl/wewak_lane.sv
      .enable      (gradient_enable),
      .read_enable (gradient_read_enable),
      .write_enable(gradient_write_enable),
+@@ -208,21 +223,59 @@
+     pixel <= current_pixel;
+   end
+ 
+-  // delay line of the old values, or of S and It in the gradient pass
++  // Delay line of the old values, or of S and It in the gradient pass. Its first COLS - 2 taps are a
++  // store whose words are written in turn, each word clocked only in its turn, so one word loads a
++  // cycle instead of every tap. The word about to be written passes to the last two taps, which stay
++  // registers, so the ring leaves from a register as before.
++  localparam int STORE_WORDS = COLS - 2;
++
++  logic [23:0]            delay_in;
++  logic [23:0]            store [STORE_WORDS];
++  logic [STORE_WORDS-1:0] store_turn;
++  logic [23:0]            store_out;
++  logic [23:0]            delay_early;
++  logic [23:0]            own;
++
++  assign delay_in = gradient_active ? {7'd0, read_sum, read_change} : flow_data[31:8];
++
++  // one word's turn a cycle, around the store
++  always_ff @(posedge datapath_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      store_turn <= STORE_WORDS'(1);
++    end else begin
++      store_turn <= {store_turn[STORE_WORDS-2:0], store_turn[STORE_WORDS-1]};
++    end
++  end
++
++  for (genvar word = 0; word < STORE_WORDS; word++) begin : store_words
++    logic word_clk;
+ 
+-  logic [23:0] delay [1:COLS];
+-  logic [23:0] own;
++    wewak_clock_gate word_gate (
++      .clk      (datapath_clk),
++      .enable   (store_turn[word]),
++      .scan_en  (scan_en),
++      .gated_clk(word_clk)
++    );
+ 
+-  always_ff @(posedge datapath_clk) begin
+-    delay[1] <= gradient_active ? {7'd0, read_sum, read_change} : flow_data[31:8];
+-    for (int tap = 2; tap <= COLS; tap++) begin
+-      delay[tap] <= delay[tap - 1];
++    always_ff @(posedge word_clk) begin
++      store[word] <= delay_in;
+     end
+   end
+ 
+-  assign own = delay[COLS];
++  always_comb begin
++    store_out = 24'd0;
++    for (int word = 0; word < STORE_WORDS; word++) begin
++      store_out = store_out | (store_turn[word] ? store[word] : 24'd0);
++    end
++  end
++
++  always_ff @(posedge datapath_clk) begin
++    delay_early <= store_out;
++    own <= delay_early;
++  end
++
+   assign ring_value = own;
+-  assign ring_early = delay[COLS - 1];
++  assign ring_early = delay_early;
+ 
+   // the wrap from the last lane reaches lane 0 one point late
+   logic [23:0] left;
 diff -ruN a/rtl/wewak_sequencer.sv b/rtl/wewak_sequencer.sv
---- a/rtl/wewak_sequencer.sv	2026-12-23 09:11:29.455427695 +0000
-+++ b/rtl/wewak_sequencer.sv	2026-12-23 09:11:52.705585316 +0000
+--- a/rtl/wewak_sequencer.sv	2026-12-23 09:32:02.810177419 +0000
++++ b/rtl/wewak_sequencer.sv	2026-12-23 09:32:02.814188527 +0000
 @@ -3,6 +3,7 @@
  ) (
    input  logic              clk,
@@ -895,8 +964,8 @@ diff -ruN a/rtl/wewak_sequencer.sv b/rtl/wewak_sequencer.sv
 +
  endmodule
 diff -ruN a/rtl/wewak_solver.sv b/rtl/wewak_solver.sv
---- a/rtl/wewak_solver.sv	2026-12-23 09:11:29.455149754 +0000
-+++ b/rtl/wewak_solver.sv	2026-12-23 09:11:58.524090212 +0000
+--- a/rtl/wewak_solver.sv	2026-12-23 09:32:02.809542100 +0000
++++ b/rtl/wewak_solver.sv	2026-12-23 09:32:02.814320664 +0000
 @@ -50,6 +50,7 @@
    ) sequencer (
      .clk               (clk),
@@ -914,8 +983,8 @@ diff -ruN a/rtl/wewak_solver.sv b/rtl/wewak_solver.sv
      .rows        (rows),
      .lane_values (lane_values),
 diff -ruN a/rtl/wewak_sram_gradient.sv b/rtl/wewak_sram_gradient.sv
---- a/rtl/wewak_sram_gradient.sv	2026-12-23 09:11:29.454975178 +0000
-+++ b/rtl/wewak_sram_gradient.sv	2026-12-23 09:12:26.257304257 +0000
+--- a/rtl/wewak_sram_gradient.sv	2026-12-23 09:32:02.808905619 +0000
++++ b/rtl/wewak_sram_gradient.sv	2026-12-23 09:32:02.813959639 +0000
 @@ -1,5 +1,7 @@
  module wewak_sram_gradient (
    input  logic        clk,
@@ -946,8 +1015,8 @@ diff -ruN a/rtl/wewak_sram_gradient.sv b/rtl/wewak_sram_gradient.sv
    end
  
 diff -ruN a/rtl/wewak_status.sv b/rtl/wewak_status.sv
---- a/rtl/wewak_status.sv	2026-12-23 09:11:29.455216559 +0000
-+++ b/rtl/wewak_status.sv	2026-12-23 09:11:56.228404911 +0000
+--- a/rtl/wewak_status.sv	2026-12-23 09:32:02.809645463 +0000
++++ b/rtl/wewak_status.sv	2026-12-23 09:32:02.813737192 +0000
 @@ -2,6 +2,7 @@
    input  logic        clk,
    input  logic        rst_n,
