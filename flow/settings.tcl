@@ -228,6 +228,11 @@ set cts_cluster_diameter 50
 # bound on the skew that a tree builder may spend on data paths, where it does so
 set cts_max_skew 0.3
 set cts_options {}
+# In release 1.4 a leaf cluster may span 100 um. At 50 um the lanes' flip-flops lie too far apart
+# for the fanout limit to bind, and r34's clk_core tree drove 3.6 sinks a leaf on the mean.
+if {$level eq "lp"} {
+    set cts_cluster_diameter 100
+}
 # Useful skew at 134.4 MHz: the flow SRAM's clock-to-output leaves its read into the data register
 # about 20 ps short, so those registers take their clock one delay cell later than the SRAM.
 set useful_skew_registers {}
