@@ -863,3 +863,38 @@ a second reviewer, who found L8 onward.
      - The plan says so, and r32 gives each SRAM's power from its access
        counts and the Liberty's energies.
      - runs/r32
+   * - L8
+     - The plan did not say whether P7's turn has a reset. Without one the
+       turn stays unknown in four-state simulation, and the tap with it.
+       With a reset on the lane's reset, a core reset between passes
+       reorders the store against a shift register, so a check of the
+       taps against a shift register on every edge fails for up to seven
+       edges that no pass uses.
+     - serious as written
+     - The turn is reset with the lane. The check compares the taps from
+       the COLS-th datapath edge after a reset on.
+     - The delay store check in every bench run, the reset runs
+       included; the bad input delay_store (a turn that skips a word)
+       fails on the workload
+   * - L9
+     - P7 was written for six lanes: six words, two registers and eight
+       taps. At four lanes (COLS 12) the same words would give the lane's
+       own value four points early, and a check of eight taps would pass
+       it.
+     - minor
+     - The store holds COLS - 2 words and the check takes COLS taps, both
+       from the lane's parameter. Release 3.0 does not take these
+       patches.
+     - The RTL's parameters and the check's binding
+   * - L10
+     - P8 named no change of the flow. The tree builder's log showed its
+       leaves aiming at a slew of 185 ps, and the reviewer estimated at
+       most 0.26 mW from filling every leaf to the fanout limit of 8.
+     - minor
+     - Measured on the second attempt's placement: with the leaves aiming
+       at 350 ps the clk_core tree grew from 2,016 to 2,131 buffers, so
+       the slew did not bind. With a cluster span of 100 um instead of 50
+       it fell to 1,194 buffers (936 leaves against 1,538) and clk_pix's
+       from 743 to 478, at the same skew. P8 is that span.
+     - The clock tree figures and the power of the third attempt (run
+       r35)

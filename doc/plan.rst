@@ -777,13 +777,15 @@ P5    each lane: gradient write data (gradient pass or      768      0.41
       capture write); gradient read data (the edge after
       a read)
 P6    clock network behind the new gates                    ..       about 0.5
-P7    each lane: the first six words of the delay line      864      about 0.4
-      become a store written in turn, each word behind its
-      own gate, so that one word loads a cycle; the last
-      two taps stay registers, so the ring's path is
-      unchanged
-P8    clock trees: leaf clusters filled toward the fanout   ..       about 0.3
-      limit of 8, from the tree's fanout histogram
+P7    each lane: the first COLS - 2 taps of the delay       864      about 0.4
+      line (six at six lanes) become a store of words
+      written in turn, each word behind its own gate on
+      the datapath clock, so that one word loads a cycle;
+      the last two taps stay registers, so the ring's path
+      is unchanged, and the turn is reset with the lane
+P8    clock trees: leaf clusters may span 100 um instead    ..       about 0.3
+      of 50, so that they fill toward the fanout limit of
+      8
 ====  ====================================================  =======  ============
 
 P1 to P6 (first attempt) add up to about 2.3 mW, less about 0.1 mW for the
@@ -805,8 +807,9 @@ on every edge on which a gate is closed, the group's next value must equal
 the value it holds. For P5's write data, every record write must follow
 two edges with the gate open and every capture write one. For P5's read
 data, the SRAM's output must equal the held value on every SRAM clock edge
-with the gate closed. For P7, the tap after the store must equal that of a
-shift register of eight taps. Each check has a bad input, an enable that
+with the gate closed. For P7, the last two taps must equal those of a
+shift register of COLS taps, from the COLS-th datapath edge after a reset
+on, since the turn restarts at a reset and a shift register would not. Each check has a bad input, an enable that
 misses a load, which must fail.
 
 Resets
