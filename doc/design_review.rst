@@ -898,3 +898,17 @@ a second reviewer, who found L8 onward.
        from 743 to 478, at the same skew. P8 is that span.
      - The clock tree figures and the power of the third attempt (run
        r35)
+   * - L11
+     - The first RTL of P7 kept the turn as a one-hot ring that the reset
+       set to the first word. In the sign-off's two-state simulator the
+       reset is low from time zero, so the register on the stopped
+       datapath clock saw no reset edge and no clock edge, kept 0, and
+       the ring stayed empty. The store then held nothing and 8 of the
+       17 bench runs failed on the flow bytes, while the four-state
+       simulator, which sees the reset's first edge, passed all 13 of its
+       runs.
+     - serious
+     - The turn is a count whose reset value is 0, so it starts right
+       whatever the simulator does with a reset that never changes.
+     - The sign-off's bench (``make lp-signoff-ci``, in CI): 17 of 17,
+       with the delay store check, which had named the empty store

@@ -782,7 +782,8 @@ P7    each lane: the first COLS - 2 taps of the delay       864      about 0.4
       written in turn, each word behind its own gate on
       the datapath clock, so that one word loads a cycle;
       the last two taps stay registers, so the ring's path
-      is unchanged, and the turn is reset with the lane
+      is unchanged, and the turn is a count that the lane's
+      reset clears
 P8    clock trees: leaf clusters may span 100 um instead    ..       about 0.3
       of 50, so that they fill toward the fanout limit of
       8

@@ -353,7 +353,7 @@ diff -ruN a/rtl/wewak_framer.sv b/rtl/wewak_framer.sv
  endmodule
 diff -ruN a/rtl/wewak_lane.sv b/rtl/wewak_lane.sv
 --- a/rtl/wewak_lane.sv	2026-12-23 09:32:02.810001840 +0000
-+++ b/rtl/wewak_lane.sv	2026-12-23 09:32:02.813638868 +0000
++++ b/rtl/wewak_lane.sv	2026-12-23 09:49:41.356748988 +0000
 @@ -134,9 +134,22 @@
      high_pixel_mask <= record_write | (capture_write & capture_high);
    end
@@ -389,43 +389,47 @@ diff -ruN a/rtl/wewak_lane.sv b/rtl/wewak_lane.sv
      .enable      (gradient_enable),
      .read_enable (gradient_read_enable),
      .write_enable(gradient_write_enable),
-@@ -208,21 +223,59 @@
+@@ -208,21 +223,60 @@
      pixel <= current_pixel;
    end
  
 -  // delay line of the old values, or of S and It in the gradient pass
 +  // Delay line of the old values, or of S and It in the gradient pass. Its first COLS - 2 taps are a
-+  // store whose words are written in turn, each word clocked only in its turn, so one word loads a
-+  // cycle instead of every tap. The word about to be written passes to the last two taps, which stay
-+  // registers, so the ring leaves from a register as before.
++  // store whose words are written in turn, each word clocked only in its turn of a pass, so one word
++  // loads a cycle instead of every tap. The word about to be written passes to the last two taps,
++  // which stay registers, so the ring leaves from a register as before.
 +  localparam int STORE_WORDS = COLS - 2;
++  localparam int WORD_BITS = $clog2(STORE_WORDS);
 +
-+  logic [23:0]            delay_in;
-+  logic [23:0]            store [STORE_WORDS];
-+  logic [STORE_WORDS-1:0] store_turn;
-+  logic [23:0]            store_out;
-+  logic [23:0]            delay_early;
-+  logic [23:0]            own;
++  logic [23:0]          delay_in;
++  logic [23:0]          store [STORE_WORDS];
++  logic [WORD_BITS-1:0] store_word;
++  logic [23:0]          store_out;
++  logic [23:0]          delay_early;
++  logic [23:0]          own;
 +
 +  assign delay_in = gradient_active ? {7'd0, read_sum, read_change} : flow_data[31:8];
 +
-+  // one word's turn a cycle, around the store
++  // the word whose turn it is, around the store
 +  always_ff @(posedge datapath_clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      store_turn <= STORE_WORDS'(1);
++      store_word <= '0;
++    end else if (store_word == WORD_BITS'(STORE_WORDS - 1)) begin
++      store_word <= '0;
 +    end else begin
-+      store_turn <= {store_turn[STORE_WORDS-2:0], store_turn[STORE_WORDS-1]};
++      store_word <= store_word + 1'b1;
 +    end
 +  end
-+
-+  for (genvar word = 0; word < STORE_WORDS; word++) begin : store_words
-+    logic word_clk;
  
 -  logic [23:0] delay [1:COLS];
 -  logic [23:0] own;
++  for (genvar word = 0; word < STORE_WORDS; word++) begin : store_words
++    logic        word_clk;
++    logic [23:0] word_value;
++
 +    wewak_clock_gate word_gate (
-+      .clk      (datapath_clk),
-+      .enable   (store_turn[word]),
++      .clk      (clk),
++      .enable   (datapath_enable && store_word == WORD_BITS'(word)),
 +      .scan_en  (scan_en),
 +      .gated_clk(word_clk)
 +    );
@@ -435,23 +439,20 @@ diff -ruN a/rtl/wewak_lane.sv b/rtl/wewak_lane.sv
 -    for (int tap = 2; tap <= COLS; tap++) begin
 -      delay[tap] <= delay[tap - 1];
 +    always_ff @(posedge word_clk) begin
-+      store[word] <= delay_in;
++      word_value <= delay_in;
      end
-   end
- 
--  assign own = delay[COLS];
-+  always_comb begin
-+    store_out = 24'd0;
-+    for (int word = 0; word < STORE_WORDS; word++) begin
-+      store_out = store_out | (store_turn[word] ? store[word] : 24'd0);
-+    end
++
++    assign store[word] = word_value;
 +  end
++
++  assign store_out = store[store_word];
 +
 +  always_ff @(posedge datapath_clk) begin
 +    delay_early <= store_out;
 +    own <= delay_early;
-+  end
-+
+   end
+ 
+-  assign own = delay[COLS];
    assign ring_value = own;
 -  assign ring_early = delay[COLS - 1];
 +  assign ring_early = delay_early;
