@@ -71,23 +71,24 @@ equiv-placed: $(LAYOUT_PLACED_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_PLACED_NETLIST) EQUIV_DIR=$(SYNTH_DIR)/equiv_placed "EQUIV_CONSTANTS=scan_en: 0, test_mode: 0"
 
 # The whole sign-off of the two grades on sale, release 1.3, ECO 2 on the spare cells at 115.2 MHz,
-# and release 2.0 at 134.4 MHz, and of the four-lane derivative of release 3.0. The layouts are built
-# first, which builds those of releases 1.0 to 1.2 on the way, and the final DEFs of 1.0 to 1.3 and
-# 2.0 are held to their recorded sums. Then each
-# database gets the project's own checks beside every check of the sign-off command, since the
-# idle-power simulation alone takes most of an hour. Three sign-off runs side by side ran out of
-# 47 GB of memory, so 3.0's runs after the other two. Last come the worst paths on each run's
+# and release 2.0 at 134.4 MHz, of the four-lane derivative of release 3.0 and of release 1.4. The
+# layouts are built first, which builds those of releases 1.0 to 1.2 on the way, and the final DEFs
+# are held to their recorded sums. Then each database gets the project's own checks beside every
+# check of the sign-off command, since the idle-power simulation alone takes most of an hour. Three
+# sign-off runs side by side ran out of 47 GB of memory, so those of 3.0 and 1.4 run after the
+# other two. Last come the worst paths on each run's
 # parasitics. signoff-1.0, signoff-1.1 and signoff-1.2 sign off the earlier releases the same way.
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 own-checks signoff-run check-release-defs check-release-defs-bad
 
-signoff: $(ECO2_GDS) $(ECO2_MASKS) $(G134_GDS) $(LANE4_GDS)
+signoff: $(ECO2_GDS) $(ECO2_MASKS) $(G134_GDS) $(LANE4_GDS) $(LP_GDS)
 	$(MAKE) check-release-defs
 	$(MAKE) -j 12 eco2-own-checks eco2-signoff-run g134-own-checks g134-signoff-run lane4-own-checks \
-		lane4-density-margins lane4-density-margins-bad
-	$(MAKE) lane4-signoff-run
+		lane4-density-margins lane4-density-margins-bad lp-own-checks
+	$(MAKE) -j 12 lane4-signoff-run lp-signoff-run lp-density-margins lp-density-margins-bad lp-antenna-strict
 	$(MAKE) eco2-worst-paths
 	$(MAKE) g134-worst-paths
 	$(MAKE) lane4-worst-paths
+	$(MAKE) lp-worst-paths
 	$(MAKE) lane4-clock-outputs
 	$(MAKE) lane4-unit-placement
 

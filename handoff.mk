@@ -3,7 +3,7 @@
 # spare cells, with RELEASE=3.0 the four-lane derivative, or with RELEASE=1.2, 1.1 or 1.0 an earlier
 # die. Releases 1.2 and 2.0 add the list of spare cells, and release 1.3 that list and the changed
 # masks. Release 3.0 adds its spare list, a pad list, and the sign-off run's parasitics of each
-# corner in place of the flow's one SPEF.
+# corner in place of the flow's one SPEF, and release 1.4 its spare list and those parasitics.
 RELEASE ?= 2.0
 
 ifeq ($(RELEASE),1.0)
@@ -77,8 +77,21 @@ SIGNOFF_OUT        ?= $(LANE4_SIGNOFF_OUT)
 IDLE_POWER_OUT     ?= $(LANE4_CHECKS_DIR)/idle_power
 HANDOFF_EXTRA      := spares pads
 HANDOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
+else ifeq ($(RELEASE),1.4)
+HANDOFF_LAYOUT     := $(LP_LAYOUT_DIR)
+HANDOFF_GDS        := $(LP_GDS)
+HANDOFF_DEF        := $(LP_FINAL_DEF)
+HANDOFF_CHAINS     := $(LP_CHAINS)
+HANDOFF_CONFIG     := $(LP_CONFIG)
+HANDOFF_SDC_FUNC   := $(LP_SDC_FUNC)
+HANDOFF_SDC_SHIFT  := $(LP_SDC_SHIFT)
+HANDOFF_SDC_CAPTURE := $(LP_SRC)/constraints/wewak_capture.sdc
+SIGNOFF_OUT        ?= $(LP_SIGNOFF_OUT)
+IDLE_POWER_OUT     ?= $(LP_CHECKS_DIR)/idle_power
+HANDOFF_EXTRA      := spares
+HANDOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 2.0 or 3.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 2.0 or 3.0, not $(RELEASE))
 endif
 
 HANDOFF_DIR    ?= $(BUILD)/handoff/$(RELEASE)
