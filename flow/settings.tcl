@@ -61,7 +61,7 @@ set utilization 0.52
 set growth_allowance 0.15
 # standard cells after synthesis and the scan swap, from which the outline was derived (r01, r23
 # and, for release 1.4, r34)
-set derived_cell_area [expr {$lane_count == 4 ? 564859.0 : ($level eq "lp" ? 699163.0 : 690967.0)}]
+set derived_cell_area [expr {$lane_count == 4 ? 564859.0 : ($level eq "lp" ? 699302.0 : 690967.0)}]
 # side of the core in the plan, to which its coordinates refer
 set plan_core_side [expr {$lane_count == 4 ? 1920.0 : 2250.0}]
 # a whole number of sites and rows, and a die of whole microns for the pad fillers
@@ -260,6 +260,11 @@ set hold_margin 0.1
 # Metal1 keeps most of its tracks for pin access. Metal2 at 0.55 and Metal3 at 0.45 left a few edges
 # over capacity at the SRAM pin edges, where the router ends its rounds early.
 set route_layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+# In release 1.4 the tree's wider leaf clusters and the gates of the gradient SRAM's data registers
+# left three edges at lane 0's gradient SRAM pins one Metal2 track over (r35), so Metal2 keeps less.
+if {$level eq "lp"} {
+    set route_layer_adjustments {Metal1 0.8 Metal2 0.35 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+}
 set route_congestion_iterations 100
 set diode_master sg13g2_antennanp
 set antenna_margin 30
