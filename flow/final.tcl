@@ -15,7 +15,7 @@ foreach net_name {VDD VSS VDDA VSSA} {
 }
 
 # fillers change no wire, so the router's markers are those that the routed repair left
-set markers [dict get [lindex [read_stage_metrics 12_eco] 0] drc]
+set markers [dict get [lindex [read_stage_metrics [setting_from_env LAYOUT_ROUTE_END 12_eco]] 0] drc]
 set antennas [check_antennas -report_file $layout_dir/final_antennas.rpt]
 
 # the scan enable reaches every scan flop and clock gate through buffers alone

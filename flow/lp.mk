@@ -69,7 +69,11 @@ $(LP_LAYOUT_DIR)/12_eco.inputs: flow/eco.tcl $(LAYOUT_SCRIPTS) $(LP_LAYOUT_DIR)/
 $(LP_LAYOUT_DIR)/12_eco.odb $(LP_LAYOUT_DIR)/12_eco.def &: $(LP_LAYOUT_DIR)/12_eco.inputs
 	$(LP_STAGE_ENV) PNR_HOOKS=$(PNR_ECO_HOOKS) $(PNR_CMD) flow/eco.tcl > $(LP_LAYOUT_DIR)/eco.log 2>&1 \
 		|| { tail -30 $(LP_LAYOUT_DIR)/eco.log; exit 1; }
-$(eval $(call lp_stage,13_fill,fill,12_eco))
+# The sign-off's extraction leaves out the router's patches, and read the spare tie net below as split
+# though its wires join (r36), so it is routed again after the routed repair.
+LP_STAGE_ENV += LAYOUT_ROUTE_END=12_reroute LAYOUT_REROUTE_NETS=spare_c25_tie_1_lo
+$(eval $(call lp_stage,12_reroute,reroute,12_eco,flow/lp.mk))
+$(eval $(call lp_stage,13_fill,fill,12_reroute))
 $(eval $(call lp_stage,final,final,13_fill,$(LP_TIMING),$(LP_LAYOUT_DIR)/final.views $(LP_LAYOUT_DIR)/final.v $(LP_LAYOUT_DIR)/final.spef))
 
 $(LP_GDS): $(LP_FINAL_DEF) $(LP_LAYOUT_DIR)/final.views flow/gds.py flow/gds_fill.py
