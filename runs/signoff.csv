@@ -99,6 +99,26 @@ wewak-eco2,setup_slack_ns,1.18568
 wewak-eco2,synth_cells,33726
 wewak-eco2,timed_endpoints,34616
 wewak-eco2,wire_length_um,2.75275e+06
+wewak-lp,bench_idle_end_ns,6.59537e+06
+wewak-lp,bench_idle_start_ns,3.44694e+06
+wewak-lp,bench_latency_ns,824388
+wewak-lp,bench_solve_cycles,73728
+wewak-lp,bench_solve_end_ns,7.24537e+06
+wewak-lp,bench_solve_start_ns,6.66537e+06
+wewak-lp,cell_area_um2,821754
+wewak-lp,core_area_um2,5.14382e+06
+wewak-lp,die_area_um2,9.10832e+06
+wewak-lp,excepted_endpoints,745
+wewak-lp,exceptions,27
+wewak-lp,hold_slack_ns,0.088895
+wewak-lp,max_delays_ns,54.72
+wewak-lp,multicycles,6
+wewak-lp,period_ns,52.08
+wewak-lp,power_mw,36.8385
+wewak-lp,setup_slack_ns,1.05794
+wewak-lp,synth_cells,34545
+wewak-lp,timed_endpoints,34920
+wewak-lp,wire_length_um,2.86422e+06
 wewak-spares,bench_idle_end_ns,6.59537e+06
 wewak-spares,bench_idle_start_ns,3.44694e+06
 wewak-spares,bench_latency_ns,824388
