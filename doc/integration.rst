@@ -39,6 +39,13 @@ and pad centres, and its PLL, scan chains and spare cells have places of
 their own. `Release 3.0 die`_ gives these with the figures of its
 signed-off die in run r31.
 
+Release 1.4 has the function, clocks, pads and timing at the pins of
+release 1.3 with less power, on a layout of its own on 1.0's floorplan.
+Groups of registers that hold are clocked only when they load, and each
+lane's delay line is a store written a word at a time (Wewak-OFP
+specification, Power recovery of release 1.4). To the board it differs
+from 1.3 only in its supply current, given in `Release 1.4 power`_.
+
 Pads
 ----
 
@@ -1052,6 +1059,34 @@ least 0 ns, with this slack in the sign-off (``clk_flow`` path group):
 
 The sensor inputs keep their budgets of 2 to 12 ns after pix_clk, with a
 setup slack of +9.513 ns and a hold slack of +3.221 ns at slow (run r31).
+
+Release 1.4 power
+-----------------
+
+Power of the core and I/O supplies from the workload's activity on each
+release's routed netlist with its SPEF (runs r32 and r35), in mW. The PLL's
+own supply adds its 4.8 mW (4 mA at 1.2 V) to each figure, and the output
+pads' share is that of the board's 10 pF on every output, mostly flow_clk.
+Capturing is a frame captured with no pass running; solving is a pass of
+256 iterations over 36 rows.
+
+=================  ==========  ==========  ==========  ==========
+state              1.3 typ     1.4 typ     1.3 slow    1.4 slow
+=================  ==========  ==========  ==========  ==========
+capturing          13.29       11.20       11.33       9.65
+solving            147.47      130.75      121.04      107.76
+workload average   19.58       16.21       16.49       13.79
+=================  ==========  ==========  ==========  ==========
+
+The sign-off's own figure for the workload is 40.13 mW for 1.3 and 36.84 mW
+for 1.4. It holds 16.33 mW on the analog pads' unconnected padres pins and
+the PLL's 4.8 mW a second time, which the chip does not draw, and it
+weighs the SRAMs' access energies by their enables' duty cycles taken as
+independent, about 6 mW low over the workload. A supply should be sized
+from the table above with the SRAMs' counted energies added: about 26.3 mW
+for 1.3 and 22.9 mW for 1.4 at typical over the workload. In the solve
+the flow SRAMs are counted in full and the gradient SRAMs at about half,
+so the peak is about 12 mW above the solving figures.
 
 Hand-off views
 --------------
