@@ -285,6 +285,66 @@ Release 3.0
      - ``port-distance`` on 3.0's sources
      - build/port_distance/lane4
 
+Release 1.4
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - target
+     - action
+     - result
+   * - ``lp-src``
+     - the copy of the sources of release 1.4, ECO 2's patches and
+       eco/lp/ applied
+     - build/lp/src
+   * - ``lp-synth``
+     - synthesis of that copy
+     - build/lp/synth/wewak_chip.v
+   * - ``lp-equiv``
+     - equivalence of that netlist with the copy's RTL
+     - exit 0 on a proof
+   * - ``lp-signoff-ci``
+     - the sign-off's lock, design and bench checks of 1.4, the gate
+       checks bound in every run
+     - build/signoff/lp_ci
+   * - ``lp-bench-sim``
+     - every bench run with the gate checks in the four-state simulator
+     - build/lp/bench_sim
+   * - ``lp-bench-bad-inputs``
+     - each patch of tests/cases/lp_gate_*.patch, an enable that misses a
+       load, must fail its run and name its group
+     - build/lp/bench_sim/bad_inputs
+   * - ``lp-place``, ``lp-cts``, ``lp-layout``, ``lp-gds``
+     - the layout of 1.4 to placement, clock tree, final DEF and GDS,
+       with the stage 12_reroute
+     - build/lp/layout
+   * - ``lp-signoff-early``, ``lp-check-floorplan``, ``lp-equiv-placed``
+     - the early sign-off, the floorplan rules and the placed netlist's
+       equivalence, as in CI
+     - exit 0
+   * - ``lp-signoff-run``
+     - the whole sign-off of 1.4
+     - build/signoff/wewak-lp
+   * - ``lp-own-checks``
+     - scan shift, the four-state reset check, capture timing, idle power
+       and its bad input, the floorplan rules on the routed die, the
+       spare check and its bad inputs, and the gate checks' bad inputs
+     - build/lp/checks
+   * - ``lp-density-margins``, ``lp-density-margins-bad``
+     - the fill's density margins on 1.4's GDS, and a GDS with one
+       window's Metal2 fill taken out, which must fail
+     - build/lp/checks/density
+   * - ``lp-antenna-strict``
+     - the stricter antenna deck on 1.4's GDS
+     - build/lp/checks/antenna_strict
+   * - ``lp-power-breakdown``, ``power-breakdown``, ``power-breakdown-bad``
+     - power by unit and group over the capturing and solve windows and
+       the workload, at typical and slow; the bad input opens one SRAM
+       clock pin and must stop the script
+     - build/lp/checks/power_breakdown
+
 Sign-off and CI
 ---------------
 
@@ -296,11 +356,11 @@ Sign-off and CI
      - action
      - result
    * - ``signoff``
-     - builds every database, holds the final DEFs of 1.0 to 1.3, 2.0 and
-       3.0 to runs/final_defs.sha256, and runs the project's checks and
-       the whole sign-off of releases 1.3, 2.0 and 3.0, with 3.0's density
-       margins
-     - build/signoff/wewak-eco2, wewak-134 and wewak-4lane
+     - builds every database, holds the recorded final DEFs to
+       runs/final_defs.sha256, and runs the project's checks and the
+       whole sign-off of releases 1.3, 2.0, 3.0 and 1.4, with the density
+       margins of 3.0 and 1.4 and 1.4's stricter antenna deck
+     - build/signoff/wewak-eco2, wewak-134, wewak-4lane and wewak-lp
    * - ``signoff-1.0``, ``signoff-1.1``, ``signoff-1.2``
      - the same for one of the earlier releases
      - build/signoff/wewak, wewak-eco1 or wewak-spares
@@ -317,7 +377,7 @@ Sign-off and CI
 - the lock, design and bench checks of the patched copies of ECO 1 and
   ECO 2, with the equivalence of their synthesized netlists, and ECO 2's
   extra bench
-- the lock, design and bench checks of releases 2.0 and 3.0, with their
+- the lock, design and bench checks of releases 2.0, 3.0 and 1.4, with their
   layouts through placement, early sign-off, floorplan rules and placed
   equivalence
 - the port distance at six and four lanes, with its bad inputs

@@ -1471,3 +1471,45 @@ items, and W3 to W12 concern release 3.0.
        scripts/gds_compare.py and scripts/gds_layers.py leave out.
      - r15
      - run record r15
+   * - W29
+     - Release 1.4's workload power by the sign-off's figure is 36.84 mW
+       against its goal of 36.1 mW after three attempts. The goal stays
+       open in the pending list, and 1.4 is not signed off on it.
+     - r33 to r36
+     - `Release 1.4 power`_
+   * - W30
+     - The sign-off's power figure gives the two analog pads' unconnected
+       padres pins the analyzer's default activity on their 15 pF at
+       3.3 V, 16.33 mW on every level, which no design draws. The
+       project's power breakdown counts nothing there.
+     - r32
+     - run record r32
+   * - W31
+     - Every level's configuration adds the PLL's 4.8 mW (macro_mw) to
+       the same 4.8 mW that its Liberty view states, so every sign-off
+       power figure counts the PLL twice. Release 1.4 keeps this so that
+       its goal compares with 1.3's figure.
+     - r32
+     - Wewak-OFP design review, Release 1.4, L6
+   * - W32
+     - The sign-off's extraction leaves out the router's patches. A net
+       joined through a patch alone then reads as split there, though
+       the sign-off's routing trace finds it whole. Release 1.4 routes
+       such nets again in a stage of its own, which names them; a
+       changed route can need another name.
+     - r36
+     - run record r36
+   * - W33
+     - The placement and clock-tree power figures of 1.4's three
+       attempts were made by hand with the idle-power check's own
+       simulation and power script on each stage's netlist and DEF. No
+       make target rebuilds them.
+     - r33 to r35
+     - run records r33 to r35
+   * - W34
+     - The four-state bench passed a delay store that the sign-off's
+       two-state bench failed, whose one-hot turn saw no reset edge. Only
+       the sign-off's bench, in CI, stands between such a fault and a
+       layout.
+     - r34
+     - Wewak-OFP design review, Release 1.4, L11
