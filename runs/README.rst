@@ -42,6 +42,10 @@ r28  d1a8e7d   3.0 unit placement    +1.20       0         +0.093    n/a       0
 r29  43961e1   3.0 sign-off, PASS    +1.17       0         +0.096    3 [2]     0         53.0%  0.659 mm2      `r29_lane4_guided_layout.rst`_
 r30  b92f49a   3.0 fill margins      n/a         n/a       n/a       n/a       n/a       53.0%  0.659 mm2      `r30_lane4_fill_margins.rst`_
 r31  96716c8   release 3.0, PASS     +1.20       0         +0.093    n/a       0         53.0%  0.658 mm2      `r31_release_3_0.rst`_
+r32  96716c8   1.3 power breakdown   n/a         n/a       n/a       n/a       n/a       52.1%  0.812 mm2      `r32_power_breakdown_1_3.rst`_
+r33  a802931   1.4 placement, 1st    n/a         n/a       n/a       n/a       n/a       51.1%  0.761 mm2      `r33_lp_first_attempt.rst`_
+r34  fe98604   1.4 placement, 2nd    n/a         n/a       n/a       n/a       n/a       51.3%  0.771 mm2      `r34_lp_second_attempt.rst`_
+r35  a142c02   1.4 routed, 3rd       +1.04       0         +0.10     0         0         52.3%  n/a            `r35_lp_third_attempt.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
@@ -91,3 +95,7 @@ figures in the same run.
 .. _r29_lane4_guided_layout.rst: r29_lane4_guided_layout.rst
 .. _r30_lane4_fill_margins.rst: r30_lane4_fill_margins.rst
 .. _r31_release_3_0.rst: r31_release_3_0.rst
+.. _r32_power_breakdown_1_3.rst: r32_power_breakdown_1_3.rst
+.. _r33_lp_first_attempt.rst: r33_lp_first_attempt.rst
+.. _r34_lp_second_attempt.rst: r34_lp_second_attempt.rst
+.. _r35_lp_third_attempt.rst: r35_lp_third_attempt.rst
