@@ -142,10 +142,23 @@ module wewak_write_data_check (
   input logic rst_n,
   input logic record_write,
   input logic capture_write,
-  input logic load
+  input logic load,
+  input logic sram_clk,
+  input logic sram_write
 );
 
   logic load_before = 1'b0;
+  bit   loaded = 1'b0;
+
+  // The SRAM writes on the SRAM clock edge after the one that set its write enable, and only data
+  // that this earlier edge loaded.
+  always @(posedge sram_clk) begin
+    if (rst_n === 1'b1 && sram_write === 1'b1) begin
+      assert (loaded)
+      else $error("%m: the gradient SRAM writes on an edge after which its write data was not clocked");
+    end
+    loaded = (load === 1'b1);
+  end
 
   always @(posedge clk) begin
     if (rst_n === 1'b1) begin
@@ -169,7 +182,9 @@ bind wewak_lane wewak_write_data_check u_write_data_gate_check (
   .rst_n        (rst_n),
   .record_write (record_write),
   .capture_write(capture_write),
-  .load         (write_data_load)
+  .load         (write_data_load),
+  .sram_clk     (sram_clk),
+  .sram_write   (gradient_write_enable)
 );
 
 // The lane's delay store and its two end registers must give the words that a shift register of COLS
