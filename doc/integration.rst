@@ -1513,3 +1513,20 @@ items, and W3 to W12 concern release 3.0.
        layout.
      - r34
      - Wewak-OFP design review, Release 1.4, L11
+   * - W35
+     - At 1.4's release run the mutant check catches 27 of 30 mutants over
+       all modules (3 more proved equivalent) and 17 of 20 in control
+       logic (1 more equivalent), above its bars of 85% and 70%. The
+       survivors: the core reset synchronizer's second stage on an
+       inverted clock, the test clock mux's input inverted at the pixel
+       mux, bit 8 of lane 5's stage 4 product stuck at 1, the capture's
+       fval_last without reset, lane 3's gradient write enable stuck at
+       1, and the capture's FIFO handshake stuck in its restart logic.
+       With the project's bound checks, which do not count at a release,
+       the first two are caught by the PLL run, and lane 3's write
+       enable by a gate check added after r36 (the gradient SRAM writes
+       only data that the edge before loaded). The product bit, fval_last
+       and the restart logic survive every run, and no better test was
+       written for them.
+     - r36
+     - run record r36
