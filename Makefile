@@ -22,6 +22,7 @@ include g134.mk
 include lane4.mk
 include lp.mk
 include port_distance.mk
+include power.mk
 
 # checks that run on every landing, the patched copies of ECO 1 and ECO 2 with their synthesis, and
 # ECO 2's extra bench in the simulator; then the copies of release 2.0 and of the four-lane
@@ -96,10 +97,10 @@ signoff-1.2: $(SPARES_GDS)
 	$(MAKE) -j 10 spares-own-checks spares-signoff-run
 	$(MAKE) spares-worst-paths
 
-# the final DEFs of releases 1.0 to 1.3, 2.0 and 3.0 against the sums of their release runs
+# the final DEFs of releases 1.0 to 1.4, 2.0 and 3.0 against the sums of their release runs
 # (runs/final_defs.sha256)
 RELEASE_DEFS := $(LAYOUT_FINAL_DEF) $(ECO_FINAL_DEF) $(SPARES_FINAL_DEF) $(ECO2_FINAL_DEF) $(G134_FINAL_DEF) \
-                $(LANE4_FINAL_DEF)
+                $(LANE4_FINAL_DEF) $(LP_FINAL_DEF)
 
 check-release-defs: $(RELEASE_DEFS)
 	sha256sum --strict -c runs/final_defs.sha256
