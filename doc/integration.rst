@@ -1530,3 +1530,12 @@ items, and W3 to W12 concern release 3.0.
        written for them.
      - r36
      - run record r36
+   * - W36
+     - Release 1.4's fill keeps 0.73 points over the global Activ minimum
+       (35.73% against 35%) and 0.46 over the global GatPoly minimum
+       (15.46% against 15%), under the one point that the density-margin
+       check asks; every other rule keeps at least 2.3 points. 1.4 takes
+       the six-lane fill of 1.3 and 2.0. The four-lane die's wide tiles
+       out to the seal ring are the fix in view, not yet run.
+     - r36
+     - run record r36
