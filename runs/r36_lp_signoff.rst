@@ -116,3 +116,10 @@ the gradient SRAMs from 0.35 to 0.03 mW; slow corner 16.49 to 13.79 mW.
 
 The goal stays open (signoff/pending) after the three attempts. The
 released die is the third attempt's, the lowest figure.
+
+Hand-off: ``make handoff RELEASE=1.4`` built the set on the same clean
+build (GDS, LEF, Liberty of each corner from that corner's sign-off SPEF,
+netlist, SPEF per corner, SDC by mode with the model constraints, PLL
+views, scan chains, spare list, reports), and ``make handoff-check
+RELEASE=1.4`` read it back with 173 of 173 items passing and the spare
+list's 656 cells where the layout holds them.
