@@ -91,3 +91,11 @@ $(LP_ANTENNA)/antenna_strict.lyrdb: $(LP_GDS)
 lp-antenna-strict: $(LP_ANTENNA)/antenna_strict.lyrdb
 	$(ANTENNA_MARKERS) $< --output $(LP_ANTENNA)/markers.tsv > $(LP_ANTENNA)/markers.txt; \
 	code=$$?; cat $(LP_ANTENNA)/markers.txt; exit $$code
+
+# the level's power by unit and group over the capturing and solve windows and the workload, at the
+# typical and slow corners, from its routed netlist (about an hour, outside make signoff)
+.PHONY: lp-power-breakdown
+
+lp-power-breakdown:
+	$(MAKE) power-breakdown BREAKDOWN_NETLIST=$(LP_ROUTED_V) BREAKDOWN_SPEF=$(LP_LAYOUT_DIR)/final.spef \
+		BREAKDOWN_SOURCES=$(LP_SRC) BREAKDOWN_WORK=$(LP_CHECKS_DIR)/power_breakdown
