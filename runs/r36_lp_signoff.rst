@@ -56,6 +56,10 @@ view. They were not run, since a changed fill needs the whole sign-off
 again. ``lp-density-margins-bad`` was not run on 1.4; the script's bad
 input was seen to fail on 3.0 (r30).
 
+The stricter antenna deck found no marker on 1.4's GDS::
+
+    antenna markers: PASS, 0 markers, 0 above a metal ratio of 220 or of another rule
+
 Own checks on 1.4's routed die (second start):
 
 ========================================  ===========================================
