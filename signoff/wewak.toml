@@ -114,5 +114,5 @@ plusargs = ["+test=ring", "+test=pll"]
 
 [power]
 workload = "test=workload"
-# 4 mA at 1.2 V on the PLL's own supply
-macro_mw.wewak_pll = 4.8
+# The PLL's 4 mA at 1.2 V on its own supply is counted once, as the
+# cell_leakage_power (4.8 mW) of its Liberty views, which integration reads.

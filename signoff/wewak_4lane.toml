@@ -119,5 +119,5 @@ plusargs = ["+test=ring +cases=build/lane4/src/tests/cases", "+test=pll +cases=b
 # the runs carry the copy's cases folder in their names
 [power]
 workload = "test=workload,cases=cases"
-# 4 mA at 1.2 V on the PLL's own supply
-macro_mw.wewak_pll = 4.8
+# The PLL's 4 mA at 1.2 V on its own supply is counted once, as the
+# cell_leakage_power (4.8 mW) of its Liberty views, which integration reads.

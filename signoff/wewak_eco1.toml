@@ -117,8 +117,8 @@ plusargs = ["+test=ring +cases=build/eco1/src/tests/cases", "+test=pll +cases=bu
 # the runs carry the copy's cases folder in their names
 [power]
 workload = "test=workload,cases=cases"
-# 4 mA at 1.2 V on the PLL's own supply
-macro_mw.wewak_pll = 4.8
+# The PLL's 4 mA at 1.2 V on its own supply is counted once, as the
+# cell_leakage_power (4.8 mW) of its Liberty views, which integration reads.
 
 # the routed die of release 1.0, which the ECO changes only where its logic goes
 [frozen]
