@@ -84,7 +84,7 @@ equiv-placed: $(LAYOUT_PLACED_NETLIST)
 signoff: $(ECO2_GDS) $(ECO2_MASKS) $(G134_GDS) $(LANE4_GDS) $(LP_GDS)
 	$(MAKE) check-release-defs
 	$(MAKE) -j 12 eco2-own-checks eco2-signoff-run g134-own-checks g134-signoff-run lane4-own-checks \
-		lane4-density-margins lane4-density-margins-bad lp-own-checks
+		lane4-density-margins lane4-density-margins-bad lp-own-checks lp-power-goal lp-power-goal-bad
 	$(MAKE) -j 12 lane4-signoff-run lp-signoff-run lp-density-margins lp-density-margins-bad lp-antenna-strict
 	$(MAKE) eco2-worst-paths
 	$(MAKE) g134-worst-paths

@@ -93,9 +93,31 @@ lp-antenna-strict: $(LP_ANTENNA)/antenna_strict.lyrdb
 	code=$$?; cat $(LP_ANTENNA)/markers.txt; exit $$code
 
 # the level's power by unit and group over the capturing and solve windows and the workload, at the
-# typical and slow corners, from its routed netlist (about an hour, outside make signoff)
-.PHONY: lp-power-breakdown
+# typical and slow corners, from its routed netlist (about an hour)
+.PHONY: lp-power-breakdown lp-power-goal lp-power-goal-bad
+
+LP_BREAKDOWN := $(LP_CHECKS_DIR)/power_breakdown
 
 lp-power-breakdown:
 	$(MAKE) power-breakdown BREAKDOWN_NETLIST=$(LP_ROUTED_V) BREAKDOWN_SPEF=$(LP_LAYOUT_DIR)/final.spef \
-		BREAKDOWN_SOURCES=$(LP_SRC) BREAKDOWN_WORK=$(LP_CHECKS_DIR)/power_breakdown
+		BREAKDOWN_SOURCES=$(LP_SRC) BREAKDOWN_WORK=$(LP_BREAKDOWN)
+
+# The power goal on the project's terms, beside the sign-off's figure, which gives the analog pads'
+# unconnected padres pins the analyzer's default activity: the workload's power by the breakdown on
+# 1.4's routed netlist, the PLL once, the analog pads left out and the SRAM clock pins from their
+# counted edges, against 90% of release 1.3's by the same script (run r32), at typical and slow.
+LP_POWER_GOAL := $(LP_CHECKS_DIR)/power_goal
+
+lp-power-goal: $(LP_ROUTED_DEF)
+	$(MAKE) lp-power-breakdown
+	python3 scripts/power_goal.py --measured $(LP_BREAKDOWN)/power_breakdown.rst --reference $(POWER_REFERENCE) \
+		--reference-run r32 --share 0.9 > $(LP_POWER_GOAL).txt; code=$$?; cat $(LP_POWER_GOAL).txt; exit $$code
+
+# 1.3's own figures in 1.4's place must fail at both corners (exit 1).
+lp-power-goal-bad:
+	mkdir -p $(LP_CHECKS_DIR)
+	python3 scripts/power_goal.py --measured $(POWER_REFERENCE) --reference $(POWER_REFERENCE) \
+		--reference-run r32 --share 0.9 > $(LP_POWER_GOAL)_bad.txt; code=$$?; cat $(LP_POWER_GOAL)_bad.txt; \
+	test $$code -eq 1 || { echo "the power goal check gave $$code with release 1.3's figures as 1.4's"; exit 1; }; \
+	test $$(grep -c '^FAIL: workload at ' $(LP_POWER_GOAL)_bad.txt) -eq 2 \
+		|| { echo "the power goal check did not fail at both corners"; exit 1; }

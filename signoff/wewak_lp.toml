@@ -122,7 +122,9 @@ workload = "test=workload,cases=cases"
 # The PLL's 4 mA at 1.2 V on its own supply is counted once, as the
 # cell_leakage_power (4.8 mW) of its Liberty views, which integration reads.
 
-# workload power at most 90% of release 1.3's 40.13 mW (run r18)
+# Workload power at most 90% of release 1.3's, both with the PLL counted once: 1.3's level wewak-eco2
+# gives 35.334 mW at typ_1p20V_25C (signoff run --only power,ir on the clean build of r36, run r37;
+# 40.13 mW in r18 less the PLL's second 4.8 mW), and 0.9 x 35.334 = 31.80 mW.
 [[goal]]
 figure = "power_mw"
-max = 36.1
+max = 31.8
