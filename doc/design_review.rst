@@ -783,8 +783,8 @@ The power recovery of release 1.4 was reviewed on its plan (Wewak-OFP
 specification, Power recovery of release 1.4) before its RTL, by one
 reviewer with no part in the plan, with the requirements, the plan,
 release 1.3's RTL and the sign-off's power table of 1.3 (run r31). It found
-the cases L1 to L7. Measures P7 and P8, added after that review, went to
-a second reviewer, who found L8 onward.
+the cases V1 to V7. Measures P7 and P8, added after that review, went to
+a second reviewer, who found V8 onward.
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +795,7 @@ a second reviewer, who found L8 onward.
      - severity
      - fix
      - covered by
-   * - L1
+   * - V1
      - P1 to P6 bring the figure to about 37.9 mW, 1.8 mW above the goal.
        The clk_core root tree (1.09 mW, about 0.45 mW of it already in P6)
        and the data buffers (0.35 mW) cannot cover the gap; the rest is
@@ -808,7 +808,7 @@ a second reviewer, who found L8 onward.
        its best figure.
      - The placement figures of the three attempts and the routed figure
        (runs r33 onward)
-   * - L2
+   * - V2
      - P4 counted 71 flip-flops, but only 66 load at a frame start or a
        settings arrival. Gating ``end_rows`` (loaded at a frame end) with
        them would mark every frame of other than 36 rows incomplete and
@@ -819,7 +819,7 @@ a second reviewer, who found L8 onward.
      - The gate checks in the runs settings and sizes (other row counts),
        and the bad inputs frame and settings of ``make
        lp-bench-bad-inputs``
-   * - L3
+   * - V3
      - A pass lasts an odd number of cycles, so the odd slot flag is 1
        when a pass ends, and 1.3 clears it an edge later. An enable of
        "pass starting or running, or a tap set" holds it at 1.
@@ -829,7 +829,7 @@ a second reviewer, who found L8 onward.
        write needs.
      - The gate checks in every run; the bad input pass (the enable
        without the flag) fails on the workload
-   * - L4
+   * - V4
      - The plan said that the gradient SRAM is never written during a
        solve, but capture writes take its odd slots then.
      - minor
@@ -837,7 +837,7 @@ a second reviewer, who found L8 onward.
        writes.
      - The bad input write_data (the enable without capture writes) fails
        on the workload
-   * - L5
+   * - V5
      - Figures of the breakdown: 21.13 mW, not 20.9, for the open pads and
        the PLL's second count; 138 flip-flops are sg13g2_sdfrbpq_2; a
        holding flip-flop takes about 3.7 uW; the 0.93 mW above the gates
@@ -846,7 +846,7 @@ a second reviewer, who found L8 onward.
      - minor
      - The plan's figures are corrected, and r32 records the breakdown.
      - runs/r32
-   * - L6
+   * - V6
      - The PLL's second count is the project's setting, not a fixed cost.
        Taking it out of 1.4's configuration alone would meet the goal with
        no power saved.
@@ -854,7 +854,7 @@ a second reviewer, who found L8 onward.
      - 1.4's configuration keeps 1.3's accounting, and says so; the
        second count is listed open for every level.
      - signoff/wewak_lp.toml; the README's open items
-   * - L7
+   * - V7
      - The figure weighs SRAM access energies by the product of the
        enables' duty cycles, about 0.46 mW against about 6 mW from r11's
        windows, so no measure can be judged by the SRAM part of the
@@ -863,7 +863,7 @@ a second reviewer, who found L8 onward.
      - The plan says so, and r32 gives each SRAM's power from its access
        counts and the Liberty's energies.
      - runs/r32
-   * - L8
+   * - V8
      - The plan did not say whether P7's turn has a reset. Without one the
        turn stays unknown in four-state simulation, and the tap with it.
        With a reset on the lane's reset, a core reset between passes
@@ -876,7 +876,7 @@ a second reviewer, who found L8 onward.
      - The delay store check in every bench run, the reset runs
        included; the bad input delay_store (a turn that skips a word)
        fails on the workload
-   * - L9
+   * - V9
      - P7 was written for six lanes: six words, two registers and eight
        taps. At four lanes (COLS 12) the same words would give the lane's
        own value four points early, and a check of eight taps would pass
@@ -886,7 +886,7 @@ a second reviewer, who found L8 onward.
        from the lane's parameter. Release 3.0 does not take these
        patches.
      - The RTL's parameters and the check's binding
-   * - L10
+   * - V10
      - P8 named no change of the flow. The tree builder's log showed its
        leaves aiming at a slew of 185 ps, and the reviewer estimated at
        most 0.26 mW from filling every leaf to the fanout limit of 8.
@@ -898,7 +898,7 @@ a second reviewer, who found L8 onward.
        from 743 to 478, at the same skew. P8 is that span.
      - The clock tree figures and the power of the third attempt (run
        r35)
-   * - L11
+   * - V11
      - The first RTL of P7 kept the turn as a one-hot ring that the reset
        set to the first word. In the sign-off's two-state simulator the
        reset is low from time zero, so the register on the stopped

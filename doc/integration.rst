@@ -1490,7 +1490,7 @@ items, and W3 to W12 concern release 3.0.
        power figure counts the PLL twice. Release 1.4 keeps this so that
        its goal compares with 1.3's figure.
      - r32
-     - Wewak-OFP design review, Release 1.4, L6
+     - Wewak-OFP design review, Release 1.4, V6
    * - W32
      - The sign-off's extraction leaves out the router's patches. A net
        joined through a patch alone then reads as split there, though
@@ -1512,7 +1512,7 @@ items, and W3 to W12 concern release 3.0.
        the sign-off's bench, in CI, stands between such a fault and a
        layout.
      - r34
-     - Wewak-OFP design review, Release 1.4, L11
+     - Wewak-OFP design review, Release 1.4, V11
    * - W35
      - At 1.4's release run the mutant check catches 27 of 30 mutants over
        all modules (3 more proved equivalent) and 17 of 20 in control
