@@ -14,7 +14,7 @@ wewak,hold_slack_ns,0.088966
 wewak,max_delays_ns,54.72
 wewak,multicycles,6
 wewak,period_ns,52.08
-wewak,power_mw,39.7999
+wewak,power_mw,34.9999
 wewak,setup_slack_ns,1.1861
 wewak,synth_cells,33571
 wewak,timed_endpoints,34218
@@ -34,7 +34,7 @@ wewak-134,hold_slack_ns,0.092562
 wewak-134,max_delays_ns,53.48
 wewak-134,multicycles,6
 wewak-134,period_ns,52.08
-wewak-134,power_mw,41.2277
+wewak-134,power_mw,36.4277
 wewak-134,setup_slack_ns,0.107655
 wewak-134,synth_cells,33697
 wewak-134,timed_endpoints,34752
@@ -54,7 +54,7 @@ wewak-4lane,hold_slack_ns,0.09277
 wewak-4lane,max_delays_ns,54.72
 wewak-4lane,multicycles,6
 wewak-4lane,period_ns,52.08
-wewak-4lane,power_mw,40.9341
+wewak-4lane,power_mw,36.0227
 wewak-4lane,setup_slack_ns,1.19656
 wewak-4lane,synth_cells,25206
 wewak-4lane,timed_endpoints,30122
@@ -74,7 +74,7 @@ wewak-eco1,hold_slack_ns,0.088966
 wewak-eco1,max_delays_ns,54.72
 wewak-eco1,multicycles,6
 wewak-eco1,period_ns,52.08
-wewak-eco1,power_mw,39.8991
+wewak-eco1,power_mw,35.0991
 wewak-eco1,setup_slack_ns,1.1861
 wewak-eco1,synth_cells,33690
 wewak-eco1,timed_endpoints,34362
@@ -94,7 +94,7 @@ wewak-eco2,hold_slack_ns,0.091372
 wewak-eco2,max_delays_ns,54.72
 wewak-eco2,multicycles,6
 wewak-eco2,period_ns,52.08
-wewak-eco2,power_mw,40.1342
+wewak-eco2,power_mw,35.3342
 wewak-eco2,setup_slack_ns,1.18568
 wewak-eco2,synth_cells,33726
 wewak-eco2,timed_endpoints,34616
@@ -114,7 +114,7 @@ wewak-lp,hold_slack_ns,0.088895
 wewak-lp,max_delays_ns,54.72
 wewak-lp,multicycles,6
 wewak-lp,period_ns,52.08
-wewak-lp,power_mw,36.8385
+wewak-lp,power_mw,32.0385
 wewak-lp,setup_slack_ns,1.05794
 wewak-lp,synth_cells,34545
 wewak-lp,timed_endpoints,34920
@@ -134,7 +134,7 @@ wewak-spares,hold_slack_ns,0.091372
 wewak-spares,max_delays_ns,54.72
 wewak-spares,multicycles,6
 wewak-spares,period_ns,52.08
-wewak-spares,power_mw,40.1339
+wewak-spares,power_mw,35.3339
 wewak-spares,setup_slack_ns,1.18568
 wewak-spares,synth_cells,33690
 wewak-spares,timed_endpoints,34614
