@@ -76,8 +76,13 @@ $(eval $(call lp_stage,12_reroute,reroute,12_eco,flow/lp.mk))
 $(eval $(call lp_stage,13_fill,fill,12_reroute))
 $(eval $(call lp_stage,final,final,13_fill,$(LP_TIMING),$(LP_LAYOUT_DIR)/final.views $(LP_LAYOUT_DIR)/final.v $(LP_LAYOUT_DIR)/final.spef))
 
+# 1.4's cells fill the six-lane die more than 1.3's, and 1.3's fill left Activ at 35.73% and GatPoly
+# at 15.46% of the die against 35% and 15% (r36). The four-lane die's options fill the band between
+# the pads and the seal ring with Activ and GatPoly tiles as well (r30).
+LP_FILL_OPTIONS := -rd tiles=wide -rd short_bars=Metal2,Metal3 -rd clearance=bar -rd front_area=seal
+
 $(LP_GDS): $(LP_FINAL_DEF) $(LP_LAYOUT_DIR)/final.views flow/gds.py flow/gds_fill.py
-	$(call gds_steps,$(LP_LAYOUT_DIR))
+	$(call gds_steps,$(LP_LAYOUT_DIR),$(LP_FILL_OPTIONS))
 
 # the placed layout in CI: the early sign-off, the floorplan rules, and the placed, scan-stitched
 # netlist against the level's RTL in functional mode
