@@ -75,10 +75,11 @@ equiv-placed: $(LAYOUT_PLACED_NETLIST)
 # and release 2.0 at 134.4 MHz, of the four-lane derivative of release 3.0 and of release 1.4. The
 # layouts are built first, which builds those of releases 1.0 to 1.2 on the way, and the final DEFs
 # are held to their recorded sums. Then each database gets the project's own checks beside every
-# check of the sign-off command, since the idle-power simulation alone takes most of an hour. Three
-# sign-off runs side by side ran out of 47 GB of memory, so those of 3.0 and 1.4 run after the
-# other two. Last come the worst paths on each run's
-# parasitics. signoff-1.0, signoff-1.1 and signoff-1.2 sign off the earlier releases the same way.
+# check of the sign-off command, since the idle-power simulation and 1.4's power breakdown for its
+# power goal check take about an hour each. Three sign-off runs side by side ran out of 47 GB of
+# memory, so those of 3.0 and 1.4 run after the other two, with 1.4's density decks and antenna deck
+# (about 2 GB each). Last come the worst paths on each run's parasitics. signoff-1.0, signoff-1.1
+# and signoff-1.2 sign off the earlier releases the same way.
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 own-checks signoff-run check-release-defs check-release-defs-bad
 
 signoff: $(ECO2_GDS) $(ECO2_MASKS) $(G134_GDS) $(LANE4_GDS) $(LP_GDS)

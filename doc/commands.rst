@@ -344,6 +344,17 @@ Release 1.4
        the workload, at typical and slow; the bad input opens one SRAM
        clock pin and must stop the script
      - build/lp/checks/power_breakdown
+   * - ``lp-power-goal``, ``lp-power-goal-bad``
+     - the power goal on the project's terms, standing in for the
+       sign-off's figure: 1.4's workload by the breakdown, the PLL once,
+       the analog pads left out and the SRAM clock pins from their counted
+       edges, against 90% of 1.3's of run r32, at typical and slow; 1.3's
+       figures in 1.4's place must fail at both corners
+     - build/lp/checks/power_goal.txt
+   * - ``power-goal-reference``
+     - writes runs/r32_power_workload.rst, the lines of 1.3's breakdown
+       report of r32 that the power goal check reads
+     - runs/r32_power_workload.rst
 
 Sign-off and CI
 ---------------
@@ -359,7 +370,8 @@ Sign-off and CI
      - builds every database, holds the recorded final DEFs to
        runs/final_defs.sha256, and runs the project's checks and the
        whole sign-off of releases 1.3, 2.0, 3.0 and 1.4, with the density
-       margins of 3.0 and 1.4 and 1.4's stricter antenna deck
+       margins of 3.0 and 1.4, 1.4's power goal check and 1.4's
+       stricter antenna deck
      - build/signoff/wewak-eco2, wewak-134, wewak-4lane and wewak-lp
    * - ``signoff-1.0``, ``signoff-1.1``, ``signoff-1.2``
      - the same for one of the earlier releases
