@@ -55,3 +55,20 @@ lane4-bench-checks-bad-inputs: $(LANE4_SRC)/design.json
 		test $$code -eq 1 || { echo "$$name: the bench gave $$code"; exit 1; }; \
 		grep -qF "$$words" $(LANE4_SURVIVOR_DIR)/$$name.log || { echo "$$name: no '$$words' in the report"; exit 1; }; \
 	done
+
+# the rows of tests/cases/cell_checks_bad_inputs.tsv for the four-lane RTL, as lp-cell-checks-bad-inputs
+LANE4_CELL_BAD_DIR := $(LANE4_BENCH_DIR)/cell_bad_inputs
+
+.PHONY: lane4-cell-checks-bad-inputs
+
+lane4-cell-checks-bad-inputs: $(LANE4_SRC)/design.json
+	set -e; grep '^lane4	' tests/cases/cell_checks_bad_inputs.tsv | while IFS='	' read -r level name run words; do \
+		rm -rf $(LANE4_CELL_BAD_DIR)/$$name; mkdir -p $(LANE4_CELL_BAD_DIR)/$$name; \
+		cp -r $(LANE4_SRC)/rtl $(LANE4_CELL_BAD_DIR)/$$name/rtl; \
+		patch -s -d $(LANE4_CELL_BAD_DIR)/$$name -p1 < tests/cases/$$name.patch; \
+		code=0; $(BENCH_SIM) --config $(LANE4_CONFIG) --rtl $(LANE4_CELL_BAD_DIR)/$$name/rtl \
+			--run "extra/test=$$run,cases=$(LANE4_CASES)" --work $(LANE4_CELL_BAD_DIR)/$$name > $(LANE4_CELL_BAD_DIR)/$$name.log || code=$$?; \
+		test $$code -eq 1 || { cat $(LANE4_CELL_BAD_DIR)/$$name.log; echo "$$name: the bench gave $$code"; exit 1; }; \
+		grep -qF "$$words" $(LANE4_CELL_BAD_DIR)/$$name.log || { echo "$$name: no '$$words' in the report"; exit 1; }; \
+		echo "$$name: fails on $$run, '$$words'"; \
+	done

@@ -71,6 +71,25 @@ lp-bench-bad-inputs: $(LP_SRC)/design.json
 		echo "lp_gate_$$name: fails on $$run, naming $$group"; \
 	done < tests/cases/lp_gate_bad_inputs.tsv
 
+# The checks in tb/wewak_cell_checks.sv read kit cell pins, so they also run in the mutant check's
+# flattened design. Each row of tests/cases/cell_checks_bad_inputs.tsv plants a survivor in a copy
+# of the level's RTL, and its run must fail with a miss (exit 1) that prints the check's words.
+LP_CELL_BAD_DIR := $(LP_BENCH_DIR)/cell_bad_inputs
+
+.PHONY: lp-cell-checks-bad-inputs
+
+lp-cell-checks-bad-inputs: $(LP_SRC)/design.json
+	set -e; grep '^lp	' tests/cases/cell_checks_bad_inputs.tsv | while IFS='	' read -r level name run words; do \
+		rm -rf $(LP_CELL_BAD_DIR)/$$name; mkdir -p $(LP_CELL_BAD_DIR)/$$name; \
+		cp -r $(LP_SRC)/rtl $(LP_CELL_BAD_DIR)/$$name/rtl; \
+		patch -s -d $(LP_CELL_BAD_DIR)/$$name -p1 < tests/cases/$$name.patch; \
+		code=0; $(BENCH_SIM) --config $(LP_CONFIG) --rtl $(LP_CELL_BAD_DIR)/$$name/rtl \
+			--run "extra/test=$$run,cases=$(LP_CASES)" --work $(LP_CELL_BAD_DIR)/$$name > $(LP_CELL_BAD_DIR)/$$name.log || code=$$?; \
+		test $$code -eq 1 || { cat $(LP_CELL_BAD_DIR)/$$name.log; echo "$$name: the bench gave $$code"; exit 1; }; \
+		grep -qF "$$words" $(LP_CELL_BAD_DIR)/$$name.log || { echo "$$name: no '$$words' in the report"; exit 1; }; \
+		echo "$$name: fails on $$run, '$$words'"; \
+	done
+
 # the level's layout stages and its own checks
 include flow/lp.mk
 -include lp_checks.mk

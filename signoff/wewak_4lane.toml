@@ -113,7 +113,7 @@ built = "build/pll/wewak_pll_*.lib"
 # drops the PLL's lock for single ring_clk periods from inside the PLL model
 [[extra_bench]]
 top = "wewak_tb"
-files = ["build/lane4/src/tb/wewak_tb_pkg.sv", "build/lane4/src/tb/wewak_tb.sv", "build/lane4/src/tb/wewak_checks.sv", "build/lane4/src/tb/wewak_lock_drop.sv"]
+files = ["build/lane4/src/tb/wewak_tb_pkg.sv", "build/lane4/src/tb/wewak_tb.sv", "build/lane4/src/tb/wewak_checks.sv", "build/lane4/src/tb/wewak_lock_drop.sv", "build/lane4/src/tb/wewak_cell_checks.sv"]
 plusargs = ["+test=ring +cases=build/lane4/src/tests/cases", "+test=pll +cases=build/lane4/src/tests/cases", "+test=dropped +cases=build/lane4/src/tests/cases", "+test=lock_lost +cases=build/lane4/src/tests/cases"]
 
 # the runs carry the copy's cases folder in their names

@@ -113,7 +113,7 @@ built = "build/pll/wewak_pll_*.lib"
 # inside the PLL model
 [[extra_bench]]
 top = "wewak_tb"
-files = ["build/lp/src/tb/wewak_tb_pkg.sv", "build/lp/src/tb/wewak_tb.sv", "build/lp/src/tb/wewak_checks.sv", "build/lp/src/tb/wewak_lock_drop.sv", "build/lp/src/tb/wewak_gate_checks.sv"]
+files = ["build/lp/src/tb/wewak_tb_pkg.sv", "build/lp/src/tb/wewak_tb.sv", "build/lp/src/tb/wewak_checks.sv", "build/lp/src/tb/wewak_lock_drop.sv", "build/lp/src/tb/wewak_gate_checks.sv", "build/lp/src/tb/wewak_cell_checks.sv"]
 plusargs = ["+test=workload +cases=build/lp/src/tests/cases", "+test=sizes +cases=build/lp/src/tests/cases", "+test=settings +cases=build/lp/src/tests/cases", "+test=restart +cases=build/lp/src/tests/cases", "+test=overrun +cases=build/lp/src/tests/cases", "+test=ring +cases=build/lp/src/tests/cases", "+test=reset_rst +cases=build/lp/src/tests/cases", "+test=reset_core +cases=build/lp/src/tests/cases", "+test=reset_lock +cases=build/lp/src/tests/cases", "+test=reset_capture +cases=build/lp/src/tests/cases", "+test=pll +cases=build/lp/src/tests/cases", "+test=dropped +cases=build/lp/src/tests/cases", "+test=lock_lost +cases=build/lp/src/tests/cases"]
 
 # the runs carry the copy's cases folder in their names
