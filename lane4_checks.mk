@@ -24,7 +24,7 @@ lane4-signoff-run: $(LANE4_NETLIST) $(LANE4_GDS) pll-libs
 
 lane4-own-checks: $(LANE4_ROUTED_DEF) $(LANE4_SRC)/design.json
 	$(MAKE) -j 4 scan-shift reset-xcheck capture-timing lane4-idle-power lane4-idle-power-bad-window \
-		lane4-check-routed lane4-check-spares lane4-check-spares-bad $(LANE4_CHECKS)
+		lane4-check-routed lane4-check-spares lane4-check-spares-bad lane4-cell-checks-bad-inputs $(LANE4_CHECKS)
 
 lane4-check-routed: $(LANE4_ROUTED_DEF) $(LANE4_CHAINS)
 	$(LANE4_CHECK_FLOORPLAN) --def $(LANE4_ROUTED_DEF) --chains $(LANE4_CHAINS)

@@ -24,7 +24,7 @@ lp-signoff-run: $(LP_NETLIST) $(LP_ROUTED_GDS) pll-libs
 
 lp-own-checks: $(LP_ROUTED_DEF) $(LP_SRC)/design.json
 	$(MAKE) -j 4 scan-shift reset-xcheck capture-timing idle-power idle-power-bad-input lp-check-routed \
-		lp-check-spares lp-check-spares-bad lp-bench-bad-inputs $(LP_CHECKS)
+		lp-check-spares lp-check-spares-bad lp-bench-bad-inputs lp-cell-checks-bad-inputs $(LP_CHECKS)
 
 lp-check-routed: $(LP_ROUTED_DEF) $(LP_SCAN)
 	LAYOUT_LEVEL=lp python3 scripts/check_floorplan.py --def $(LP_ROUTED_DEF) --settings flow/settings.tcl \
