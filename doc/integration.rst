@@ -1064,11 +1064,11 @@ Release 1.4 power
 -----------------
 
 Power of the core and I/O supplies from the workload's activity on each
-release's routed netlist with its SPEF (runs r32 and r35), in mW. The PLL's
-own supply adds its 4.8 mW (4 mA at 1.2 V) to each figure, and the output
-pads' share is that of the board's 10 pF on every output, mostly flow_clk.
-Capturing is a frame captured with no pass running; solving is a pass of
-256 iterations over 36 rows.
+release's routed netlist with its SPEF (runs r32 and r35), in mW. Each
+figure holds the PLL's 4.8 mW (4 mA at 1.2 V on its own supply) once, from
+its Liberty view, and the output pads' share is that of the board's 10 pF
+on every output, mostly flow_clk. Capturing is a frame captured with no
+pass running; solving is a pass of 256 iterations over 36 rows.
 
 =================  ==========  ==========  ==========  ==========
 state              1.3 typ     1.4 typ     1.3 slow    1.4 slow
@@ -1078,15 +1078,19 @@ solving            147.47      130.75      121.04      107.76
 workload average   19.58       16.21       16.49       13.79
 =================  ==========  ==========  ==========  ==========
 
-The sign-off's own figure for the workload is 40.13 mW for 1.3 and 36.84 mW
-for 1.4. It holds 16.33 mW on the analog pads' unconnected padres pins and
-the PLL's 4.8 mW a second time, which the chip does not draw, and it
-weighs the SRAMs' access energies by their enables' duty cycles taken as
-independent, about 6 mW low over the workload. A supply should be sized
-from the table above with the SRAMs' counted energies added: about 26.3 mW
-for 1.3 and 22.9 mW for 1.4 at typical over the workload. In the solve
-the flow SRAMs are counted in full and the gradient SRAMs at about half,
-so the peak is about 12 mW above the solving figures.
+These figures weigh the SRAMs' access energies by their enables' duty
+cycles taken as independent, as the timer does, about 6.8 mW low over the
+workload. With every SRAM clock edge counted at the energy that Liberty
+states for its access kind, the workload takes 26.31 mW for 1.3 (r32) and
+22.94 mW for 1.4 at typical, 21.99 and 19.28 mW at slow; a supply should be
+sized from these. In the solve the flow SRAMs are counted in full and the
+gradient SRAMs at about half, so the peak is about 12 mW above the solving
+figures.
+
+The sign-off's own figure for the workload, with the PLL counted once since
+r37, is 35.33 mW for 1.3 and 32.04 mW for 1.4 (r37). It holds 16.33 mW on
+the analog pads' unconnected padres pins, which the chip does not draw
+(W30).
 
 Hand-off views
 --------------
@@ -1472,10 +1476,14 @@ items, and W3 to W12 concern release 3.0.
      - r15
      - run record r15
    * - W29
-     - Release 1.4's workload power by the sign-off's figure is 36.84 mW
-       against its goal of 36.1 mW after three attempts. The goal stays
-       open in the pending list, and 1.4 is not signed off on it.
-     - r33 to r36
+     - Release 1.4's workload power by the sign-off's figure is 32.04 mW
+       against its goal of 31.80 mW, 90% of 1.3's 35.33 mW, both with the
+       PLL counted once. The miss lies in the padres pins of W30: without
+       them 1.4 takes 82.6% of 1.3's figure. The goal stays open in the
+       pending list with a 'tool:' reason, 1.4 is not signed off on it,
+       and ``make lp-power-goal`` stands in (1.4's workload by the
+       project's breakdown against 90% of 1.3's, at typical and slow).
+     - r33 to r37, r40
      - `Release 1.4 power`_
    * - W30
      - The sign-off's power figure gives the two analog pads' unconnected
@@ -1485,11 +1493,12 @@ items, and W3 to W12 concern release 3.0.
      - r32
      - run record r32
    * - W31
-     - Every level's configuration adds the PLL's 4.8 mW (macro_mw) to
-       the same 4.8 mW that its Liberty view states, so every sign-off
-       power figure counts the PLL twice. Release 1.4 keeps this so that
-       its goal compares with 1.3's figure.
-     - r32
+     - Up to r36 every level's configuration added the PLL's 4.8 mW
+       (macro_mw) to the same 4.8 mW that its Liberty view states, so the
+       sign-off power figures of the records before r37 count the PLL
+       twice. Since r37 the configurations count it once, and
+       runs/signoff.csv holds the restated figures.
+     - r32, r37
      - Wewak-OFP design review, Release 1.4, V6
    * - W32
      - The sign-off's extraction leaves out the router's patches. A net
@@ -1531,11 +1540,10 @@ items, and W3 to W12 concern release 3.0.
      - r36
      - run record r36
    * - W36
-     - Release 1.4's fill keeps 0.73 points over the global Activ minimum
-       (35.73% against 35%) and 0.46 over the global GatPoly minimum
-       (15.46% against 15%), under the one point that the density-margin
-       check asks; every other rule keeps at least 2.3 points. 1.4 takes
-       the six-lane fill of 1.3 and 2.0. The four-lane die's wide tiles
-       out to the seal ring are the fix in view, not yet run.
-     - r36
-     - run record r36
+     - Up to r36 release 1.4's fill kept 0.73 points over the global
+       Activ minimum and 0.46 over the global GatPoly minimum, under the
+       one point that the density-margin check asks. Since r38 it takes
+       the four-lane die's fill options and keeps 5.87 points or more over
+       every minimum. 1.3 and 2.0 keep their fill.
+     - r36, r38
+     - run record r38
