@@ -1317,22 +1317,32 @@ items, and W3 to W12 concern release 3.0.
      - At a release the mutant check of 3.0, on the design's own bench
        alone, catches 27 of 30 mutants over all modules and 16 of 20 in
        the control logic (bars 85% and 70%). With the extra benches it
-       catches 29 and 18.
-     - r31
+       catches 29 and 18 (r31), and 29 and 19 with the checks on kit cell
+       pins (r39).
+     - r31, r39
      - run record r31
    * - W4
      - The survivor over all modules there is the missing reset of the
        ring's settings hold register, which no test can see, since the
        pixel domain loads that register only on the ring's answer and the
-       ring writes it on the same edge.
-     - r31
-     - run record r31
+       ring writes it on the same edge. Every ring reset also resets the
+       capture, which asks again, and the register has no read path.
+       Only a check that every register is known after reset would see
+       it.
+     - r31, r39
+     - run record r39
    * - W5
-     - The two capture survivors of the control draw are caught only by
-       checks bound inside RTL modules, and are planted by hand in ``make
-       lane4-bench-checks-bad-inputs``.
-     - r31
-     - Wewak-OFP command reference, Release 3.0
+     - Checks bound inside RTL modules never run on the sign-off's
+       mutants, which are flattened netlists. Of the two capture survivors
+       of 3.0's control draw, fval_last without reset is caught since r39
+       by a check on kit cell pins. The FIFO handshake stuck in the
+       restart logic survives: in the bench it drops one start entry of a
+       frame that finds the FIFO full, and the next frame is a first frame
+       either way. A case with points after such a refused start would
+       show it, and the locked bench makes full-FIFO frames only in its
+       run pll.
+     - r31, r39
+     - run record r39
    * - W6
      - The routed die's utilization, 53.0%, lies 0.24 points over the
        figure that its outline's derivation gives after the growth
@@ -1524,21 +1534,16 @@ items, and W3 to W12 concern release 3.0.
      - Wewak-OFP design review, Release 1.4, V11
    * - W35
      - At 1.4's release run the mutant check catches 27 of 30 mutants over
-       all modules (3 more proved equivalent) and 17 of 20 in control
-       logic (1 more equivalent), above its bars of 85% and 70%. The
-       survivors: the core reset synchronizer's second stage on an
-       inverted clock, the test clock mux's input inverted at the pixel
-       mux, bit 8 of lane 5's stage 4 product stuck at 1, the capture's
-       fval_last without reset, lane 3's gradient write enable stuck at
-       1, and the capture's FIFO handshake stuck in its restart logic.
-       With the project's bound checks, which do not count at a release,
-       the first two are caught by the PLL run, and lane 3's write
-       enable by a gate check added after r36 (the gradient SRAM writes
-       only data that the edge before loaded). The product bit, fval_last
-       and the restart logic survive every run, and no better test was
-       written for them.
-     - r36
-     - run record r36
+       all modules and 17 of 20 in control logic on the design's own
+       bench, above its bars of 85% and 70%. The checks on kit cell pins
+       (tb/wewak_cell_checks.sv) catch fval_last without reset and the
+       FIFO handshake stuck in the restart logic in the flattened mutants;
+       with the extra benches 29 of 30 and 20 of 20 are caught. Bit 8 of
+       lane 5's stage 4 product stuck at 1 survives: it reaches the step
+       only where the step has no effect, or the bits that the flow
+       SRAM's mask leaves unwritten, so no stored or sent data shows it.
+     - r36, r39
+     - run record r39
    * - W36
      - Up to r36 release 1.4's fill kept 0.73 points over the global
        Activ minimum and 0.46 over the global GatPoly minimum, under the

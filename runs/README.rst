@@ -49,6 +49,7 @@ r35  a142c02   1.4 routed, 3rd       +1.04       0         +0.10     0         0
 r36  c807c66   1.4 sign-off, OPEN    +1.06       0         +0.089    0         0         52.3%  0.822 mm2      `r36_lp_signoff.rst`_
 r37  20b7909   power, IR, PLL once   n/a         n/a       n/a       n/a       n/a       n/a    n/a            `r37_pll_counted_once.rst`_
 r38  7aad2d5   1.4 fill margins      n/a         n/a       n/a       n/a       n/a       52.3%  0.822 mm2      `r38_lp_fill_margins.rst`_
+r39  78dbda1   mutant survivors      n/a         n/a       n/a       n/a       n/a       n/a    n/a            `r39_mutant_survivors.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
@@ -105,3 +106,4 @@ figures in the same run.
 .. _r36_lp_signoff.rst: r36_lp_signoff.rst
 .. _r37_pll_counted_once.rst: r37_pll_counted_once.rst
 .. _r38_lp_fill_margins.rst: r38_lp_fill_margins.rst
+.. _r39_mutant_survivors.rst: r39_mutant_survivors.rst
