@@ -1082,8 +1082,9 @@ These figures weigh the SRAMs' access energies by their enables' duty
 cycles taken as independent, as the timer does, about 6.8 mW low over the
 workload. With every SRAM clock edge counted at the energy that Liberty
 states for its access kind, the workload takes 26.31 mW for 1.3 (r32) and
-22.94 mW for 1.4 at typical, 21.99 and 19.28 mW at slow; a supply should be
-sized from these. In the solve the flow SRAMs are counted in full and the
+22.94 mW for 1.4 (r40) at typical, 21.99 and 19.28 mW at slow; a supply
+should be sized from these. ``make lp-power-goal`` holds 1.4's figures to
+90% of 1.3's. In the solve the flow SRAMs are counted in full and the
 gradient SRAMs at about half, so the peak is about 12 mW above the solving
 figures.
 
