@@ -133,12 +133,22 @@ foreach row $rows {
 puts ""
 
 # worst ring link: a lane's end-of-line register into either neighbour. A path object lives only
-# until the next search, so each one is kept by its figures.
+# until the next search, so each one is kept by its figures. The delay line's last two taps are
+# delay[COLS] and delay[COLS - 1], or own and delay_early where the line is a store of words (1.4).
 set worst ""
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set sources [get_cells "$lane_scope\\\[$lane\\\].lane_unit.delay\\\[$lane_columns\\\]*"]
-    if {$lane == 0} {
-        set sources [concat $sources [get_cells "$lane_scope\\\[0\\\].lane_unit.delay\\\[[expr {$lane_columns - 1}]\\\]*"]]
+    set unit "$lane_scope\\\[$lane\\\].lane_unit"
+    set sources [get_cells "$unit.delay\\\[$lane_columns\\\]*"]
+    set early [get_cells "$unit.delay\\\[[expr {$lane_columns - 1}]\\\]*"]
+    if {[llength $sources] == 0 && [llength $early] == 0} {
+        set sources [get_cells "$unit.own\\\[*"]
+        set early [get_cells "$unit.delay_early\\\[*"]
+        if {[llength $sources] == 0 || [llength $early] == 0} {
+            set sources {}
+        }
+    }
+    if {$lane == 0 && [llength $sources] > 0} {
+        set sources [concat $sources $early]
     }
     if {[llength $sources] == 0} {
         give_up "no end-of-line registers in lane $lane"
