@@ -50,6 +50,7 @@ r36  c807c66   1.4 sign-off, OPEN    +1.06       0         +0.089    0         0
 r37  20b7909   power, IR, PLL once   n/a         n/a       n/a       n/a       n/a       n/a    n/a            `r37_pll_counted_once.rst`_
 r38  7aad2d5   1.4 fill margins      n/a         n/a       n/a       n/a       n/a       52.3%  0.822 mm2      `r38_lp_fill_margins.rst`_
 r39  78dbda1   mutant survivors      n/a         n/a       n/a       n/a       n/a       n/a    n/a            `r39_mutant_survivors.rst`_
+r40  f03206c   1.4 make signoff      +1.06 [5]   0         +0.089    n/a       0         52.3%  0.822 mm2      `r40_make_signoff_one_start.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
@@ -67,6 +68,9 @@ into the core reset synchronizer, which the layout meets.
 
 [4] Release 3.0's figures; 1.3 and 2.0 passed with their r18 and r22
 figures in the same run.
+
+[5] Release 1.4's figures; 1.3, 2.0 and 3.0 passed with their r18, r22
+and r31 figures in the same run.
 
 .. _r01_lane_count.rst: r01_lane_count.rst
 .. _r02_placed_die.rst: r02_placed_die.rst
@@ -107,3 +111,4 @@ figures in the same run.
 .. _r37_pll_counted_once.rst: r37_pll_counted_once.rst
 .. _r38_lp_fill_margins.rst: r38_lp_fill_margins.rst
 .. _r39_mutant_survivors.rst: r39_mutant_survivors.rst
+.. _r40_make_signoff_one_start.rst: r40_make_signoff_one_start.rst
