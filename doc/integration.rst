@@ -1108,8 +1108,11 @@ of release 1.1 from build/eco1/layout and build/signoff/wewak-eco1, and
 build/signoff/wewak, each into build/handoff/RELEASE. ``RELEASE=3.0``
 writes those of release 3.0 from build/lane4/layout and
 build/signoff/wewak-4lane, with its spare list, a pad list and the
-sign-off run's parasitics of each corner. Nothing in the folder is edited
-by hand. SHA256SUMS lists a checksum of every file.
+sign-off run's parasitics of each corner. ``RELEASE=1.4`` writes those of
+release 1.4 from build/lp/layout and build/signoff/wewak-lp, with its spare
+list and the sign-off run's parasitics of each corner; in r40 the set, with
+1.4's fill of r38, read back 173 of 173 and the check's bad inputs failed.
+Nothing in the folder is edited by hand. SHA256SUMS lists a checksum of every file.
 
 .. list-table::
    :header-rows: 1
@@ -1553,3 +1556,14 @@ items, and W3 to W12 concern release 3.0.
        every minimum. 1.3 and 2.0 keep their fill.
      - r36, r38
      - run record r38
+   * - W37
+     - ``make signoff`` has not yet run to its end in one start. In r40 it
+       ran every sign-off run and own check of 1.3, 2.0, 3.0 and 1.4 in one
+       start and stopped at 1.4's worst paths, whose ring-link search knew
+       only 1.3's names of the delay line's last taps; after the fix
+       (commit 92192ab) the last three targets ran by hand on the same
+       build. A clean end takes another start of about 4.7 hours, about
+       two of them in 1.4's power goal check, which sets the length of the
+       second phase.
+     - r40
+     - run record r40
