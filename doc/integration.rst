@@ -452,8 +452,9 @@ Clocks
 
 ref_clk, pix_clk and ring_clk may come from independent sources. Every
 crossing between clk_core, clk_pix and clk_ring enters a two-flop
-synchronizer, as a toggle, a Gray pointer or a reset request, and the words
-that such a toggle qualifies are held until it has been seen. Each crossing
+synchronizer, as a toggle, a Gray pointer, the core's running flag or a
+reset request, and the words that such a toggle qualifies are held until it
+has been seen. Each crossing
 is timed with a maximum delay of the faster clock's period. The setup
 uncertainty of each clock is 3% of its period, and the jitter of its source
 must fit inside it (0.26 ns for clk_core, 0.2232 ns in release 2.0). The

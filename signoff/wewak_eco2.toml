@@ -76,9 +76,15 @@ from = ["u_core.u_capture.settings_request", "u_core.u_ring.settings_answer", "u
 reason = "request and answer toggles of the settings and status handshakes, the FIFO's Gray pointers and the two sides' hold flags, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_status.running"]
+to = ["u_core.u_ring.u_status_sync.*"]
+reason = "the core's running flag, a clk_core data flip-flop that the core's reset clears and that rises one clk_core edge after that reset ends, into its own flip-flops of the ring's two-bit status synchronizer beside the status answer toggle; in clk_ring its copy clears status, status_request and status_answer_seen and gates status_update, so it reconverges with the answer toggle: when a core reset clears both and the ring sees the answer fall one edge before the flag, the ring takes one status update first; that update is harmless because the clear has priority over the update in the ring, and the status hold register is on the chip reset alone, so the update reloads a snapshot taken before the core reset"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "u_core.u_clock_reset.u_pll.u_pll.LOCK", "u_core.u_ring.capture_reset", "u_core.u_ring.core_reset", "u_core.u_status.running"]
+from = ["rst_n", "u_core.u_clock_reset.u_pll.u_pll.LOCK", "u_core.u_ring.capture_reset", "u_core.u_ring.core_reset"]
 reason = "the chip reset, loss of lock and the ring's reset bits enter only the domains' reset synchronizers, asserted at once and released on the domain's own clock"
 
 [[crossing]]
