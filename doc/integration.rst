@@ -378,9 +378,10 @@ output.
    * - rst_n rises
      - after the supplies and clocks are stable
    * - DIV loaded with pll_div (6)
-     - third ring_clk edge after rst_n rises, the first edge the ring acts on
+     - fourth ring_clk edge after rst_n rises, one edge after the ring first
+       acts
    * - the PLL's EN rises
-     - fourth ring_clk edge, one ring_clk period after DIV
+     - fifth ring_clk edge, one ring_clk period after DIV
    * - LOCK rises, and pll_lock with it
      - the PLL's lock time after EN (64 ref_clk periods, 3.3 us, in the
        behavioural model)

@@ -140,7 +140,8 @@ is 115.2 MHz at DIV 6. Frame timing and the FIFO capacity are specified at
 DIV 6. With a smaller divider the solve takes longer in proportion and the
 FIFO can overflow, which makes frames incomplete. ``ring_clk`` must run
 whenever the chip is powered, not only during transfers, because it also
-clocks the PLL start, the copy of the frame settings and the status. The
+clocks the PLL start, the copy of the frame settings and the status.
+pix_clk may stop while pix_fval is low and restart at any time. The
 functional clocks are asynchronous to each other.
 
 ``rst_n`` can be asserted at any time for any length that meets the
@@ -160,9 +161,10 @@ later. A domain whose clock is stopped stays in reset.
    * - rst_n low
      - all domains in reset, the PLL's EN low, outputs at their reset values
    * - third ring_clk edge after rst_n rises
-     - the ring acts, DIV is loaded with 6, and the edge is a load edge if
-       ring_en is high
+     - the ring acts, and the edge is a load edge if ring_en is high
    * - fourth ring_clk edge
+     - DIV is loaded with 6
+   * - fifth ring_clk edge
      - EN rises
    * - PLL lock time after EN rises
      - pll_lock rises, and clk_core leaves reset on its second edge after that
@@ -184,8 +186,9 @@ Sensor input
 A frame lies between a rise of ``pix_fval`` and its next fall, as sampled on
 ``pix_clk``. A line is a run of consecutive edges at which pix_fval and
 ``pix_lval`` are both high, and it ends at the first edge at which either is
-low. Each edge of a line takes one pixel from ``pix_data``. Lines are counted
-y from 0 within the frame and pixels x from 0 within the line, so the image
+low. A line that runs when pix_fval falls ends at that edge, within the frame.
+Each edge of a line takes one pixel from ``pix_data``. Lines are counted y
+from 0 within the frame and pixels x from 0 within the line, so the image
 arrives top line first and left pixel first. Between lines pix_lval must be
 low for at least one edge, and between frames pix_fval likewise.
 
@@ -195,39 +198,46 @@ more, where ROWS is the frame's rows setting. When line 8r+7 ends, the binned
 pixels of row r (bits 15:8 of the 48 sums) go to the core in column order and
 the sums are cleared.
 
-A line shorter than 384 pixels is accepted. The columns it does not reach
-get nothing from it, so their binned pixels come out smaller. A frame is
-complete when ``ROWS * 8`` lines ended within it and no FIFO entry of the
-frame was lost. A frame with fewer lines is incomplete, and the lines of a
-partial binned row at its end are not sent. Lines after the last binned row
-have no effect.
+A line shorter than 384 pixels is accepted. A binned row whose last line ends
+at most 48 edges after the line that completed the previous binned row of the
+frame is not sent, and the frame is incomplete. With one edge of line
+blanking, lines therefore need at least 6 pixels. The columns that a short
+line does not reach get nothing from it, so their binned pixels come out
+smaller. A frame is complete when ``ROWS * 8`` lines ended within it and no
+FIFO entry of the frame was lost. A frame with fewer lines is incomplete, and
+the lines of a partial binned row at its end are not sent. Lines after the
+last binned row have no effect.
 
 The capture takes a frame when, at the edge that sees pix_fval rise, clk_pix
 is out of reset, it holds a settings copy requested after its last reset, the
 copy's capture_en is 1, and the FIFO is not held. Nothing of any other frame
-reaches the core, so such a frame is neither dropped nor counted. A frame
-that is already open when clk_pix leaves reset, or when a FIFO hold ends, is
-not taken, and neither is a frame that the capture gives up.
+reaches the core, so such a frame is neither dropped nor counted. A frame that
+is already open when clk_pix leaves reset, or when a FIFO hold ends, is not
+taken, and neither is a frame that the capture gives up.
 
 The start entry of a frame waits in the capture while the last binned row of
-the frame taken before it is sent (48 pix_clk cycles), and until the end
-entry of that frame has followed the row. A frame that ends while its start
-entry still waits is given up by the capture. Its binned rows are not sent,
-it counts nowhere, and the next frame taken is a first frame, as after any
-incomplete frame. While the FIFO has room, a frame is given up exactly when
-the edge that sees its pix_fval fall comes at most 49 edges after the edge at
-which the line that completed that binned row ended. A frame can therefore
-be given up only when the edge that sees its pix_fval rise comes at most 48
-edges after the edge that sees the previous frame's pix_fval fall. At DIV 6
-the FIFO fills only while a clear or gradient pass keeps the core from taking
-points and frame ends, and a start entry behind them then waits until the
-FIFO has room again.
+the frame taken before it is sent (48 pix_clk cycles), and until the end entry
+of that frame has followed the row. A frame that ends while its start entry
+still waits is given up by the capture. A frame taken after one that sent no
+binned row is never given up while the FIFO has room. A frame given up sends
+no binned row and counts nowhere, and the next frame taken is a first frame,
+as after any incomplete frame. While the FIFO has room, a frame is given up
+exactly when the edge that sees its pix_fval fall comes at most 49 edges after
+the edge at which the line that completed the last binned row of the frame
+taken before it ended. A frame can therefore be given up only when the edge
+that sees its pix_fval rise comes at most 48 edges after the edge that sees
+the previous frame's pix_fval fall. At DIV 6 the FIFO fills only while a clear
+or gradient pass keeps the core from taking points and frame ends, and a start
+entry behind them then waits until the FIFO has room again. The FIFO holds
+eight entries.
 
 Frame outcomes
 --------------
 
 The capture's frame end reaches the sequencer within 200 clk_core cycles after
-the edge that sees pix_fval fall. It waits longer only while the previous
+the edge that sees pix_fval fall, or, if that is later, within 52 pix_clk
+cycles and 20 clk_core cycles after the edge at which the line that completed
+the frame's last binned row ended. It waits longer only while the previous
 frame's clear pass or gradient pass runs, and is taken when that pass ends.
 Each frame that the capture takes then has one of these outcomes, unless a
 reset cuts it short (see `Resets of one domain`_):
@@ -358,7 +368,8 @@ The ring is a 96-bit shift register in clk_ring. A transfer is framed by
        ring_out shows the new bit 0 (bit k of the loaded image for k below 96)
    * - commit
      - first low after a transfer
-     - the configuration takes bits 47:0, each field clamped into its range
+     - the configuration takes bits 47:0, each field clamped into its
+       range, and ring_out keeps its value
    * - idle
      - low
      - nothing, ring_out keeps its value
@@ -438,13 +449,13 @@ Configuration
      - 0
      -
      -
-     - ring_irq from the edge after the commit
+     - ring_irq from the commit edge
    * - 36
      - irq_overrun_en
      - 0
      -
      -
-     - ring_irq from the edge after the commit
+     - ring_irq from the commit edge
    * - 37
      - pll_en
      - 1
@@ -585,12 +596,12 @@ Interrupt
 frame was done since the last load, or while irq_overrun_en is 1 and an
 overrun was counted since the last load. The two pending conditions are kept
 whatever the enables, so committing an enable while a condition is pending
-raises ring_irq at the edge after the commit. A load clears both conditions,
-and ring_irq falls at the edge after the load unless a new condition has come.
+raises ring_irq at the commit edge. A load clears both conditions, and
+ring_irq falls at the load edge unless a condition arrives at that edge.
 A snapshot that arrives at the load edge itself is not in the loaded status,
 and the change it brings stays pending. A core reset sets no condition and
 clears none. A count of dropped sets no condition. Clearing an enable lowers
-ring_irq but keeps the condition pending.
+ring_irq at the commit edge but keeps the condition pending.
 
 Frame settings
 ~~~~~~~~~~~~~~
@@ -623,13 +634,14 @@ commit edge c, the register moves on these edges:
    * - case
      - EN and DIV
    * - ring leaves reset, first edge the ring acts on is r
-     - DIV loaded at r, EN high at r+1
+     - DIV loaded at r+1, EN high at r+2
    * - pll_div committed unequal to DIV while EN is high
      - EN low at c+1, DIV loaded at c+2, EN high at c+3
    * - pll_en committed 0
      - EN low at c+1
    * - pll_en committed 1 while EN is low
-     - DIV loaded at c+1, EN high at c+2
+     - DIV loaded at c+1 and EN high at c+2, or EN high at c+1 if DIV
+       already holds the committed pll_div
    * - pll_div committed equal to DIV, or clamped to it
      - no change
    * - test_mode high
@@ -643,7 +655,8 @@ PLL has locked again (see `Resets of one domain`_).
 Crossing latencies
 ------------------
 
-These bounds hold with all clocks at their specified frequencies.
+These bounds count periods of the clock named and hold at any pix_clk and
+ring_clk up to their maximum, with clk_core at DIV 6 (DIV 7 in release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -788,7 +801,7 @@ outcomes are allowed and the testbench must accept either.
      - the load takes the older snapshot, and a done or overrun that the new
        one brings stays pending
    * - interrupt enable committed while its condition is pending
-     - ring_irq rises at the edge after the commit
+     - ring_irq rises at the commit edge
 
 .. list-table:: Sequencer and frames
    :header-rows: 1
@@ -799,8 +812,8 @@ outcomes are allowed and the testbench must accept either.
    * - frame ends while the previous solve or framer runs
      - the frame is dropped and counts an overrun, the running solve and
        field finish, and the next frame is a first frame
-   * - pix_fval falls less than 200 clk_core cycles before the previous
-       frame's last step ends
+   * - the previous frame's last step ends within the bound under
+       `Frame outcomes`_ in which the frame's end reaches the sequencer
      - the order is free, so the frame is either dropped with an overrun or
        handled as if the step had ended first
    * - first frame ends while the previous solve or framer runs
@@ -874,7 +887,7 @@ outcomes are allowed and the testbench must accept either.
        PLL has locked
    * - rst_n while the PLL runs at another divider
      - EN falls at once, DIV keeps its value through the reset, DIV takes 6
-       at the first edge the ring acts on, and EN rises one edge later
+       at the second edge the ring acts on, and EN rises one edge later
    * - test_mode high while the PLL runs
      - EN falls at once and DIV is kept
 

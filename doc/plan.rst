@@ -97,7 +97,7 @@ f=0  1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
 ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
 For k below 4 the missing bits of f are zero: f is bits 14:11 of
-``D << (15 - k)``. The approximation lies between 0.5% below 1/D (from the
+``D << (15 - k)``. The approximation lies between 0.52% below 1/D (from the
 rounding down of Q) and 1/16 above it.
 
 Points and memories
@@ -379,9 +379,11 @@ are both 1, so a load reads the edges after the load before it up to its own
 edge, and the flip-flop's reset value makes the first load after rst_n read 1.
 
 PLL control. EN and DIV of the PLL come from a register in clk_ring. After a
-ring reset its EN is 0 and its DIV holds no defined value. While the
-committed pll_en is 1 and the register's EN is 0, DIV is loaded with the
-committed pll_div, and EN rises on the next ring_clk edge. When pll_en
+ring reset its EN is 0, and its DIV holds no defined value until the second
+edge the ring acts on. While the committed pll_en is 1 and the register's EN
+is 0, DIV is loaded with the committed pll_div, and EN rises on the next
+ring_clk edge, or on the same edge if DIV already held that value, but never
+before the third edge the ring acts on after its reset. When pll_en
 falls, or pll_div is committed with a value other than DIV, EN falls first,
 DIV is loaded one edge later and EN rises one edge after that. DIV therefore
 never changes while EN is high. While test_mode is high, EN is held low and
