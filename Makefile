@@ -76,19 +76,20 @@ equiv-placed: $(LAYOUT_PLACED_NETLIST)
 # layouts are built first, which builds those of releases 1.0 to 1.2 on the way, and the final DEFs
 # are held to their recorded sums. Then each database gets the project's own checks beside every
 # check of the sign-off command, since the idle-power simulation and 1.4's power breakdown for its
-# power goal check take about an hour each. Three sign-off runs side by side ran out of 47 GB of
-# memory, so those of 3.0 and 1.4 run after the other two, with 1.4's density deck (2 GB). A
-# sign-off run's DRC decks take up to about 16 GB at once, so the bad input of 1.4's density margins
-# and its stricter antenna deck wait for both runs. Last come the worst paths on each run's
-# parasitics. signoff-1.0, signoff-1.1 and signoff-1.2 sign off the earlier releases the same way.
+# power goal check take two to three hours beside them. Three sign-off runs side by side ran out
+# of 47 GB of memory, so those of 3.0 and 1.4 run after the other two, with 1.4's density deck
+# (2 GB). A sign-off run's DRC decks take up to about 16 GB at once, so the bad input of 1.4's
+# density margins, its stricter antenna deck and 3.0's density margins with their bad input wait
+# for both runs; in the second phase 3.0's decks slowed the power goal check's simulation past its
+# time limit (r41). Last come the worst paths on each run's parasitics. signoff-1.0, signoff-1.1 and signoff-1.2 sign off the earlier releases the same way.
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 own-checks signoff-run check-release-defs check-release-defs-bad
 
 signoff: $(ECO2_GDS) $(ECO2_MASKS) $(G134_GDS) $(LANE4_GDS) $(LP_GDS)
 	$(MAKE) check-release-defs
 	$(MAKE) -j 12 eco2-own-checks eco2-signoff-run g134-own-checks g134-signoff-run lane4-own-checks \
-		lane4-density-margins lane4-density-margins-bad lp-own-checks lp-power-goal lp-power-goal-bad
+		lp-own-checks lp-power-goal lp-power-goal-bad
 	$(MAKE) -j 12 lane4-signoff-run lp-signoff-run lp-density-margins
-	$(MAKE) -j 2 lp-density-margins-bad lp-antenna-strict
+	$(MAKE) -j 4 lp-density-margins-bad lp-antenna-strict lane4-density-margins lane4-density-margins-bad
 	$(MAKE) eco2-worst-paths
 	$(MAKE) g134-worst-paths
 	$(MAKE) lane4-worst-paths

@@ -1,8 +1,7 @@
 # Density margins of release 3.0's GDS from the kit's density deck. Every minimum-density rule must
 # keep one point over its bound, and no maximum may be exceeded. A run takes about 25 minutes alone,
-# and over an hour beside the two sign-off runs of make signoff's second phase (r41), whose length
-# the power goal check sets at about two hours; a deck still running after DENSITY_TIMEOUT seconds
-# is stopped and the check fails.
+# and took over an hour beside two sign-off runs (r41); a deck still running after DENSITY_TIMEOUT
+# seconds is stopped and the check fails.
 DENSITY_TIMEOUT ?= 10800
 LANE4_DENSITY     := $(LANE4_DIR)/checks/density
 LANE4_DENSITY_BAD := $(LANE4_DIR)/checks/density_bad

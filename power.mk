@@ -7,8 +7,12 @@ BREAKDOWN_SPEF      ?= $(ECO2_DIR)/layout/final.spef
 BREAKDOWN_SOURCES   ?= $(ECO2_SRC)
 BREAKDOWN_WORK      ?= $(BUILD)/power_breakdown
 BREAKDOWN_WINDOW_NS ?= 0
+# A simulation still running after BREAKDOWN_TIMEOUT seconds is stopped and the script fails. Beside
+# make signoff's second phase the workload's netlist run took about two hours in r40 and more than
+# three in r41.
+BREAKDOWN_TIMEOUT   ?= 21600
 POWER_BREAKDOWN      = python3 scripts/power_breakdown.py --simulator '$(SIM_ACTIVITY_CMD)' --sessions $(THREADS) \
-                       --spef $(BREAKDOWN_SPEF) --sources $(BREAKDOWN_SOURCES)
+                       --spef $(BREAKDOWN_SPEF) --sources $(BREAKDOWN_SOURCES) --timeout $(BREAKDOWN_TIMEOUT)
 
 .PHONY: power-breakdown power-breakdown-bad
 
