@@ -38,6 +38,14 @@ rejects that input.
    * - ``EQUIV_NETLIST``
      - the synthesized netlist
      - the netlist that ``equiv`` proves against the RTL
+   * - ``DENSITY_TIMEOUT``
+     - 10800
+     - seconds after which the density margins stop the kit's density
+       deck and fail
+   * - ``BREAKDOWN_TIMEOUT``
+     - 21600
+     - seconds after which the power breakdown stops its simulations and
+       fails
 
 Release 1.0
 -----------
