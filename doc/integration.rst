@@ -1560,12 +1560,39 @@ items, and W3 to W12 concern release 3.0.
      - run record r38
    * - W37
      - ``make signoff`` has not yet run to its end in one start. In r40 it
-       ran every sign-off run and own check of 1.3, 2.0, 3.0 and 1.4 in one
-       start and stopped at 1.4's worst paths, whose ring-link search knew
-       only 1.3's names of the delay line's last taps; after the fix
-       (commit 92192ab) the last three targets ran by hand on the same
-       build. A clean end takes another start of about 4.7 hours, about
-       two of them in 1.4's power goal check, which sets the length of the
-       second phase.
-     - r40
-     - run record r40
+       stopped at 1.4's worst paths, whose ring-link search knew only 1.3's
+       names of the delay line's last taps (mended in commit 92192ab). In
+       r41 it stopped in its second phase on two time limits of the
+       project's own checks, which that phase's load pushed past: 3.0's
+       density deck (one hour, against about 25 minutes alone) and 1.4's
+       power goal simulation (three hours, against about two in r40).
+       3.0's density margins now run in the last phase, and the limits
+       are 3 and 6 hours (commits a1e048c and 1b6789c), not yet run by
+       make signoff. In both runs the remaining targets ran by hand on the
+       same build. A clean end needs another start of about five hours.
+     - r40, r41
+     - run records r40 and r41
+   * - W38
+     - The crossing check sees the core's running flag as a synchronized
+       data bit into the ring's status synchronizer (r41), but it judges
+       the structure only, not the flag's reconvergence with the status
+       answer toggle. A core reset that the ring sees on the answer one
+       edge before the flag gives one status update before the clear; it
+       is harmless only because the clear has priority over the update
+       and the status hold is on the chip reset alone. No check of the
+       project was shown to fail if either fact were broken: the bench's
+       core-reset run was not shown to reach that order of the two bits.
+     - r41
+     - run record r41
+   * - W39
+     - The reference model of ECO 2's lock_lost run says, in a comment on
+       its reset step, that EN is low only until the edge after the first
+       one the ring acts on; the RTL raises EN one edge later (Wewak-OFP
+       interface document, PLL control). The model's lock window after a
+       reset is a lower bound of 30 ring_clk edges against the PLL's 64
+       ref_clk periods, about 33 edges of the bench's 10 MHz ring_clk, so
+       one more edge keeps it a lower bound, but the comment is false.
+       Found by reading; the model was not changed and no run was made
+       for it.
+     - none
+     - this table

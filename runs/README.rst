@@ -51,6 +51,7 @@ r37  20b7909   power, IR, PLL once   n/a         n/a       n/a       n/a       n
 r38  7aad2d5   1.4 fill margins      n/a         n/a       n/a       n/a       n/a       52.3%  0.822 mm2      `r38_lp_fill_margins.rst`_
 r39  78dbda1   mutant survivors      n/a         n/a       n/a       n/a       n/a       n/a    n/a            `r39_mutant_survivors.rst`_
 r40  f03206c   1.4 make signoff      +1.06 [5]   0         +0.089    n/a       0         52.3%  0.822 mm2      `r40_make_signoff_one_start.rst`_
+r41  0dc75af   crossings, 7 levels   n/a         n/a       n/a       n/a       n/a       n/a    n/a            `r41_crossing_running_flag.rst`_
 ===  ========  ====================  ==========  ========  ========  ========  ========  =====  =============  ==========================
 
 The mutant runs are recorded in `r07_mutant_survivors.rst`_ and
@@ -112,3 +113,4 @@ and r31 figures in the same run.
 .. _r38_lp_fill_margins.rst: r38_lp_fill_margins.rst
 .. _r39_mutant_survivors.rst: r39_mutant_survivors.rst
 .. _r40_make_signoff_one_start.rst: r40_make_signoff_one_start.rst
+.. _r41_crossing_running_flag.rst: r41_crossing_running_flag.rst
