@@ -31,8 +31,13 @@ Runs
 - After make signoff had stopped, on its build and by hand: its third
   phase (``make -j 12 lane4-signoff-run lp-signoff-run
   lp-density-margins``, from 19:50 to 20:48, exit 0). Its last phase
-  (with 3.0's density margins in it, as the fix below orders) and the worst
-  paths were started at 20:49; their results are not part of this record.
+  (with 3.0's density margins in it, as the fix below orders) started at
+  20:49. By 21:31, 3.0's density margins had passed (AFil.g 40.97%, 5.97
+  points over its minimum, within the script's one hour beside the other
+  three decks), their bad input had failed on M2Fil.h at 24.263% as it
+  must, and 1.4's stricter antenna deck had given 0 markers. 1.4's
+  density bad input was still running, and the worst paths had not
+  started; their results are not part of this record.
 
 Crossings
 ---------
